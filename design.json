@@ -6,6 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_invert.sv",
     "rtl/delay_line.sv",
     "rtl/async_fifo.sv",
     "rtl/sram_1024x32.sv",

@@ -17,12 +17,6 @@ set_input_delay -clock core_clk -min 4.0 $tester_inputs
 set_output_delay -clock core_clk -max 18.0 $tester_outputs
 set_output_delay -clock core_clk -min 4.0 $tester_outputs
 
-# Falling-edge outputs
-# TX_DATA and SPI_MISO launch on the falling edge in test mode too, so the tester strobes them one scan cycle later.
-set_multicycle_path -setup 2 -to [get_ports {TX_DATA[*] SPI_MISO}]
-# The hold check stays at the launch cycle for the outputs strobed one cycle later
-set_multicycle_path -hold 1 -to [get_ports {TX_DATA[*] SPI_MISO}]
-
 # Forwarded clock
 # In test mode REFCLK reaches only TX_CLK, through the delay line, and no scan pattern strobes it:
 # the feed-through is bounded to half the scan period instead of timed against the tester.

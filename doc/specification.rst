@@ -854,6 +854,14 @@ outputs of 16 chains, the reset synchronizers are bypassed and the clock
 gates are enabled by scan enable. The tester takes 10% to 45% of the scan
 clock period at the pins, the same share as the host takes of its window.
 
+The lanes' falling-edge flops (TX_DATA, the lower half-word and frame bit of
+HI_DATA, and SPI_MISO) have clocks of their own. In functional mode each is
+the lane's pad clock through an inverter; in test mode it is core_clk itself,
+so every flop of the chip captures and shifts on the rising edge. Had they
+stayed on the falling edge, an input arriving at 45% of the scan period
+would have 5% of it left before the capturing edge, and an output launched
+at 50% could not be valid 45% ahead of the next rising edge.
+
 Floorplan
 ---------
 

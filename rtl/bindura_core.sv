@@ -40,6 +40,9 @@ module bindura_core
   logic              rx_domain_clk;
   logic              hi_domain_clk;
   logic              spi_domain_clk;
+  logic              ref_fall_clk;
+  logic              hi_fall_clk;
+  logic              spi_fall_clk;
   logic              core_rst_n;
   logic              core_hard_rst_n;
   logic              ref_rst_n;
@@ -332,6 +335,9 @@ module bindura_core
     .rx_domain_clk(rx_domain_clk),
     .hi_domain_clk(hi_domain_clk),
     .spi_domain_clk(spi_domain_clk),
+    .ref_fall_clk(ref_fall_clk),
+    .hi_fall_clk(hi_fall_clk),
+    .spi_fall_clk(spi_fall_clk),
     .core_rst_n(core_rst_n),
     .core_hard_rst_n(core_hard_rst_n),
     .ref_rst_n(ref_rst_n),
@@ -346,6 +352,7 @@ module bindura_core
   // Host input
   hi_lane u_hi_lane (
     .hi_clk(hi_domain_clk),
+    .hi_fall_clk(hi_fall_clk),
     .rst_n(hi_rst_n),
     .hi_data(hi_data),
     .hi_frame(hi_frame),
@@ -562,6 +569,7 @@ module bindura_core
 
   tx_lane u_tx_lane (
     .clk(ref_domain_clk),
+    .fall_clk(ref_fall_clk),
     .rst_n(ref_rst_n),
     .fifo_rd_en(tx_fifo_rd_en),
     .fifo_rd_data(tx_fifo_rd_data),
@@ -806,6 +814,7 @@ module bindura_core
   // Register port
   spi_target u_spi_target (
     .sclk(spi_domain_clk),
+    .sclk_fall(spi_fall_clk),
     .rst_n(spi_rst_n),
     .hard_rst_n(reset_n),
     .mosi(spi_mosi),

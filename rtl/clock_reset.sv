@@ -18,6 +18,9 @@ module clock_reset (
   output logic       rx_domain_clk,
   output logic       hi_domain_clk,
   output logic       spi_domain_clk,
+  output logic       ref_fall_clk,
+  output logic       hi_fall_clk,
+  output logic       spi_fall_clk,
 
   output logic       core_rst_n,
   output logic       core_hard_rst_n,
@@ -41,6 +44,9 @@ module clock_reset (
   logic [3:0] domain_reset_n;
   logic       core_rst_n_q;
   logic       report_pending;
+  logic       refclk_n;
+  logic       hi_clk_n;
+  logic       spi_sclk_n;
 
   // Test clock multiplexers
   clock_mux u_ref_clk_mux (
@@ -69,6 +75,46 @@ module clock_reset (
     .clk1(core_clk),
     .select(test_mode),
     .clk_out(spi_domain_clk)
+  );
+
+  // Falling-edge clocks of the lanes
+  // The falling-edge flops take the inverted pad clock in functional mode and core_clk itself in
+  // test mode. Scan then captures and shifts every flop on the rising edge, which leaves the tester
+  // its whole budget on the lanes' ports instead of half a scan period.
+  clock_invert u_ref_clk_invert (
+    .clk(refclk),
+    .clk_n(refclk_n)
+  );
+
+  clock_mux u_ref_fall_clk_mux (
+    .clk0(refclk_n),
+    .clk1(core_clk),
+    .select(test_mode),
+    .clk_out(ref_fall_clk)
+  );
+
+  clock_invert u_hi_clk_invert (
+    .clk(hi_clk),
+    .clk_n(hi_clk_n)
+  );
+
+  clock_mux u_hi_fall_clk_mux (
+    .clk0(hi_clk_n),
+    .clk1(core_clk),
+    .select(test_mode),
+    .clk_out(hi_fall_clk)
+  );
+
+  clock_invert u_spi_clk_invert (
+    .clk(spi_sclk),
+    .clk_n(spi_sclk_n)
+  );
+
+  clock_mux u_spi_fall_clk_mux (
+    .clk0(spi_sclk_n),
+    .clk1(core_clk),
+    .select(test_mode),
+    .clk_out(spi_fall_clk)
   );
 
   // Hard reset of the core domain

@@ -4,6 +4,7 @@
 // HI_READY carries the core's permission as steady high (all frames), toggling (responses only) or low.
 module hi_lane (
   input  logic        hi_clk,
+  input  logic        hi_fall_clk,
   input  logic        rst_n,
   input  logic [15:0] hi_data,
   input  logic        hi_frame,
@@ -42,14 +43,14 @@ module hi_lane (
   end
 
   // Falling edge capture
-  always_ff @(negedge hi_clk or negedge rst_n) begin
+  always_ff @(posedge hi_fall_clk or negedge rst_n) begin
     if (!rst_n)
       lower_frame <= 1'b0;
     else
       lower_frame <= hi_frame;
   end
 
-  always_ff @(negedge hi_clk) begin
+  always_ff @(posedge hi_fall_clk) begin
     lower_data <= hi_data;
   end
 

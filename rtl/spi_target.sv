@@ -4,6 +4,7 @@
 // RESET_N only, because SPI_CS_N high resets the rest and must never look like a new request.
 module spi_target (
   input  logic        sclk,
+  input  logic        sclk_fall,
   input  logic        rst_n,
   input  logic        hard_rst_n,
   input  logic        mosi,
@@ -83,7 +84,7 @@ module spi_target (
   assign read_phase = command_read & (bit_count >= FIRST_READ_BIT) & (bit_count <= LAST_READ_BIT);
   assign read_index = ~(bit_count[4:0] - FIRST_READ_BIT[4:0]);
 
-  always_ff @(negedge sclk or negedge rst_n) begin
+  always_ff @(posedge sclk_fall or negedge rst_n) begin
     if (!rst_n) begin
       miso <= 1'b0;
     end else begin

@@ -7,6 +7,7 @@ module tx_lane
   import bindura_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   fall_clk,
   input  logic                   rst_n,
   output logic                   fifo_rd_en,
   input  logic [LINK_WORD_W-1:0] fifo_rd_data,
@@ -133,7 +134,7 @@ module tx_lane
   end
 
   // Output flops on the falling edge, a plain move from the rising-edge pair
-  always_ff @(negedge clk or negedge rst_n) begin
+  always_ff @(posedge fall_clk or negedge rst_n) begin
     if (!rst_n)
       tx_data <= '0;
     else
