@@ -13,7 +13,7 @@ endef
 
 # One layout stage: flow/STAGE.tcl reads STAGE_IN and writes STAGE_OUT (database and DEF)
 define run_stage
-	STAGE_IN=$(2) STAGE_OUT=$(3) STAGE_SDC=$(4) $(PNR) -exit -no_splash -threads $(THREADS) flow/$(1).tcl \
+	STAGE_IN=$(2) STAGE_OUT=$(3) STAGE_SDC="$(4)" $(PNR) -exit -no_splash -threads $(THREADS) flow/$(1).tcl \
 	    > $(basename $(3)).log 2>&1 || (tail -30 $(basename $(3)).log; exit 1)
 endef
 
@@ -48,4 +48,4 @@ space := $(subst ,, )
 comma := ,
 
 # Tree builder: the bound on skew that it otherwise trades for timing
-export CTS_EXTRA_ARGS = -max_skew 0.4
+export CTS_EXTRA_ARGS = -max_skew 0.4 -no_gate_clones
