@@ -9,6 +9,8 @@ STAMPS := $(FLOW)/stamp
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC := constraints/bindura_func.sdc
 SDC_READ := $(SDC_FUNC) constraints/bindura_common.sdc
+SDC_MODES := $(SDC_FUNC) constraints/bindura_shift.sdc constraints/bindura_capture.sdc
+SDC_MODES_READ := $(SDC_MODES) constraints/bindura_common.sdc constraints/bindura_test.sdc
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -11,9 +11,9 @@ PYTHON_EXE ?= python3
 
 .PHONY: cts groute route finish gds
 
-$(eval $(call stamp,cts,flow/cts.tcl $(LAYOUT_COMMON) $(SDC_READ)))
+$(eval $(call stamp,cts,flow/cts.tcl $(LAYOUT_COMMON) $(SDC_MODES_READ)))
 $(eval $(call stamp,cts_db,$(CTS)))
-$(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_READ)))
+$(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_MODES_READ)))
 $(eval $(call stamp,groute_db,$(GROUTE) $(basename $(GROUTE)).guide))
 $(eval $(call stamp,route_db,$(ROUTE)))
 $(eval $(call stamp,finish,flow/finish.tcl $(LAYOUT_COMMON)))
@@ -23,14 +23,14 @@ $(eval $(call stamp,gds,flow/gds.py flow/settings.tcl))
 # Clock trees, then setup and hold repair on the placement
 cts: $(CTS)
 $(CTS): $(STAMPS)/dplace_db.sha $(STAMPS)/cts.sha
-	$(call run_stage,cts,$(DPLACE),$@,$(SDC_FUNC))
+	$(call run_stage,cts,$(DPLACE),$@,$(SDC_MODES))
 	grep '^cts:' $(basename $@).log
 	cat $(basename $@).timing.txt
 
 # Global routing, with repair and antennas; judge its overflow, paths and picture before the detailed route
 groute: $(GROUTE) $(GROUTE_PICTURE)
 $(GROUTE): $(STAMPS)/cts_db.sha $(STAMPS)/route.sha
-	ROUTE_STEP=global $(call run_stage,route,$(CTS),$@,$(SDC_FUNC))
+	ROUTE_STEP=global $(call run_stage,route,$(CTS),$@,$(SDC_MODES))
 	grep -E 'GRT-(9010|9011|0018)' $(basename $@).log | tail -3
 	cat $(basename $@).timing.txt
 
@@ -44,7 +44,7 @@ $(GROUTE_PICTURE): $(STAMPS)/groute_db.sha $(STAMPS)/picture.sha
 # Detailed routing, antennas and repair on extracted wires
 route: $(ROUTE)
 $(ROUTE): $(STAMPS)/groute_db.sha $(STAMPS)/route.sha
-	ROUTE_STEP=detailed $(call run_stage,route,$(GROUTE),$@,$(SDC_FUNC))
+	ROUTE_STEP=detailed $(call run_stage,route,$(GROUTE),$@,$(SDC_MODES))
 	grep '^route:' $(basename $@).log
 	cat $(basename $@).timing.txt
 

@@ -134,7 +134,7 @@ proc tied {net} {
 }
 
 # Constraints that name nothing stop the flow: the object queries fail where they find nothing
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
     foreach query {get_ports get_pins get_cells get_nets get_clocks} {
         if {[info commands ::flow_$query] eq ""} {
             rename ::$query ::flow_$query
@@ -145,10 +145,57 @@ proc read_constraints {sdc} {
             } $query]
         }
     }
-    read_sdc $sdc
+    if {$mode eq ""} {
+        read_sdc $sdc
+    } else {
+        read_sdc -mode $mode $sdc
+    }
     foreach query {get_ports get_pins get_cells get_nets get_clocks} {
         rename ::$query {}
         rename ::flow_$query ::$query
+    }
+}
+
+# Modes from the constraint files' names (bindura_shift.sdc is mode shift), each timed at the slow and
+# fast corners as the scenes MODE_slow and MODE_fast. A mode read before is only read again.
+proc read_modes {files} {
+    set modes {}
+    foreach file $files {
+        set mode [lindex [split [file rootname [file tail $file]] _] end]
+        read_constraints $file $mode
+        lappend modes $mode
+    }
+    foreach mode $modes {
+        if {$mode in $::scene_modes} continue
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+        lappend ::scene_modes $mode
+    }
+    foreach mode $modes {
+        set_mode $mode
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+    }
+    set_mode [lindex $::scene_modes 0]
+}
+set ::scene_modes {}
+
+# Both corners' views, for timing by scenes
+proc read_corner_views {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty $lib }
+    foreach lib $::fast_libs { read_liberty $lib }
+}
+
+# Worst setup and hold slack of every scene, one line each
+proc report_scenes {file} {
+    foreach mode $::scene_modes {
+        foreach corner {slow fast} {
+            set scene ${mode}_$corner
+            puts $file [format "%-14s setup WNS %8.3f TNS %10.3f   hold WNS %8.3f TNS %10.3f" $scene \
+                [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] \
+                [worst_slack -scene $scene -min] [total_negative_slack -scene $scene -min]]
+        }
     }
 }
 
@@ -292,4 +339,83 @@ proc flop_roles {flops} {
         dict set first_stages $inst $first
     }
     return [list $branches $edges $first_stages]
+}
+
+# Registers at the ports: flops whose data pin an input pad reaches, or whose output reaches an output
+# pad, through buffers, delay cells, inverters and the functional input of a multiplexer
+proc port_registers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_IOPadIn $master]} {
+            set waiting [list [[$inst findITerm p2c] getNet]]
+            while {[llength $waiting]} {
+                set waiting [lassign $waiting net]
+                if {$net eq "NULL"} continue
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    set load_master [[$load getMaster] getName]
+                    if {[regexp {^sg13g2_(buf|dlygate|inv)} $load_master]} {
+                        foreach out [$load getITerms] {
+                            if {[$out isOutputSignal]} { lappend waiting [$out getNet] }
+                        }
+                    } elseif {[regexp {^sg13g2_s?dfr} $load_master] && [[$iterm getMTerm] getName] eq "D"} {
+                        dict set found [string map {\\ {}} [$load getName]] 1
+                    }
+                }
+            }
+        } elseif {[regexp {^sg13g2_IOPadOut} $master]} {
+            set net [[$inst findITerm c2p] getNet]
+            while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+                set source [$driver getInst]
+                set source_master [[$source getMaster] getName]
+                if {[regexp {^sg13g2_(buf|dlygate|inv)} $source_master]} {
+                    set net [[$source findITerm A] getNet]
+                } elseif {[string match sg13g2_mux2_* $source_master]} {
+                    set net [[$source findITerm A0] getNet]
+                } else {
+                    if {[regexp {^sg13g2_s?dfr} $source_master]} { dict set found [string map {\\ {}} [$source getName]] 1 }
+                    break
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Clock arrival at the port registers of each clock against its mean over all registers of that
+# clock, as the port budgets count it; a falling-edge register's arrival is taken from its edge
+proc report_port_skew {file} {
+    set ports {}
+    foreach name [port_registers] { dict set ports $name 1 }
+    set latencies {}
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        set period [get_property $clocks period]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        if {$arrival >= $period / 2.0 - 0.001} { set arrival [expr {$arrival - $period / 2.0}] }
+        dict lappend latencies [get_name $clocks] [list $arrival [get_name [get_property $pin instance]]]
+    }
+    dict for {clock entries} $latencies {
+        set total 0.0
+        foreach entry $entries { set total [expr {$total + [lindex $entry 0]}] }
+        set mean [expr {$total / [llength $entries]}]
+        set worst 0.0
+        set worst_name none
+        set count 0
+        foreach entry $entries {
+            lassign $entry arrival name
+            if {![dict exists $ports [string map {\\ {}} $name]]} continue
+            incr count
+            if {abs($arrival - $mean) > abs($worst)} {
+                set worst [expr {$arrival - $mean}]
+                set worst_name $name
+            }
+        }
+        puts $file [format "port skew %-10s %5d registers, mean %.3f ns, %3d at ports, worst %+.3f ns at %s" \
+            $clock [llength $entries] $mean $count $worst $worst_name]
+    }
 }

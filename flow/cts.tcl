@@ -3,14 +3,10 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 
-# Views at both corners
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-define_corners slow fast
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
+# Views at both corners; the trees are built in functional mode alone
+read_corner_views
 read_db $::env(STAGE_IN)
-read_constraints $::env(STAGE_SDC)
+read_modes [lindex $::env(STAGE_SDC) 0]
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
@@ -118,6 +114,13 @@ set extra_args [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARG
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size {*}$extra_args
 
+# Copies of a multiplexer that the builder makes have no core_clk input either
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A1]
+    if {[$input getNet] eq "NULL" && $input ni $test_inputs} { lappend test_inputs $input }
+}
+
 lassign [[lindex $trunk end] getLocation] tap_x tap_y
 foreach iterm $test_inputs {
     $iterm connect $tap
@@ -132,7 +135,8 @@ puts "cts: [llength $test_inputs] test clock inputs fed from the tap"
 
 # Early clock for the registers behind early_clock_outputs
 # The tree delays the inverted branch to match the rest of its clock, which the output budget cannot
-# spare. The inverter on the register's clock path is moved up to the root net of its tree.
+# spare. The inverter on the register's clock path is moved up to the root net of its tree, which
+# lies behind the functional input of the test clock multiplexer.
 foreach port $early_clock_outputs {
     set flop [net_driver [[[$block findInst u_pad_$port] findITerm c2p] getNet]]
     set net [[$flop findITerm CLK] getNet]
@@ -142,6 +146,9 @@ foreach port $early_clock_outputs {
         set master_name [[$inst getMaster] getName]
         if {[string match sg13g2_inv_* $master_name] && $inverter eq "NULL"} {
             set inverter $inst
+        } elseif {[string match sg13g2_mux2_* $master_name]} {
+            set net [[$inst findITerm A0] getNet]
+            continue
         } elseif {![string match sg13g2_buf_* $master_name]} {
             break
         }
@@ -158,13 +165,97 @@ foreach port $early_clock_outputs {
     puts "cts: $port launches from [$flop getName], whose clock inverter now hangs on [$net getName]"
 }
 
+# Falling-edge branches
+# The builder balances the branch behind a lane's clock inverter only coarsely against the rest of its
+# clock, and that branch's registers sit at the ports, whose budgets count from the clock's mean
+# arrival. Each inverter is tried on every net from its input back to the pad, in every size, and
+# the choice that brings its registers nearest the mean of the whole clock stays.
+set ::clock_tree_built 1
+read_modes [lindex $::env(STAGE_SDC) 0]
+source $platform/setRC.tcl
+set clock_pins {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1} { dict lappend clock_pins [get_name $clocks] $pin }
+}
+proc mean_latency {pins period} {
+    set total 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival >= $period / 2.0 - 0.001} { set arrival [expr {$arrival - $period / 2.0}] }
+        set total [expr {$total + $arrival}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+proc branch_clock_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend found {*}[branch_clock_pins [[$inst findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found [sta::db_to_sta_pin $iterm]
+        }
+    }
+    return $found
+}
+foreach inst [$block getInsts] {
+    set wanted 0
+    foreach pattern $balanced_inverters {
+        if {[string match */$pattern/* [string map {\\ {}} [$inst getName]]]} { set wanted 1 }
+    }
+    if {!$wanted} continue
+    set input [$inst findITerm A]
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins {*}[branch_clock_pins [[[$iterm getInst] findITerm X] getNet]] }
+    }
+    set clock [get_property [lindex $pins 0] clocks]
+    set period [get_property $clock period]
+    set clock_name [get_name $clock]
+
+    set candidates {}
+    set net [$input getNet]
+    while {$net ne "NULL"} {
+        lappend candidates $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+
+    set best {}
+    foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        foreach size $clock_inverters {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set offset [expr {[mean_latency $pins $period] - [mean_latency [dict get $clock_pins $clock_name] $period]}]
+            if {![llength $best] || abs($offset) < abs([lindex $best 0])} { set best [list $offset $net $size] }
+        }
+    }
+    lassign $best offset net size
+    $input disconnect
+    $input connect $net
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    set_dont_touch [$inst getName]
+    puts [format "cts: %s branch of %d registers at %+.3f ns from the mean of %s, %s on %s" \
+        [$inst getName] [llength $pins] $offset $clock_name $size [$net getName]]
+}
+
 detailed_placement
 report_cts -out_file $report.cts.txt
 
-# Constraints again with the tree in place: port budgets now count from the clocks' arrivals
+estimate_parasitics -placement
+set file [open $report.port_skew.txt w]
+report_port_skew $file
+close $file
+
+# Constraints again with the tree in place, now in every mode: port budgets count from the clocks'
+# arrivals, and the test modes are repaired together with the functional one
 set ::clock_tree_built 1
-read_constraints $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
+read_modes $::env(STAGE_SDC)
 
 # Setup, then hold; the hold buffers are the cells that the hold repair adds
 repair_timing -setup -setup_margin $setup_margin
@@ -195,10 +286,11 @@ puts [format "cts: hold buffers %d, %.0f um2, %.2f%% of cell area %.0f um2" \
 # Reports at each corner: slack by clock, the worst paths, latency and skew
 estimate_parasitics -placement
 set file [open $report.timing.txt w]
+report_scenes $file
 foreach corner {slow fast} {
     set slacks {}
     foreach side {max min} {
-        foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+        foreach path [find_timing_paths -scenes func_$corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
             set clock [get_property $path endpoint_clock]
             if {$clock eq ""} continue
             dict lappend slacks "[get_name $clock] $side" [get_property $path slack]
@@ -215,10 +307,14 @@ foreach corner {slow fast} {
         }
         puts $file [format "%-5s %-10s setup WNS %8.3f TNS %10.3f   hold WNS %8.3f TNS %10.3f" $corner [get_name $clock] {*}$figures]
     }
-    report_checks -corner $corner -path_delay max -group_path_count 3 > $report.setup_$corner.txt
-    report_checks -corner $corner -path_delay min -group_path_count 3 > $report.hold_$corner.txt
-    report_clock_latency -corner $corner -digits 3 > $report.latency_$corner.txt
-    report_clock_skew -corner $corner -digits 3 > $report.skew_$corner.txt
+    report_checks -scenes func_$corner -path_delay max -group_path_count 3 > $report.setup_$corner.txt
+    report_checks -scenes func_$corner -path_delay min -group_path_count 3 > $report.hold_$corner.txt
+    report_clock_latency -scenes func_$corner -digits 3 > $report.latency_$corner.txt
+    report_clock_skew -scenes func_$corner -digits 3 > $report.skew_$corner.txt
+}
+foreach mode {shift capture} {
+    report_checks -scenes ${mode}_slow -path_delay max -group_path_count 3 > $report.setup_$mode.txt
+    report_checks -scenes ${mode}_fast -path_delay min -group_path_count 3 > $report.hold_$mode.txt
 }
 close $file
 

@@ -4,16 +4,11 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 
-# Views at both corners
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-define_corners slow fast
-foreach lib $slow_libs { read_liberty -corner slow $lib }
-foreach lib $fast_libs { read_liberty -corner fast $lib }
+# Views at both corners, and every mode; repairs work on all of them at once
+read_corner_views
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_constraints $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
+read_modes $::env(STAGE_SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -30,10 +25,11 @@ set step $::env(ROUTE_STEP)
 # Slack by clock at each corner, and the worst paths
 proc report_slack {report} {
     set file [open $report.timing.txt w]
+    report_scenes $file
     foreach corner {slow fast} {
         set slacks {}
         foreach side {max min} {
-            foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+            foreach path [find_timing_paths -scenes func_$corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
                 set clock [get_property $path endpoint_clock]
                 if {$clock eq ""} continue
                 dict lappend slacks "[get_name $clock] $side" [get_property $path slack]
@@ -51,10 +47,14 @@ proc report_slack {report} {
             puts $file [format "%-5s %-10s setup WNS %8.3f TNS %10.3f   hold WNS %8.3f TNS %10.3f" \
                 $corner [get_name $clock] {*}$figures]
         }
-        report_checks -corner $corner -path_delay max -group_path_count 3 > $report.setup_$corner.txt
-        report_checks -corner $corner -path_delay min -group_path_count 3 > $report.hold_$corner.txt
-        report_clock_latency -corner $corner -digits 3 > $report.latency_$corner.txt
-        report_clock_skew -corner $corner -digits 3 > $report.skew_$corner.txt
+        report_checks -scenes func_$corner -path_delay max -group_path_count 3 > $report.setup_$corner.txt
+        report_checks -scenes func_$corner -path_delay min -group_path_count 3 > $report.hold_$corner.txt
+        report_clock_latency -scenes func_$corner -digits 3 > $report.latency_$corner.txt
+        report_clock_skew -scenes func_$corner -digits 3 > $report.skew_$corner.txt
+    }
+    foreach mode {shift capture} {
+        report_checks -scenes ${mode}_slow -path_delay max -group_path_count 3 > $report.setup_$mode.txt
+        report_checks -scenes ${mode}_fast -path_delay min -group_path_count 3 > $report.hold_$mode.txt
     }
     close $file
 }

@@ -141,6 +141,13 @@ set clock_cluster_size 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # SPI_MISO launches on the falling edge, and its budget leaves no room for a balanced inverted branch
 set early_clock_outputs {SPI_MISO}
+# The falling-edge branches of these lane clocks are balanced by the place and size of their inverter
+set balanced_inverters {u_ref_clk_invert u_hi_clk_invert}
+set clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+# The falling-edge branches of the lane clocks are balanced against the rest of their clock by the
+# place and size of their inverter
+set balanced_inverters {u_ref_clk_invert u_hi_clk_invert}
+set clock_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
 # Timing repair after the tree
 set setup_margin 0.1
