@@ -90,6 +90,22 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 place_bondpad -bond $bond_pad u_pad_* -offset [list 5.0 -70.0]
+
+# Ports on the bond pads' Metal5
+# A bond pad carries its port on every layer from Metal2 up. The port is drawn on Metal5, the top
+# signal layer, since no signal may lie above it.
+set port_layer [[ord::get_db_tech] findLayer [lindex $signal_layers end]]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] <= [$port_layer getRoutingLevel]} continue
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $port_layer {*}$rect
+        }
+    }
+}
 remove_io_rows
 
 # The notch, kept for the monitor

@@ -1,4 +1,4 @@
-# Insertion delay and skew of every clock from its pad, at the slow corner
+# Insertion delay and skew of every clock from its pad, at one corner (CORNER: slow, typ or fast)
 
 set flow [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow/settings.tcl
@@ -7,9 +7,18 @@ source $flow/common.tcl
 set insertion_limit 3.5
 set skew_limit 0.6
 
+# Views of the corner
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_names {slow "slow corner (1.08 V, 125 C)" typ "typical corner (1.20 V, 25 C)" fast "fast corner (1.32 V, -40 C)"}
+if {![dict exists $corner_names $corner]} { error "clock insertion: no corner $corner" }
+set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+foreach size $sram_sizes {
+    lappend typ_libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
+}
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
+foreach lib [set ${corner}_libs] { read_liberty $lib }
 read_def $::env(STAGE_IN)
 
 # The constraints as the timing after the tree reads them
@@ -86,7 +95,7 @@ proc out {line} {
     puts $::report $line
 }
 
-out "Clock insertion delay and skew, slow corner (1.08 V, 125 C), late arrivals with the constraints' derates"
+out "Clock insertion delay and skew, [dict get $corner_names $corner], late arrivals with the constraints' derates"
 out "Layout: $::env(STAGE_IN)"
 out "Parasitics: $parasitics"
 out ""

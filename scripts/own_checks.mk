@@ -26,7 +26,7 @@ SCAN_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -O1 --
 .PHONY: own-checks own-checks-bad xcheck scan-shift hold-area clock-insertion \
     xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad
 
-own-checks: xcheck scan-shift hold-area clock-insertion
+own-checks: xcheck scan-shift hold-area clock-insertion check-floorplan
 
 # A bad input passes only when its check fails with the expected line: $(call expected_failure,check,log,pattern),
 # with the check's exit status in the shell variable status
@@ -100,12 +100,20 @@ hold-area-bad: $(DPLACE) scripts/hold_buffer_area.tcl tests/cases/hold_buffers_b
 	$(call expected_failure,hold-area,$(OWN)/hold/hold_area_bad.log,^FAIL hold buffer area)
 
 # Insertion delay and skew per clock, with each SRAM named
+# At each corner; the typical and fast runs read the wires that the slow run extracted
 clock-insertion: $(TREE_DB) scripts/clock_insertion.tcl $(SDC_READ)
 	@mkdir -p $(OWN)/clock
-	@rm -f $(OWN)/clock/insertion.txt
-	STAGE_IN=$(TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(TREE_SPEF) REPORT=$(OWN)/clock/insertion.txt \
+	@rm -f $(OWN)/clock/insertion*.txt $(OWN)/clock/insertion.spef
+	STAGE_IN=$(TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(TREE_SPEF) REPORT=$(OWN)/clock/insertion.txt CORNER=slow \
 	    $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion.log 2>&1; status=$$?; \
-	cat $(OWN)/clock/insertion.txt 2>/dev/null || tail -20 $(OWN)/clock/insertion.log; exit $$status
+	cat $(OWN)/clock/insertion.txt 2>/dev/null || tail -20 $(OWN)/clock/insertion.log; test $$status -eq 0
+	spef=$(TREE_SPEF); test -n "$$spef" || spef=$(OWN)/clock/insertion.spef; \
+	for corner in typ fast; do \
+	    STAGE_IN=$(TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$$spef REPORT=$(OWN)/clock/insertion_$$corner.txt CORNER=$$corner \
+	        $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion_$$corner.log 2>&1; status=$$?; \
+	    cat $(OWN)/clock/insertion_$$corner.txt 2>/dev/null || tail -20 $(OWN)/clock/insertion_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
 
 # The placed design has no tree yet, so its clocks must fail both core_clk targets
 clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl $(SDC_READ)
@@ -115,5 +123,5 @@ clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl $(SDC_READ)
 	$(call expected_failure,clock-insertion insertion,$(OWN)/clock/insertion_placed.log,^FAIL core_clk insertion); \
 	$(call expected_failure,clock-insertion skew,$(OWN)/clock/insertion_placed.log,^FAIL core_clk skew)
 
-own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad
+own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-floorplan-bad
 	@echo "own-checks-bad: every check failed on its bad input"
