@@ -96,7 +96,8 @@ puts "cts: trunk of [llength $trunk] $trunk_buffer over [format %.0f $length] um
 # Test clock multiplexers
 # Their core_clk inputs come off the tap while the trees are built. Left on, they make the tree builder
 # balance the refclk, rx_clk, hi_clk and spi_sclk trees against core_clk, which slows the pad-clocked
-# lanes by about a nanosecond. Each input is fed again afterwards by a buffer halfway from the tap.
+# lanes by about a nanosecond. They are fed again afterwards from one buffer at the tap, so that the
+# tap keeps within the fanout limit, and each through a buffer of its own halfway there.
 set test_inputs {}
 foreach iterm [$tap getITerms] {
     set inst [$iterm getInst]
@@ -122,8 +123,16 @@ foreach inst [$block getInsts] {
 }
 
 lassign [[lindex $trunk end] getLocation] tap_x tap_y
+set test_pins {}
 foreach iterm $test_inputs {
     $iterm connect $tap
+    lappend test_pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/A1"]
+}
+set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $test_pins \
+    -location [list [expr {$tap_x / double($micron)}] [expr {$tap_y / double($micron)}]] \
+    -buffer_name test_clock_root -net_name test_clock_root]
+set_dont_touch [get_name $buffer]
+foreach iterm $test_inputs {
     lassign [$iterm getAvgXY] found x y
     set pin "[string map {\\ {}} [[$iterm getInst] getName]]/A1"
     set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $pin] \
@@ -131,7 +140,7 @@ foreach iterm $test_inputs {
         -buffer_name test_clock -net_name test_clock]
     set_dont_touch [get_name $buffer]
 }
-puts "cts: [llength $test_inputs] test clock inputs fed from the tap"
+puts "cts: [llength $test_inputs] test clock inputs fed from one buffer at the tap"
 
 # Early clock for the registers behind early_clock_outputs
 # The tree delays the inverted branch to match the rest of its clock, which the output budget cannot
