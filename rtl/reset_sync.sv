@@ -19,7 +19,15 @@ module reset_sync (
     end
   end
 
-  // Scan needs every asynchronous reset controllable from RESET_N
-  assign rst_n_out = test_mode ? rst_n_in : release_q;
+  // Test bypass on a kit multiplexer
+  // Scan needs every asynchronous reset controllable from RESET_N. As a plain assignment, synthesis
+  // merged the bypass into the reset logic behind it, so that RESET_N reached thousands of reset pins
+  // past the synchronizer in functional mode as well, if only through gates that TEST_MODE holds.
+  sg13g2_mux2_1 u_bypass (
+    .A0(release_q),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule
