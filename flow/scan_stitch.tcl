@@ -1,8 +1,8 @@
 # Scan stitching by location, after global placement
 # Chain i runs from the HI_DATA[i] pad to the scan input of the HO_DATA[i] multiplexer. Flops are taken
 # in a serpentine over the core and cut into equal chains. Inside a chain the flops go by clock branch,
-# falling-edge flops last, with a lockup latch wherever the branch changes. No chain ends on the first
-# stage of a synchronizer.
+# falling-edge flops last, with a lockup latch wherever the branch changes. Neither a chain nor a
+# branch ends on the first stage of a synchronizer.
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
@@ -57,18 +57,17 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     }
     set keys [lmap entry [lsort -index 0 $keys] { lindex $entry 1 }]
 
+    # First stages at the front of each group, so that a group ends on a plain flop: a synchronizer's
+    # first stage must feed its second stage alone, never a lockup latch or the chain's output
     set chain {}
-    foreach key [lrange $keys 0 end-1] {
-        lappend chain {*}[dict get $groups $key]
+    foreach key $keys {
+        set early {}
+        set late {}
+        foreach inst [dict get $groups $key] {
+            if {$first_stage($inst)} { lappend early $inst } else { lappend late $inst }
+        }
+        lappend chain {*}$early {*}$late
     }
-
-    # First stages at the front of the last group, so the chain ends on a plain flop
-    set early {}
-    set late {}
-    foreach inst [dict get $groups [lindex $keys end]] {
-        if {$first_stage($inst)} { lappend early $inst } else { lappend late $inst }
-    }
-    lappend chain {*}$early {*}$late
     if {$first_stage([lindex $chain end])} { error "scan: chain $c can only end on a synchronizer's first stage" }
     lappend chains $chain
 }
@@ -140,13 +139,19 @@ proc place_near {inst a b} {
 set latch_master [$db findMaster $lockup_cell]
 set tie_master [$db findMaster $tie_high_cell]
 set latches 0
+set first_stage_steps 0
 set lengths {}
 set c 0
 foreach chain $chains {
     set previous_net [pad_net u_pad_HI_DATA_$c p2c]
     set previous NULL
     foreach inst $chain {
-        if {$previous ne "NULL" && $branch($previous) ne $branch($inst) && $falling($previous) == $falling($inst)} {
+        # After a synchronizer's first stage no latch goes in, since that stage must feed nothing but its
+        # second stage and a scan input. The step's hold in shift mode is left to hold repair.
+        set step [expr {$previous ne "NULL" && $branch($previous) ne $branch($inst) && $falling($previous) == $falling($inst)}]
+        if {$step && $first_stage($previous)} {
+            incr first_stage_steps
+        } elseif {$step} {
             # Lockup latch, open while the launching flop's clock is low
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_${c}_$latches"]
             set tie [odb::dbInst_create $block $tie_master "scan_lockup_${c}_${latches}_tie"]
@@ -174,6 +179,7 @@ foreach chain $chains {
     incr c
 }
 puts "scan stitch: [llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $latches lockup latches"
+puts "scan stitch: $first_stage_steps steps between clock branches after a synchronizer's first stage, without a latch"
 
 connect_supplies
 write_stage $::env(STAGE_OUT)

@@ -268,16 +268,27 @@ if {$unchained} { lappend chain_problems "$unchained scan flops in no chain" }
 rule scan_chains [expr {![llength $chain_problems]}] \
     "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops [join [lrange $chain_problems 0 3] {, }]"
 
-# Lockup latches where the clock branch changes along a chain
+# Lockup latches where the clock branch changes along a chain, except after a synchronizer's first
+# stage, which must feed nothing but its second stage and a scan input
 set missing 0
+set after_first_stage 0
 foreach inst $flops {
     set source [[$inst findITerm SCD] getNet]
     if {$source eq "NULL"} continue
     set driver [net_driver $source]
     if {$driver eq "NULL" || ![dict exists $branches $driver]} continue
-    if {[dict get $branches $driver] ne [dict get $branches $inst] && [dict get $edges $driver] == [dict get $edges $inst]} { incr missing }
+    if {[dict get $branches $driver] ne [dict get $branches $inst] && [dict get $edges $driver] == [dict get $edges $inst]} {
+        if {[dict get $first_stages $driver]} { incr after_first_stage } else { incr missing }
+    }
 }
-rule scan_lockups [expr {!$missing}] "$missing steps between clock branches without a lockup latch"
+set lockup_first_stages 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lockup_cell} continue
+    set driver [net_driver [[$inst findITerm D] getNet]]
+    if {$driver ne "NULL" && [dict exists $first_stages $driver] && [dict get $first_stages $driver]} { incr lockup_first_stages }
+}
+rule scan_lockups [expr {!$missing && !$lockup_first_stages}] \
+    "$missing steps between clock branches without a lockup latch, $lockup_first_stages lockup latches fed by a synchronizer's first stage ($after_first_stage steps after a first stage go without one)"
 
 # Routing layers: signals on Metal1 to Metal5, the top metals for the grid
 lassign $signal_layers bottom top
