@@ -3,19 +3,22 @@
 CTS := $(FLOW)/7_cts.odb
 GROUTE := $(FLOW)/8_groute.odb
 ROUTE := $(FLOW)/9_route.odb
+ECO := $(FLOW)/10_eco.odb
 FINAL := $(FLOW)/final.odb
 FINAL_DEF := $(FLOW)/final.def
 FINAL_GDS := $(FLOW)/final.gds
 GROUTE_PICTURE := $(FLOW)/groute.png
 PYTHON_EXE ?= python3
 
-.PHONY: cts groute route finish gds
+.PHONY: cts groute route eco finish gds
 
 $(eval $(call stamp,cts,flow/cts.tcl $(LAYOUT_COMMON) $(SDC_MODES_READ)))
 $(eval $(call stamp,cts_db,$(CTS)))
 $(eval $(call stamp,route,flow/route.tcl $(LAYOUT_COMMON) $(SDC_MODES_READ)))
 $(eval $(call stamp,groute_db,$(GROUTE) $(basename $(GROUTE)).guide))
 $(eval $(call stamp,route_db,$(ROUTE)))
+$(eval $(call stamp,eco,flow/eco.tcl $(LAYOUT_COMMON) $(SDC_MODES_READ)))
+$(eval $(call stamp,eco_db,$(ECO)))
 $(eval $(call stamp,finish,flow/finish.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,final_db,$(FINAL)))
 $(eval $(call stamp,gds,flow/gds.py flow/settings.tcl))
@@ -48,10 +51,17 @@ $(ROUTE): $(STAMPS)/groute_db.sha $(STAMPS)/route.sha
 	grep '^route:' $(basename $@).log
 	cat $(basename $@).timing.txt
 
+# ECO on the routed database: repair of what misses on extracted wires, in every mode
+eco: $(ECO)
+$(ECO): $(STAMPS)/route_db.sha $(STAMPS)/eco.sha
+	$(call run_stage,eco,$(ROUTE),$@,$(SDC_MODES))
+	grep '^eco:' $(basename $@).log
+	cat $(basename $@).timing.txt
+
 # Fill cells, the final database and the DEF that sign-off reads
 finish: $(FINAL)
-$(FINAL): $(STAMPS)/route_db.sha $(STAMPS)/finish.sha
-	$(call run_stage,finish,$(ROUTE),$@,)
+$(FINAL): $(STAMPS)/eco_db.sha $(STAMPS)/finish.sha
+	$(call run_stage,finish,$(ECO),$@,)
 
 $(FINAL_DEF): $(FINAL)
 

@@ -1,5 +1,6 @@
 # Routing on Metal1 to Metal5, in two steps (ROUTE_STEP): global, with timing and antenna repair, and detailed
 # The global step leaves its overflow, timing and guides to be judged before the detailed step starts.
+# Repair on the extracted wires of the routed database is the ECO stage that follows.
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
@@ -21,43 +22,6 @@ set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set report [file rootname $::env(STAGE_OUT)]
 set step $::env(ROUTE_STEP)
-
-# Slack by clock at each corner, and the worst paths
-proc report_slack {report} {
-    set file [open $report.timing.txt w]
-    report_scenes $file
-    foreach corner {slow fast} {
-        set slacks {}
-        foreach side {max min} {
-            foreach path [find_timing_paths -scenes func_$corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
-                set clock [get_property $path endpoint_clock]
-                if {$clock eq ""} continue
-                dict lappend slacks "[get_name $clock] $side" [get_property $path slack]
-            }
-        }
-        foreach clock [all_clocks] {
-            set figures {}
-            foreach side {max min} {
-                set key "[get_name $clock] $side"
-                set values [expr {[dict exists $slacks $key] ? [dict get $slacks $key] : {}}]
-                set total 0.0
-                foreach value $values { if {$value < 0} { set total [expr {$total + $value}] } }
-                lappend figures [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : 0.0}] $total
-            }
-            puts $file [format "%-5s %-10s setup WNS %8.3f TNS %10.3f   hold WNS %8.3f TNS %10.3f" \
-                $corner [get_name $clock] {*}$figures]
-        }
-        report_checks -scenes func_$corner -path_delay max -group_path_count 3 > $report.setup_$corner.txt
-        report_checks -scenes func_$corner -path_delay min -group_path_count 3 > $report.hold_$corner.txt
-        report_clock_latency -scenes func_$corner -digits 3 > $report.latency_$corner.txt
-        report_clock_skew -scenes func_$corner -digits 3 > $report.skew_$corner.txt
-    }
-    foreach mode {shift capture} {
-        report_checks -scenes ${mode}_slow -path_delay max -group_path_count 3 > $report.setup_$mode.txt
-        report_checks -scenes ${mode}_fast -path_delay min -group_path_count 3 > $report.hold_$mode.txt
-    }
-    close $file
-}
 
 if {$step eq "global"} {
     # SRAM antennas
@@ -123,21 +87,7 @@ if {$step eq "global"} {
         puts "route: $antennas antenna violations after the repair"
     }
 
-    # Repair on extracted wires: the nets that it changes are routed again
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $report.spef
-    read_spef $report.spef
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $report.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers end]
     connect_supplies
-    check_placement -verbose
-    set antennas [check_antennas -report_file $report.antenna.txt]
-    puts "route: $antennas antenna violations at the end"
 }
 
 write_stage $::env(STAGE_OUT)
@@ -149,18 +99,5 @@ if {$step ne "global"} {
     read_spef $report.spef
     report_slack $report
 
-    # Spread of core_clk's rising edge over its flops and SRAM clock pins at the slow corner, without derates
-    set_timing_derate -early 1.0 -cell_delay
-    set_timing_derate -late 1.0 -cell_delay
-    set_timing_derate -early 1.0 -net_delay
-    set_timing_derate -late 1.0 -net_delay
-    set arrivals {}
-    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-        if {[get_name [get_property $pin clocks]] ne "core_clk"} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival < 5.0} { lappend arrivals [list $arrival [get_full_name $pin]] }
-    }
-    set arrivals [lsort -real -index 0 $arrivals]
-    puts [format "route: core_clk at %d pins from %.3f ns (%s) to %.3f ns (%s), spread %.3f ns" [llength $arrivals] \
-        {*}[lindex $arrivals 0] {*}[lindex $arrivals end] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+    report_core_clk_spread route
 }

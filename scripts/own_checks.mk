@@ -5,7 +5,7 @@ OWN_THREADS ?= 4
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 
 # The routed layout, after the clock tree and hold repair, and its parasitics if extracted
-TREE_DB ?= $(FLOW)/9_route.odb
+TREE_DB ?= $(FLOW)/10_eco.odb
 TREE_DEF = $(basename $(TREE_DB)).def
 TREE_SPEF ?=
 
