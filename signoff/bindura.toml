@@ -1,5 +1,5 @@
 # Bindura-SRIO, signed off flat as one level
-include = "signoff/bindura.limits.toml"
+include = ["signoff/bindura.limits.toml", "signoff/bindura.crossings.toml"]
 design = "design.json"
 patience = 4
 
