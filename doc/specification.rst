@@ -945,8 +945,36 @@ and the die side is max(2560 um, C + 710 um), where C is the smallest side
 with A_cells / A_free(C) <= 0.52. The eight SRAMs with halos take about
 1.044 mm^2, and at C = 1850 um the free L area is 2.852 - 1.044 = 1.808 mm^2.
 The pad ring therefore sets the die as long as the cell area at RTL freeze is
-at most 0.52 x 1.808 = 0.940 mm^2. The figure follows at freeze, and the
-placed cell area and the resulting die are recorded with the runs.
+at most 0.52 x 1.808 = 0.940 mm^2.
+
+At RTL freeze the synthesized netlist holds 0.823 mm^2 of standard cells
+(floorplan stage). The SRAMs sit on the core's edges, so only the parts of
+their halos inside the core box count, 0.971 mm^2 with the SRAMs. For 52%
+the free L area must be 0.823 / 0.52 = 1.582 mm^2, which a core box of about
+1750 um gives, for a die of 2460 um. The pad ring needs more: 24 pads of
+80 um a side, the gaps that the kit's supply pads need beside their
+neighbours, and 2 x (140 + 180) um of ring, bond pad and seal ring space come
+to 2590 um. The die is therefore set by the pad ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 2590 x 2590 um, (0, 0) to (2590, 2590), 6,708,100 um^2
+   * - core box
+     - 1879.68 x 1878.66 um
+   * - notch
+     - from (1295.04, 1606.50) to the core box's north-east corner
+   * - free L area
+     - 1,981,864 um^2
+   * - utilization after placement with scan
+     - 43.1%
+
+The free area and the utilization come from the floorplan check on the placed
+layout, the die figures from the floorplan stage.
 
 Clock distribution and hold
 ---------------------------
@@ -1095,8 +1123,20 @@ configuration ``signoff/bindura.toml``, which includes the locked limits in
 the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 project's scripts add a scan shift simulation through each chain, a
 short four-state simulation in which no control output is unknown after
-reset, the insertion and skew report, the hold buffer area and the
-floorplan check. CI runs the lock, design and bench checks, the flow through
-global placement with the floorplan check, an equivalence check of the last
-netlist against the RTL, and the early sign-off check. ``make signoff``
-rebuilds everything from a clean checkout and runs the rest.
+reset, the insertion and skew report at each corner, the hold buffer area
+and the floorplan and utilization check. CI runs the lock, design, bench,
+coverage and mutant checks, the flow through detailed placement with the
+floorplan check, an equivalence check of the placed netlist against the RTL,
+and the early sign-off check. ``make signoff`` rebuilds everything from a
+clean checkout and runs the rest.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The last changes
+before it came from the first whole sign-off runs: the lanes' falling-edge
+flops got clocks of their own, which are core_clk in test mode (test-mode
+setup, recovery and output budgets), and the reset synchronizers' test bypass
+moved onto a kit multiplexer (crossings check). From here on each RTL change
+needs a reason from a sign-off report, a review finding or a failing test,
+and is listed here with it. There has been none so far.
