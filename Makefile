@@ -150,10 +150,13 @@ FORCE:
 # Clock tree, routing, fill and GDS
 -include flow/backend.mk
 
+# Hand-off views of the routed chip
+-include flow/views.mk
+
 # The project's own sign-off checks
 -include scripts/own_checks.mk
 
 # Sign-off from a clean checkout: the layout to GDS, the sign-off command, then the own checks
-signoff: gds
+signoff: gds views
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 	$(MAKE) own-checks own-checks-bad

@@ -293,6 +293,55 @@ bypassed, and RESET_N must stay high while shifting.
 The tester's share of each 40 ns scan period at the pins is 10% to 45%
 (4 ns to 18 ns), for inputs and outputs alike.
 
+Hand-off views
+--------------
+
+``make views`` writes the chip's views for integration into ``build/views/``
+from the final routed database, in about 20 seconds a session. Each corner's
+parasitics and timing model come from a session that holds only that
+corner's libraries, so that a fast view never carries slow clock-to-output
+times. ``make signoff`` builds them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - bindura.gds
+     - the chip with seal ring and fill (``make gds``, in ``build/flow/final.gds``)
+   * - bindura.lef
+     - abstract, 2590 um square, in which each signal pin is its bond pad
+       on Metal2 to TopMetal2 and the rest of the die is obstructed
+   * - bindura.v
+     - flat netlist with pad cells, SRAMs and antenna diodes, without fill,
+       pad fillers, corners and bond pads
+   * - bindura_func.sdc, bindura_shift.sdc, bindura_capture.sdc
+     - constraints of each mode as the layout reads them, with propagated
+       clocks
+   * - bindura_slow.spef, bindura_typ.spef, bindura_fast.spef
+     - parasitics of the netlist, with capacitance scaled by 1.12 at slow
+       and 0.88 at fast, as sign-off scales the kit's nominal rules
+   * - bindura_slow.lib, bindura_typ.lib, bindura_fast.lib
+     - timing model of the functional mode, one cell ``bindura``
+
+The netlist with a corner's SPEF, the kit's Liberty of that corner and a
+mode's constraints reproduces the sign-off timing closely. Compared on one
+layout, the worst slacks read this way were at most 0.17 ns worse than
+sign-off's in setup and 0.04 ns in hold. The nets between the pad cells and
+the ports carry no parasitics, because the 10 pF board load stands for
+everything beyond the pad cell.
+
+The timing models are written without the driving cells of the constraints,
+which would otherwise be counted into every arc, and without the checks on
+the scan data pins, which only matter in the test modes. Their setup and
+hold checks keep the 5% derates, while their delay arcs take the derates of
+the user's own constraints, so the user should set the same 5%. They agree
+with flat timing to within 30 ps at every port except HO_DATA and HO_FRAME,
+which read 0.1 to 0.2 ns worse because the model cannot credit the CORE_CLK
+path that they share with HO_CLK. The test modes have no model, so test
+timing uses the netlist with the shift and capture constraints.
+
 Known limits
 ------------
 

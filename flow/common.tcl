@@ -127,6 +127,19 @@ proc drop_if_unread {net} {
     odb::dbNet_destroy $net
 }
 
+# Clock buffers left without loads when a branch moves up the tree, from the net given upwards
+proc drop_unloaded_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} return
+        set input [[$driver findITerm A] getNet]
+        puts "drop: [$driver getName] drives nothing"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 # True of a net that a tie cell drives
 proc tied {net} {
     set driver [$net getFirstOutput]
@@ -472,4 +485,26 @@ proc report_core_clk_spread {stage} {
     set arrivals [lsort -real -index 0 $arrivals]
     puts [format "%s: core_clk at %d pins from %.3f ns (%s) to %.3f ns (%s), spread %.3f ns" $stage [llength $arrivals] \
         {*}[lindex $arrivals 0] {*}[lindex $arrivals end] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+}
+
+# Via resistance
+# The database keeps the cut resistances that the layout's estimates set (2 ohms for Via1 to Via4,
+# against 20 in the technology LEF), and the extraction rules have none, so the LEF's values are put
+# back before wires are extracted.
+proc restore_via_resistance {} {
+    set tech [ord::get_db_tech]
+    set file [open $::tech_lef]
+    set cut 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line all name]} {
+            set cut 0
+        } elseif {[regexp {^END\M} $line]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\M} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)} $line all ohms]} {
+            [$tech findLayer $name] setResistance $ohms
+        }
+    }
+    close $file
 }

@@ -168,8 +168,10 @@ foreach port $early_clock_outputs {
         continue
     }
     set input [$inverter findITerm A]
+    set old_net [$input getNet]
     $input disconnect
     $input connect $net
+    drop_unloaded_buffers $old_net
     set_dont_touch [$inverter getName]
     puts "cts: $port launches from [$flop getName], whose clock inverter now hangs on [$net getName]"
 }
@@ -209,13 +211,15 @@ proc branch_clock_pins {net} {
     }
     return $found
 }
+set inverters {}
 foreach inst [$block getInsts] {
-    set wanted 0
     foreach pattern $balanced_inverters {
-        if {[string match */$pattern/* [string map {\\ {}} [$inst getName]]]} { set wanted 1 }
+        if {[string match */$pattern/* [string map {\\ {}} [$inst getName]]]} { lappend inverters $inst }
     }
-    if {!$wanted} continue
+}
+foreach inst $inverters {
     set input [$inst findITerm A]
+    set first_net [$input getNet]
     set pins {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} { lappend pins {*}[branch_clock_pins [[[$iterm getInst] findITerm X] getNet]] }
@@ -248,6 +252,7 @@ foreach inst [$block getInsts] {
     $input disconnect
     $input connect $net
     $inst swapMaster [[ord::get_db] findMaster $size]
+    drop_unloaded_buffers $first_net
     set_dont_touch [$inst getName]
     puts [format "cts: %s branch of %d registers at %+.3f ns from the mean of %s, %s on %s" \
         [$inst getName] [llength $pins] $offset $clock_name $size [$net getName]]

@@ -18,6 +18,7 @@ foreach {layer share} $route_adjustments {
 set report [file rootname $::env(STAGE_OUT)]
 
 # Timing on the routed wires
+restore_via_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $report.before.spef
 read_spef $report.before.spef
@@ -51,6 +52,7 @@ if {$misses} {
 write_stage $::env(STAGE_OUT)
 
 # Timing after the ECO, on wires extracted again
+restore_via_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $report.spef
 read_spef $report.spef
