@@ -24,6 +24,7 @@ module bindura_tb;
   logic TEST_MODE = 0;
   logic HO_READY;
   logic [19:0] RX_DATA;
+  logic [19:0] partner_rx_data;
   logic [19:0] TX_DATA;
   logic TX_CLK;
   logic [15:0] HI_DATA;
@@ -64,8 +65,13 @@ module bindura_tb;
     .tx_clk (TX_CLK),
     .tx_data(TX_DATA),
     .rx_clk (RX_CLK),
-    .rx_data(RX_DATA)
+    .rx_data(partner_rx_data)
   );
+
+  // RX_DATA all zero is no valid code group, so the receiver cannot initialize while it is held
+  bit rx_line_quiet = 0;
+
+  assign RX_DATA = rx_line_quiet ? 20'd0 : partner_rx_data;
 
   host_input host_in (
     .hi_clk  (HI_CLK),
@@ -345,6 +351,8 @@ module bindura_tb;
     string key;
     if (p.length_error != 0 || p.header_length != 0 || p.malformed) begin
       count(CNT_FRAME_ERROR);
+      if (p.needs_response())
+        tag_busy[p.host_tag] = 0;
       return;
     end
     if (p.unpermitted)
@@ -1454,7 +1462,8 @@ module bindura_tb;
     if (partner_switch_stream && partner.send_queue.size() < 3)
       partner.send_queue.push_back(partner_request(SWRITE, 0, 8, switch_destination));
 
-  // Time-out, late response, response while the request waits for acceptance, parity, 256 IDs
+  // Time-out, late response, response while the request waits for acceptance, parity, dropped
+  // requests, 256 IDs
   task automatic test_transactions();
     packet p;
     int tids_seen;
@@ -1502,6 +1511,16 @@ module bindura_tb;
     partner.hold_acks = 0;
     #5us;
     partner_responds = 1;
+
+    // Requests whose HI_FRAME ends after or before the stated length are dropped once admitted, and
+    // their transaction IDs must come back for the check below
+    p = host_request(NWRITE_R, 0, 4, 1);
+    p.length_error = 2;
+    host_in.frame_queue.push_back(p);
+    p = host_request(NWRITE_R, 1, 4, 2);
+    p.length_error = -2;
+    host_in.frame_queue.push_back(p);
+    #3us;
 
     // Quarantines run out, then every one of the 256 IDs is taken at once
     #((2 * 4 + 4) * tick_ns());
@@ -1818,7 +1837,8 @@ module bindura_tb;
       count(CNT_FRAME_ERROR, 0, 2);
   endfunction
 
-  // Resets at their minimum length, alone and together, swept against a host word crossing
+  // Resets at their minimum length, alone and together, swept against a host word crossing, and
+  // RESET_N in test mode
   task automatic test_reset_min();
     watchdog_us = 900.0;
     chip_reset(320.0);
@@ -1896,6 +1916,112 @@ module bindura_tb;
     end
     drain(40.0);
     finish_checks();
+
+    // RESET_N in test mode, once after the traffic above and once after a short stream, so that
+    // the transmit crossing has been written to a different depth each time
+    test_mode_reset();
+    post_host_stream(3, 6);
+    #5us;
+    drain(20.0);
+    test_mode_reset();
+    post_host_stream(2, 6);
+    #4us;
+    drain(20.0);
+    finish_checks();
+  endtask
+
+  // TEST_MODE rises with the chip running, and RESET_N then pulses for 16 cycles of the 40 ns test
+  // clock. The reset synchronizers are bypassed in test mode, so the core leaves reset at the first
+  // core_clk edge after RESET_N rises and HO_CLK toggles there. RESET_N clears both sides of every
+  // crossing, so TX_DATA must restart with idle slots from negative running disparity. RX_DATA is
+  // held at 0 meanwhile, so the receiver never initializes and the bridge has nothing else to send.
+  task automatic test_mode_reset();
+    real functional_period_ns;
+    real quarter_ns;
+    logic [19:0] word;
+    logic [9:0] code;
+    logic [8:0] characters[4];
+    bit disparity;
+    int position;
+    int idle_slots;
+    bit bad;
+
+    functional_period_ns = core_period_ns;
+    model_on = 0;
+    partner.receive_enable = 0;
+    partner.traffic_enable = 0;
+    host_in.enable = 0;
+    host_out.enable = 0;
+    rx_line_quiet = 1;
+    TEST_MODE = 1;
+    core_period_ns = 40.0;
+    quarter_ns = core_period_ns / 4.0;
+    repeat (8) @(posedge CORE_CLK);
+
+    // Reset, released a quarter cycle after a rising edge
+    #(quarter_ns);
+    RESET_N = 0;
+    repeat (16) begin
+      @(posedge CORE_CLK);
+      #(quarter_ns);
+      if (TX_DATA !== 20'd0 || HO_CLK !== 1'b0 || HO_FRAME !== 1'b0)
+        fail($sformatf("test mode: TX_DATA %h, HO_CLK %b, HO_FRAME %b with RESET_N low", TX_DATA, HO_CLK, HO_FRAME));
+    end
+    RESET_N = 1;
+    @(posedge CORE_CLK);
+    #(quarter_ns);
+    if (HO_CLK !== 1'b1)
+      fail("test mode: HO_CLK did not rise at the first core_clk edge after RESET_N");
+
+    // Idle slots only. TX_DATA is sampled three quarters into each cycle, which suits a launch on
+    // either clock edge.
+    disparity = 0;
+    position = -1;
+    idle_slots = 0;
+    bad = 0;
+    #(2.0 * quarter_ns);
+    for (int cycle = 0; cycle < 120 && !bad; cycle++) begin
+      if (cycle > 0) begin
+        @(posedge CORE_CLK);
+        #(3.0 * quarter_ns);
+      end
+      word = TX_DATA;
+      if (position < 0 && word === 20'd0)
+        continue;
+      if (position < 0)
+        position = 0;
+      for (int half = 0; half < 2 && !bad; half++) begin
+        code = half == 0 ? word[9:0] : word[19:10];
+        if ($isunknown(code) || !partner.decode_valid[disparity][code]) begin
+          fail($sformatf("test mode: code group %h after RESET_N is not valid at running disparity %s", code,
+                         disparity ? "+" : "-"));
+          bad = 1;
+        end else begin
+          characters[position] = partner.decode_char[disparity][code];
+          disparity = partner.decode_rd[disparity][code];
+          position = (position + 1) % 4;
+          if (position == 0 && (characters[0] != K28_5 || !(characters[1] inside {K29_7, K27_7})
+                                || characters[2] != characters[1] || characters[3] != characters[1])) begin
+            fail($sformatf("test mode: slot %0d after RESET_N is %h %h %h %h, not idle", idle_slots, characters[0],
+                           characters[1], characters[2], characters[3]));
+            bad = 1;
+          end else if (position == 0) begin
+            idle_slots++;
+          end
+        end
+      end
+    end
+    if (idle_slots < 50)
+      fail($sformatf("test mode: %0d idle slots in the 120 cycles after RESET_N", idle_slots));
+
+    // Back to functional mode under RESET_N
+    RESET_N = 0;
+    #(core_period_ns);
+    TEST_MODE = 0;
+    core_period_ns = functional_period_ns;
+    rx_line_quiet = 0;
+    chip_reset(320.0);
+    wait_link();
   endtask
 
   // Wait until everything posted so far has gone through
