@@ -57,6 +57,11 @@ module bindura (
 
   // Test mode: HI_FRAME is scan enable and HO_DATA carries the scan outputs
   assign scan_en = test_mode & hi_frame;
+
+  // The functional constraints cut hold and bound setup on every scan data pin, because no flop
+  // loads its scan data while TEST_MODE is low. This holds the scan enable to that.
+  assert property (@(posedge core_clk) !test_mode |-> !scan_en)
+    else $error("scan enable high on a core_clk edge with TEST_MODE low");
   assign ho_data_pad = test_mode ? scan_out : ho_data;
 
   // Forwarded transmit clock
