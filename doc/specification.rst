@@ -1139,4 +1139,18 @@ flops got clocks of their own, which are core_clk in test mode (test-mode
 setup, recovery and output budgets), and the reset synchronizers' test bypass
 moved onto a kit multiplexer (crossings check). From here on each RTL change
 needs a reason from a sign-off report, a review finding or a failing test,
-and is listed here with it. There has been none so far.
+and is listed here with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - commit
+     - change
+     - reason
+   * - 6a254b6
+     - assertion in ``bindura``: the scan enable is low on every core_clk
+       edge while TEST_MODE is low; no logic change, the synthesized netlist
+       is unchanged
+     - the sign-off exceptions check asks for a proof or an assertion of
+       the false hold paths to the scan data pins in functional mode
