@@ -1,4 +1,4 @@
-"""GDS of the finished chip: the DEF streamed with the cells' own layouts, then the kit's seal ring and metal fill.
+"""GDS of the finished chip: the DEF streamed with the cells' own layouts, the kit's seal ring, then our own fill.
 
 Usage: python3 flow/gds.py FINAL.def FINAL.gds
 """
@@ -8,11 +8,33 @@ import pathlib
 import re
 import subprocess
 import sys
+import time
 
 import klayout.db as db
 
 FLOW = pathlib.Path(__file__).resolve().parent
-KEEP_OUT_CELL = "fill_keep_out"
+THREADS = 4
+
+# GDS layers and datatypes that the fill reads or writes
+ACTIV, GATPOLY, PASSIV, TRANS, EDGE_SEAL, NO_METAL_FILL = 1, 5, 9, 26, 39, 160
+DRAWING, PIN, FILLER, NO_FILL = 0, 2, 22, 23
+
+# Metal fill by layer: GDS layer, preferred direction, and the side and gap of the coarse squares.
+# The coarse squares set the density where the die is open, so each layer gets the size that keeps
+# it under the 60% global limit; bars and small squares then fill what routing leaves free.
+METALS = {
+    "Metal1": (8, "horizontal", 4.0, 1.0),
+    "Metal2": (10, "vertical", 4.5, 0.45),
+    "Metal3": (30, "horizontal", 4.0, 1.0),
+    "Metal4": (50, "vertical", 3.5, 1.5),
+    "Metal5": (67, "horizontal", 3.0, 2.0),
+}
+TOP_METALS = {"TopMetal1": (126, "vertical"), "TopMetal2": (134, "horizontal")}
+
+# Clearances in microns, a little over the kit's fill rules (MFil.b and c 0.42, TM1Fil.b and c 3.0)
+METAL_SPACE = 0.45
+TOP_METAL_SPACE = 3.2
+SEAL_CLEARANCE = 3.0
 
 
 def settings(*names):
@@ -39,64 +61,156 @@ def def_header(def_file):
     raise SystemExit(f"gds: no DIEAREA in {def_file}")
 
 
-def keep_outs(def_file):
-    """Routing keep-outs of a DEF by layer, in microns."""
-    units = 1000.0
-    boxes = []
-    inside = False
-    with open(def_file) as lines:
-        for line in lines:
-            words = line.split()
-            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = float(words[3])
-            elif words[:1] == ["BLOCKAGES"]:
-                inside = True
-            elif words[:2] == ["END", "BLOCKAGES"]:
-                break
-            elif inside and words[:3] == ["-", "LAYER", words[2]] and "RECT" in words:
-                at = words.index("RECT")
-                x0, y0, x1, y1 = (float(words[at + i]) / units for i in (2, 3, 6, 7))
-                boxes.append((words[2], db.DBox(x0, y0, x1, y1)))
-    return boxes
+def to_dbu(layout, microns):
+    """A length in database units."""
+    return round(microns / layout.dbu)
 
 
-def drawing_layers(layer_map):
-    """GDS layer and datatype of each routing layer's wires, from the layer map."""
-    layers = {}
-    with open(layer_map) as lines:
-        for line in lines:
-            words = line.split()
-            if len(words) == 4 and "NET" in words[1].split(",") and words[0] not in layers:
-                layers[words[0]] = db.LayerInfo(int(words[2]), int(words[3]))
-    return layers
+def lef_classes(lef_files):
+    """Class of each LEF macro (CORE, BLOCK, PAD, COVER)."""
+    classes = {}
+    for lef_file in lef_files:
+        macro = None
+        with open(lef_file) as lines:
+            for line in lines:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["CLASS"] and macro is not None:
+                    classes[macro] = words[1].rstrip(";")
+                    macro = None
+    return classes
 
 
-def add_keep_outs(layout, top, boxes, layers):
-    """Cover the routing keep-outs in a cell of their own, so that the kit's fill leaves them empty."""
-    cell = layout.create_cell(KEEP_OUT_CELL)
-    for layer, box in boxes:
-        if layer in layers:
-            cell.shapes(layout.layer(layers[layer])).insert(box)
-    top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans()))
+def outlines(layout, top, classes):
+    """Boxes of the placed cells: every cell, the pad ring's cells, and the blocks by the GDS layers they draw."""
+    cells, ring, blocks = db.Region(), db.Region(), {}
+    for instance in top.each_inst():
+        kind = classes.get(instance.cell.name.split("$")[0])
+        if kind is None:
+            continue
+        box = instance.bbox()
+        cells.insert(box)
+        if kind in ("PAD", "COVER"):
+            ring.insert(box)
+        elif kind != "CORE":
+            for index in layout.layer_indexes():
+                if not instance.cell.bbox(index).empty():
+                    blocks.setdefault(layout.get_info(index).layer, db.Region()).insert(box)
+    return cells.merged(), ring.merged(), blocks
 
 
-def remove_keep_outs(gds_file):
-    """Take the cover off again once the fill is in."""
-    layout = db.Layout()
-    layout.read(str(gds_file))
-    layout.delete_cell(layout.cell(KEEP_OUT_CELL).cell_index())
-    layout.write(str(gds_file))
+def free_area(layout, top, frame, keep, sources):
+    """Where a fill may go: the frame less keep, and less each source layer grown by its clearance.
+    Worked out in tiles of 250 um on several threads; the tiles' border covers the largest clearance."""
+    tiles = db.TilingProcessor()
+    tiles.dbu = layout.dbu
+    tiles.threads = THREADS
+    tiles.tile_size(250.0, 250.0)
+    tiles.tile_border(15.0, 15.0)
+    tiles.input("frame", frame)
+    tiles.input("keep", keep)
+    expression = "(frame & _tile) - keep"
+    for number, (layer, datatype, clearance) in enumerate(sources):
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            tiles.input(f"source{number}", top.begin_shapes_rec(index))
+            expression += f" - source{number}.sized({to_dbu(layout, clearance)})"
+    area = db.Region()
+    tiles.output("area", area)
+    tiles.queue(f"_output(area, {expression})")
+    tiles.execute("fill area")
+    return area.merged()
 
 
-def kit_script(name, options, layout_file=None):
+def fill_cell(layout, name, shapes):
+    """A cell of fill shapes on the filler datatype, each given as (GDS layer, x0, y0, x1, y1) in um."""
+    cell = layout.create_cell(name)
+    for layer, *box in shapes:
+        cell.shapes(layout.layer(layer, FILLER)).insert(db.DBox(*box))
+    return cell
+
+
+def place(layout, top, area, patterns):
+    """Fill coarse to fine. Each pattern is (cell, pitch, gap) and takes what the ones before left free,
+    at least its gap away from them. Every pattern steps from the origin, so fill stays on the grid."""
+    for cell, (pitch_x, pitch_y), gap in patterns:
+        rest = db.Region()
+        top.fill_region(area, cell.cell_index(), cell.bbox(), db.Vector(to_dbu(layout, pitch_x), 0),
+                        db.Vector(0, to_dbu(layout, pitch_y)), db.Point(0, 0), rest,
+                        db.Vector(to_dbu(layout, gap), to_dbu(layout, gap)), None)
+        area = rest
+
+
+def metal_patterns(layout, name, layer, direction, side, gap, space):
+    """Coarse squares, then bars of 5 x 1 um and 2 x 1 um along the preferred direction, then 1 um squares."""
+    patterns = [(fill_cell(layout, f"fill_{name}_{round(side * 1000)}", [(layer, 0, 0, side, side)]),
+                 (side + gap, side + gap), max(gap, space))]
+    for length in (5.0, 2.0, 1.0):
+        width, height = (length, 1.0) if direction == "horizontal" else (1.0, length)
+        cell = fill_cell(layout, f"fill_{name}_{round(width * 1000)}x{round(height * 1000)}",
+                         [(layer, 0, 0, width, height)])
+        patterns.append((cell, (width + space, height + space), space))
+    return patterns
+
+
+def fill(layout, top, classes):
+    """Activ and GatPoly fill outside every cell, metal fill on Metal1 to TopMetal2 clear of the pad ring and of each
+    block's own layers. Fill sits in the top cell as instances of fill cells, on the kit's filler datatype."""
+    cells, ring, blocks = outlines(layout, top, classes)
+    seal = db.Region(top.begin_shapes_rec(layout.layer(EDGE_SEAL, DRAWING))).holes()
+    frame = seal.sized(-to_dbu(layout, SEAL_CLEARANCE))
+
+    # Activ and GatPoly
+    # A GatPoly bar crosses each Activ square with 0.25 um end caps, as the kit's own pattern does (GFil.j 0.18).
+    # Cells are kept 1.5 um away (AFil.c to e, AFil.i, GFil.d to f) and bond pads 11.5 um (Pad.d1R 11.2).
+    started = time.time()
+    area = free_area(layout, top, frame, cells.sized(to_dbu(layout, 1.5)),
+                     [(PASSIV, DRAWING, 11.5), (TRANS, DRAWING, 1.1), (ACTIV, NO_FILL, 0.0), (GATPOLY, NO_FILL, 0.0)])
+    device = fill_cell(layout, "fill_Activ_GatPoly", [(ACTIV, 0.25, 0.0, 4.85, 4.0), (GATPOLY, 0.0, 0.6, 5.1, 3.4)])
+    place(layout, top, area, [(device, (6.0, 6.0), 1.0)])
+    print(f"gds: Activ and GatPoly fill in {time.time() - started:.0f} s")
+
+    # Metal1 to Metal5
+    for name, (layer, direction, side, gap) in METALS.items():
+        started = time.time()
+        keep = (ring + blocks.get(layer, db.Region())).sized(to_dbu(layout, 1.0))
+        area = free_area(layout, top, frame, keep, [(layer, DRAWING, METAL_SPACE), (layer, PIN, METAL_SPACE),
+                         (layer, NO_FILL, 0.0), (NO_METAL_FILL, DRAWING, 0.0), (TRANS, DRAWING, 1.0)])
+        place(layout, top, area, metal_patterns(layout, name, layer, direction, side, gap, METAL_SPACE))
+        print(f"gds: {name} fill in {time.time() - started:.0f} s")
+
+    # TopMetal1 and TopMetal2
+    # Bars of 10 x 5 um, then 5 um squares (TM1Fil.a 5 um wide, TM1Fil.a1 10 um long at most)
+    for name, (layer, direction) in TOP_METALS.items():
+        started = time.time()
+        keep = (ring + blocks.get(layer, db.Region())).sized(to_dbu(layout, TOP_METAL_SPACE))
+        area = free_area(layout, top, frame, keep, [(layer, DRAWING, TOP_METAL_SPACE), (layer, PIN, TOP_METAL_SPACE),
+                         (layer, NO_FILL, 0.0), (NO_METAL_FILL, DRAWING, 0.0), (TRANS, DRAWING, 4.9)])
+        width, height = (10.0, 5.0) if direction == "horizontal" else (5.0, 10.0)
+        bar = fill_cell(layout, f"fill_{name}_{round(width * 1000)}x{round(height * 1000)}",
+                        [(layer, 0, 0, width, height)])
+        square = fill_cell(layout, f"fill_{name}_5000", [(layer, 0, 0, 5.0, 5.0)])
+        place(layout, top, area, [(bar, (width + TOP_METAL_SPACE, height + TOP_METAL_SPACE), TOP_METAL_SPACE),
+                                  (square, (5.0 + TOP_METAL_SPACE, 5.0 + TOP_METAL_SPACE), TOP_METAL_SPACE)])
+        print(f"gds: {name} fill in {time.time() - started:.0f} s")
+
+    # Fill shapes by layer, for the log
+    counts = {}
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("fill_"):
+            layer = instance.cell.name.split("_")[1]
+            counts[layer] = counts.get(layer, 0) + instance.size()
+    print("gds: fill shapes " + ", ".join(f"{layer} {count}" for layer, count in counts.items()))
+
+
+def kit_script(name, options):
     """Run one of the kit's KLayout scripts in the sg13g2 technology."""
     kit = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.tech" / "klayout"
     env = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=str(kit))
     command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(kit / "tech" / "scripts" / name)]
     for option in options:
         command += ["-rd", option]
-    if layout_file is not None:
-        command.append(str(layout_file))
     subprocess.run(command, env=env, check=True)
 
 
@@ -140,11 +254,6 @@ def main():
     if empty:
         raise SystemExit(f"gds: cells without a layout: {' '.join(sorted(empty))}")
 
-    # The keep-outs, such as the notch kept for the monitor, get no fill
-    boxes = keep_outs(def_file)
-    add_keep_outs(layout, top, boxes, drawing_layers(layer_map))
-    print(f"gds: {len(boxes)} routing keep-outs covered against fill")
-
     merged = gds_file.with_name(gds_file.stem + "_merged.gds")
     layout.write(str(merged))
     print(f"gds: die {die.width():.2f} x {die.height():.2f} um")
@@ -154,11 +263,13 @@ def main():
     kit_script("sealring.py", [f"input={merged}", f"output={sealed}", f"width={die.width()}", f"height={die.height()}",
                                f"offset_x={die.left}", f"offset_y={die.bottom}"])
 
-    # Metal fill inside the seal ring
-    # Activ and poly fill are left out: on a die this size that step runs for over half an hour.
-    kit_script("filler.py", [f"output_file={gds_file}", "no_activ"], sealed)
-
-    remove_keep_outs(gds_file)
+    # Fill inside the seal ring
+    # The notch kept for the monitor is filled like any open area, because the density windows over it fail
+    # without fill. That fill has to be cleared when the monitor goes in.
+    layout = db.Layout()
+    layout.read(str(sealed))
+    fill(layout, layout.cell(design), lef_classes(cell_lefs))
+    layout.write(str(gds_file))
 
     for stage in (merged, sealed):
         stage.unlink()
