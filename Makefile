@@ -30,6 +30,7 @@ DPLACE := $(FLOW)/6_dplace.odb
 PLACED_DEF := $(FLOW)/6_dplace.def
 PLACED_NETLIST := $(FLOW)/6_dplace.v
 PICTURE := $(FLOW)/placed.png
+ROUTED_PICTURE := $(FLOW)/routed.png
 
 .PHONY: signoff readme-picture all synth floorplan grid place scan dplace picture check-floorplan check-floorplan-bad early equivalence ci-flow ci FORCE
 .DELETE_ON_ERROR:
@@ -104,8 +105,9 @@ $(PICTURE): $(STAMPS)/dplace_db.sha $(STAMPS)/picture.sha
 	test -s $@
 
 # The small picture in the README, made from the placed chip's picture
-readme-picture: $(PICTURE)
-	convert $(PICTURE) -resize 560x560 -colors 64 doc/images/placed.png
+readme-picture: $(ROUTED_PICTURE)
+	mkdir -p doc/images
+	convert $(ROUTED_PICTURE) -resize 560x560 -colors 64 doc/images/routed.png
 
 # Floorplan and scan targets held against the placed design and the settings
 check-floorplan: $(STAMPS)/dplace_db.sha

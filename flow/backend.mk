@@ -70,3 +70,9 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(STAMPS)/final_db.sha $(STAMPS)/gds.sha
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; exit 1)
 	grep '^gds:' $(FLOW)/gds.log
+
+# Picture of the finished chip with its signal wires
+$(ROUTED_PICTURE): $(STAMPS)/final_db.sha $(STAMPS)/picture.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 STAGE_IN=$(FINAL_DEF) STAGE_OUT=$@ \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+	test -s $@
