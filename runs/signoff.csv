@@ -1,0 +1,16 @@
+name,figure,value
+bindura,bench_in_cycles_per_word,3.2
+bindura,bench_out_cycles_per_word,3.2
+bindura,cell_area_um2,878493
+bindura,core_area_um2,3.53128e+06
+bindura,die_area_um2,6.7081e+06
+bindura,excepted_endpoints,17420
+bindura,exceptions,13
+bindura,hold_slack_ns,0.140383
+bindura,max_delays_ns,30
+bindura,period_ns,10
+bindura,power_mw,117.711
+bindura,setup_slack_ns,0.933003
+bindura,synth_cells,41298
+bindura,timed_endpoints,58427
+bindura,wire_length_um,2.43238e+06
