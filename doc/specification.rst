@@ -947,11 +947,11 @@ with A_cells / A_free(C) <= 0.52. The eight SRAMs with halos take about
 The pad ring therefore sets the die as long as the cell area at RTL freeze is
 at most 0.52 x 1.808 = 0.940 mm^2.
 
-At RTL freeze the synthesized netlist holds 0.823 mm^2 of standard cells
+At RTL freeze the synthesized netlist holds 0.809 mm^2 of standard cells
 (floorplan stage). The SRAMs sit on the core's edges, so only the parts of
 their halos inside the core box count, 0.971 mm^2 with the SRAMs. For 52%
-the free L area must be 0.823 / 0.52 = 1.582 mm^2, which a core box of about
-1750 um gives, for a die of 2460 um. The pad ring needs more: 24 pads of
+the free L area must be 0.809 / 0.52 = 1.556 mm^2, which a core box of about
+1740 um gives, for a die of 2451 um. The pad ring needs more: 24 pads of
 80 um a side, the gaps that the kit's supply pads need beside their
 neighbours, and 2 x (140 + 180) um of ring, bond pad and seal ring space come
 to 2590 um. The die is therefore set by the pad ring.
@@ -971,7 +971,7 @@ to 2590 um. The die is therefore set by the pad ring.
    * - free L area
      - 1,981,864 um^2
    * - utilization after placement with scan
-     - 43.1%
+     - 42.5%
 
 The free area and the utilization come from the floorplan check on the placed
 layout, the die figures from the floorplan stage.
