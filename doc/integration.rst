@@ -345,8 +345,6 @@ timing uses the netlist with the shift and capture constraints.
 Known limits
 ------------
 
-- The margins in the specification are estimates from the kit's Liberty
-  until the first placed run gives measured figures.
 - The hold margin of HO_DATA and HO_FRAME against HO_CLK is the smallest of
   the chip, about 0.2 ns at slow by estimate, and depends on the HO registers
   sharing one clock branch.
@@ -360,6 +358,36 @@ Known limits
   previous frame drains, so inbound traffic should spread over the queues.
 - The SRAM fast views are characterized at -55 C and stand in for the fast
   corner at -40 C.
-- These figures are to be completed with the first layout: die size and
-  core utilization, cell and hold buffer area, scan chain length and shift
-  time, clock insertion and skew per domain, static IR drop, and power.
+- The monitor's notch is filled on every layer, because the density
+  windows over it fail otherwise. That fill must be cleared when the
+  monitor goes in, and the monitor must bring its own.
+- The extracted parasitics and the timing leave the fill out; its coupling
+  on Metal1 to Metal5 has not been measured.
+- RESET_N reaches the SPI target without a synchronizer, since SPI_SCLK runs
+  only inside a transfer. The board must release RESET_N with SPI_SCLK idle
+  and SPI_CS_N high.
+
+The figures of the routed chip, from runs/ run 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - value
+   * - die, core box
+     - 2590 x 2590 um; 1879.68 x 1878.66 um with the notch from
+       (1295.04, 1606.50)
+   * - standard cell area
+     - 878,493 um^2 without fill, 42.5% of the free L area after placement
+   * - hold buffers
+     - 975 cells, 11,570 um^2, 1.32% of the cell area
+   * - scan
+     - 16 chains of 504 or 505 flops, 37 lockup latches; a load takes 505
+       cycles, 20.2 us at 25 MHz
+   * - core_clk insertion and skew, slow corner
+     - 2.377 ns and 0.545 ns over 6,461 flop, latch and SRAM clock pins
+   * - static IR drop
+     - VDD 0.78%, VSS 0.63%
+   * - power, typical corner, bench workload
+     - 117.7 mW

@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Timing is at the slow corner
 (1.08 V, 125 C) in functional mode. Runs 1 to 3 stop at placement and use ideal clocks, so
 their hold figures are for reference only; run 4 is routed and timed by the layout tool on
-extracted wires. Area is the standard cell area without the SRAMs and pads.
+extracted wires, and run 5 also by the sign-off command. Area is the standard cell area
+without the SRAMs and pads. The sign-off command's own record of its main figures is
+signoff.csv here, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +61,16 @@ extracted wires. Area is the standard cell area without the SRAMs and pads.
      - 0 (router), deck not finished
      - 876,059
      - `003 first routed chip <003_first_routed.rst>`_
+   * - 5
+     - f672ce5
+     - routed, ECO, filled GDS; whole sign-off run
+     - +0.933 (sign-off); +0.037 (layout tool)
+     - 0
+     - +0.140 (sign-off)
+     - 2 tracks on 2 gcell edges, all with free tracks
+     - 0 (router); 0 counted by sign-off
+     - 878,493
+     - `005 test modes, crossings, lane clocks and pad ports <005_test_modes_and_crossings.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
