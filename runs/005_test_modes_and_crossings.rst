@@ -164,3 +164,15 @@ and 31 over all modules and 90, 93 and 101 in control logic (27 of 30 and 17 of 
 
 Not checked: the parasitics leave the fill out, so its coupling on Metal1 to Metal5 is not in
 the timing.
+
+With the two rows removed and the record committed (commit f91eaa6), a second whole run on
+the same layout gave the verdict:
+
+::
+
+  PASS  drc     3 of 3 items passed, 2633 s
+  PASS  lvs     24 of 24 items passed, 1115 s
+  PASS  record  17 of 17 items passed
+  SIGNOFF PASS bindura: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal the first run's.

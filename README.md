@@ -9,57 +9,61 @@ responses to host tags, and has an SPI register port. The core runs at 100 MHz a
 corner (1.08 V, 125 C) with eight SRAMs and 96 pads, and is signed off flat as the level
 `bindura`.
 
-![Placed chip](doc/images/placed.png)
+![Routed chip](doc/images/routed.png)
 
-The picture shows the placed chip: the pad ring in the inherited order, the L-shaped core with
-the monitor's notch at the north-east, the inbound buffer SRAMs on the north edge of the west
-arm, the staging and transaction table SRAMs on the south edge, and the retry buffer under the
-notch. It is made by `make readme-picture` from `make picture`.
+The picture shows the routed chip with its signal wires: the pad ring in the inherited order,
+the L-shaped core with the monitor's notch at the north-east, the inbound buffer SRAMs on the
+north edge of the west arm, the staging and transaction table SRAMs on the south edge, and the
+retry buffer under the notch. It is made by `make readme-picture`.
 
-**The chip is not signed off.** It has been taken to a routed, filled GDS with seal ring, and
-the first whole sign-off run has given its verdict; the misses it found stand in
-signoff/pending.
+**Sign-off: SIGNOFF PASS.** The whole run of the sign-off command on the layout of commit
+f672ce5 passed with nothing pending, at commit f91eaa6 (runs/ run 5). The RTL is frozen
+(specification, RTL freeze).
 
 ## Targets and results
 
-Figures from the routed layout at commit 2c48e22 (runs/ run 4) and the first whole run of the
-sign-off command on it, the bench at commit e5afdcb, and the size from runs/001. Timing figures
-marked "layout tool" come from the layout tool's reports on extracted wires, not from sign-off.
+Figures from the layout of commit f672ce5 and the whole sign-off runs on it (runs/ run 5;
+runs/signoff.csv holds the sign-off figures), unless a row says otherwise. The timing figures
+are the sign-off command's; the layout tool's own reports read about 0.9 ns of setup worse.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 100 MHz at slow | setup +0.23 ns, hold +0.32 ns (+0.13 at fast), layout tool; sign-off slack passes in func | met in func |
-| size | about 32,000 cells | 37,276 logic cells at DESCRIPTORS = 16 (runs/001) | 16% over, open |
+| core clock | 100 MHz at slow | sign-off slack passes in every mode at every corner: func setup +0.933 ns, hold +0.140 ns | met |
+| test modes | scan shift 25 MHz, capture | sign-off slack passes in shift and capture at every corner | met |
+| size | about 32,000 cells | 37,276 logic cells at DESCRIPTORS = 16 (runs/001); 41,314 cells with buffers and ties after synthesis | 16% over, open |
 | throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | met |
 | throughput in | 3.2 core cycles per word or less | 3.2000 (bench run workload) | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad | 2.334 ns at the latest sink (own script on the routed layout) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.546 ns over 6,461 pins, SRAMs 0 to 0.09 ns after the earliest (own script) | met |
-| hold buffers | under 8% of cell area | 0.83% (585 cells, own script) | met |
-| receive input | 7.0 ns max, 2.0 ns min | sign-off slack passes in func | met in func |
-| transmit output | 6.0 ns setup, 1.5 ns hold | setup +1.23 ns, hold +4.76 ns, layout tool; sign-off slack passes in func | met in func |
-| host streams | 4.5 ns max, 1.0 ns min per window | sign-off slack passes in func; hi_clk port register skew 0.76 ns against 0.6 | open |
-| SPI | 40 ns | setup +0.05 ns, layout tool; sign-off slack passes in func | met in func |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.377 / 1.555 / 1.094 ns at slow / typical / fast (own script) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.545 / 0.345 / 0.229 ns over 6,461 pins (own script) | met |
+| port register skew | sign-off's clocks check | passes for every clock at every corner | met |
+| hold buffers | under 8% of cell area | 1.32% (975 cells, own script) | met |
+| receive, transmit, host, SPI budgets | as the specification's windows | sign-off slack and sdc checks pass | met |
 | outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | met |
-| utilization | starts at 52% of the free L area | 42.5% after placement; the die (2.59 mm) is set by the pad ring | see specification |
-| static IR drop | 3% or less per rail | VDD 0.76%, VSS 0.62% (sign-off ir) | met |
+| utilization | 52% of the free L area sets the die unless the pad ring needs more | 42.5% after placement; the pad ring sets the die at 2590 um (specification, Die size) | met |
+| static IR drop | 3% or less per rail | VDD 0.78%, VSS 0.63% (sign-off ir) | met |
+| power | reported | 117.7 mW at the typical corner on the bench workload (sign-off power) | reported |
+| DRC, LVS | clean, no waiver | DRC finds nothing it counts (997 bond pad edge markers inside the kit's pad cells are not counted); density passes with the project's own fill; LVS passes | met |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the design review table, two Murphi models
-of the link rules, the whole RTL at full size, the self-checking testbench (eleven runs, all
-passing, 27 of 30 mutants caught, coverage above 90%), constraints for the three modes, and the
-layout flow to a routed GDS with seal ring and fill, with the placed netlist proved equal to the
-RTL and checked against the floorplan and scan targets. The project's own checks (start-up X
-check, scan shift through all 16 chains, hold buffer area, insertion and skew) run under
-`make signoff`, each shown to fail on a bad input.
+Closed: the specification, interface, integration and design review documents, two Murphi
+models of the link rules, the whole RTL at full size (frozen, see the specification's RTL
+freeze section), the self-checking testbench (eleven runs, coverage above 97% of lines and
+branches, 27 of 30 mutants caught over all modules and 17 of 20 in control logic),
+constraints for the three modes, the clock-domain crossing list, and the layout flow to a
+routed, filled GDS with seal ring: scan, clock trees, routing, a scripted ECO stage on the
+routed database, fill and the hand-off views (`make views`). The project's own checks
+(start-up X check in four states, scan shift through all 16 chains, hold buffer area,
+insertion and skew at each corner, floorplan and utilization) run under `make signoff`, and
+each fails on its bad input.
 
-Open, as signoff/pending lists: the test modes (shift and capture) are neither repaired nor
-clean; the clock-domain crossings are not yet listed; the lane port registers of hi_clk and
-refclk spread too far; the tree stage leaves three clone pins undriven; pad nets reach
-TopMetal2; DRC fails only on density (Activ, GatPoly and metal fill coverage; LVS passes); and the cell count is above the plan even at the smallest
-allowed descriptor count. Exceptions inside one clock (the scan data pins in functional mode
-and the falling-edge outputs in test mode) have their reasons written beside them but no proof
-or assertion yet.
+Open: nothing is pending in signoff/pending. The cell count is above the plan even at the smallest allowed descriptor count
+(no pending row, since the size check passes). Three surviving mutants were shown by
+k-induction on scratch copies to be unobservable at the pins or equivalent (host_ingress
+write stall, link_rx queue squash, a FIFO flag that every reset clock edge loads); three
+control-logic survivors in the transaction table and inbound router remain without a test
+that catches them. The crossing entries of scheme "other" (SPI read data, RESET_N into the
+SPI domain) rest on their written reasons, which the check does not verify.
 
 ## Using it
 
@@ -67,19 +71,20 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the bench, coverage and the mutants,
-then synthesis and the layout through detailed placement, the floorplan check (and its planted
-failure), the equivalence proof of the placed netlist against the RTL, and the sign-off
-command's early check on the placed DEF. Other targets: `make bench` (all bench runs in
-Verilator), `make model` (the Murphi models; needs Debian's `rumur`), `make synth`,
-`make dplace`, `make gds` (the routed chip with seal ring and fill), `make picture`, and
-`make signoff` (everything to GDS, the whole sign-off run and the project's own checks, which
-takes well over half an hour and runs outside CI).
+It runs the sign-off command on the lock, the design description, the bench, coverage and the
+mutants, then synthesis and the layout through detailed placement, the floorplan check (and
+its planted failure), the equivalence proof of the placed netlist against the RTL, and the
+sign-off command's early check on the placed DEF. It takes about ten minutes. Other targets:
+`make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
+`rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
+`make gds` (the chip with seal ring and fill), `make views` (LEF, netlist, SDC, SPEF and
+Liberty), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
+run and the project's own checks, about an hour and a quarter, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
 (see `tools/README.rst` for versions and which tool runs each step). It also uses Verilator,
-Yosys, OpenROAD and the IHP SG13G2 kit in `$PDK_ROOT`.
+Yosys, OpenROAD, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -89,10 +94,10 @@ Yosys, OpenROAD and the IHP SG13G2 kit in `$PDK_ROOT`.
 | tb/ | the top-level testbench, reference model and partner models |
 | model/ | Murphi models of the link rules |
 | constraints/ | one SDC per mode |
-| flow/ | the layout stages, one Tcl script each |
+| flow/ | the layout stages, one Tcl script each, the GDS step and the hand-off views |
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the sign-off configuration, the crossing list, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review, protocol models |
-| runs/ | the run table and a record of each run that decided something |
+| runs/ | the run table, a record of each run that decided something, and the sign-off record |
 | tests/cases/ | test inputs written by the project |
