@@ -299,52 +299,7 @@ puts [format "cts: hold buffers %d, %.0f um2, %.2f%% of cell area %.0f um2" \
 
 # Reports at each corner: slack by clock, the worst paths, latency and skew
 estimate_parasitics -placement
-set file [open $report.timing.txt w]
-report_scenes $file
-foreach corner {slow fast} {
-    set slacks {}
-    foreach side {max min} {
-        foreach path [find_timing_paths -scenes func_$corner -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
-            set clock [get_property $path endpoint_clock]
-            if {$clock eq ""} continue
-            dict lappend slacks "[get_name $clock] $side" [get_property $path slack]
-        }
-    }
-    foreach clock [all_clocks] {
-        set figures {}
-        foreach side {max min} {
-            set key "[get_name $clock] $side"
-            set values [expr {[dict exists $slacks $key] ? [dict get $slacks $key] : {}}]
-            set total 0.0
-            foreach value $values { if {$value < 0} { set total [expr {$total + $value}] } }
-            lappend figures [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : 0.0}] $total
-        }
-        puts $file [format "%-5s %-10s setup WNS %8.3f TNS %10.3f   hold WNS %8.3f TNS %10.3f" $corner [get_name $clock] {*}$figures]
-    }
-    report_checks -scenes func_$corner -path_delay max -group_path_count 3 > $report.setup_$corner.txt
-    report_checks -scenes func_$corner -path_delay min -group_path_count 3 > $report.hold_$corner.txt
-    report_clock_latency -scenes func_$corner -digits 3 > $report.latency_$corner.txt
-    report_clock_skew -scenes func_$corner -digits 3 > $report.skew_$corner.txt
-}
-foreach mode {shift capture} {
-    report_checks -scenes ${mode}_slow -path_delay max -group_path_count 3 > $report.setup_$mode.txt
-    report_checks -scenes ${mode}_fast -path_delay min -group_path_count 3 > $report.hold_$mode.txt
-}
-close $file
-
-# Spread of core_clk's rising edge over its flops and SRAM clock pins at the slow corner, without derates
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
-set arrivals {}
-foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-    if {[get_name [get_property $pin clocks]] ne "core_clk"} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival < 5.0} { lappend arrivals [list $arrival [get_full_name $pin]] }
-}
-set arrivals [lsort -real -index 0 $arrivals]
-puts [format "cts: core_clk at %d pins from %.3f ns (%s) to %.3f ns (%s), spread %.3f ns" [llength $arrivals] \
-    {*}[lindex $arrivals 0] {*}[lindex $arrivals end] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+report_slack $report
+report_core_clk_spread cts
 
 write_stage $::env(STAGE_OUT)

@@ -129,6 +129,13 @@ foreach size $sram_sizes {
     lappend fast_libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
 }
 
+# Typical corner views, for reports at the middle of the range
+set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+foreach size $sram_sizes {
+    lappend typ_libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
+}
+
 # Clock tree
 # The CORE_CLK trunk runs down the strip west of ib0 and then to the clock centre,
 # with a large buffer every trunk_step microns on a double-width, double-spaced route.

@@ -81,11 +81,6 @@ if {$corner eq ""} {
 }
 
 # Views of one corner
-set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
-foreach size $sram_sizes {
-    lappend typ_libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
-}
 set corners [dict create \
     slow [list slow_1p08V_125C 1.12 $slow_libs] \
     typ [list typ_1p20V_25C 1.0 $typ_libs] \

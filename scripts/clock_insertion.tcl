@@ -11,11 +11,6 @@ set skew_limit 0.6
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set corner_names {slow "slow corner (1.08 V, 125 C)" typ "typical corner (1.20 V, 25 C)" fast "fast corner (1.32 V, -40 C)"}
 if {![dict exists $corner_names $corner]} { error "clock insertion: no corner $corner" }
-set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
-foreach size $sram_sizes {
-    lappend typ_libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
-}
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib [set ${corner}_libs] { read_liberty $lib }
