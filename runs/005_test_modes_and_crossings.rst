@@ -121,7 +121,9 @@ which the whole run below covers.
 Whole run
 ---------
 
-The whole run on the layout of commit f672ce5 (after the ECO stage, with the project's own
+A first whole run was started on a GDS whose fill step was still being changed; it passed
+every check up to LVS and was stopped during DRC, since its GDS was no longer the one the
+committed fill step writes. The whole run on the layout of commit f672ce5 (after the ECO stage, with the project's own
 fill in the GDS) passed every check that applies:
 
 ::

@@ -25,12 +25,14 @@ f672ce5 passed with nothing pending, at commit f91eaa6 (runs/ run 5). The RTL is
 Figures from the layout of commit f672ce5 and the whole sign-off runs on it (runs/ run 5;
 runs/signoff.csv holds the sign-off figures), unless a row says otherwise. The timing figures
 are the sign-off command's; the layout tool's own reports read about 0.9 ns of setup worse.
+Rows marked "own script" come from the project's checks under `make signoff` on the same
+layout, listed in runs/005.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | core clock | 100 MHz at slow | sign-off slack passes in every mode at every corner: func setup +0.933 ns, hold +0.140 ns | met |
 | test modes | scan shift 25 MHz, capture | sign-off slack passes in shift and capture at every corner | met |
-| size | about 32,000 cells | 37,276 logic cells at DESCRIPTORS = 16 (runs/001); 41,314 cells with buffers and ties after synthesis | 16% over, open |
+| size | about 32,000 cells | 37,276 logic cells at DESCRIPTORS = 16 (runs/001, first synthesis); 41,298 cells with buffers and ties (sign-off size check) | 16% over, open |
 | throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | met |
 | throughput in | 3.2 core cycles per word or less | 3.2000 (bench run workload) | met |
 | CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.377 / 1.555 / 1.094 ns at slow / typical / fast (own script) | met |
