@@ -138,3 +138,9 @@ max = 3.2
 [[goal]]
 figure = "bench_in_cycles_per_word"
 max = 3.2
+
+# Outline fixed at RTL freeze: the pad ring needs a 2590 um square die, more than 52% utilization of the free L area needs
+
+[[goal]]
+figure = "die_area_um2"
+max = 6708100
