@@ -49,3 +49,9 @@ comma := ,
 
 # Tree builder: the bound on skew that it otherwise trades for timing
 export CTS_EXTRA_ARGS = -max_skew 0.4 -no_gate_clones
+
+# Cell count of each unit, with every module kept (for the size figures, not for the layout)
+define run_unit_sizes
+	THREADS=$(THREADS) $(SYNTH) tools/unit_sizes.tcl $(1) $(SDC_FUNC) $(TOP) $(RTL) > $(1)/unit_sizes.log 2>&1 \
+	    || (tail -20 $(1)/unit_sizes.log; exit 1)
+endef
