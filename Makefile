@@ -32,7 +32,7 @@ PLACED_NETLIST := $(FLOW)/6_dplace.v
 PICTURE := $(FLOW)/placed.png
 ROUTED_PICTURE := $(FLOW)/routed.png
 
-.PHONY: signoff readme-picture all synth floorplan grid place scan dplace picture check-floorplan check-floorplan-bad early equivalence ci-flow ci FORCE
+.PHONY: signoff readme-picture unit-sizes all synth floorplan grid place scan dplace picture check-floorplan check-floorplan-bad early equivalence ci-flow ci FORCE
 .DELETE_ON_ERROR:
 
 all: dplace
@@ -134,6 +134,12 @@ $(PLACED_NETLIST): $(DPLACE)
 
 equivalence: $(PLACED_NETLIST) $(NETLIST)
 	$(call run_equivalence,$(realpath $(BUILD))/equivalence,$(realpath $(PLACED_NETLIST)),$(realpath $(FLOW)/synth/hints))
+
+# Logic cells of each unit, from a synthesis that keeps every module
+unit-sizes: $(RTL) $(SDC_FUNC)
+	mkdir -p $(FLOW)/units
+	$(call run_unit_sizes,$(FLOW)/units)
+	python3 scripts/unit_sizes.py $(FLOW)/units/cells_by_unit.txt
 
 # What CI runs of the layout: the flow through placement and scan, and the checks above
 ci-flow: dplace picture
