@@ -1114,10 +1114,10 @@ and the transaction table take about two thirds of the chip.
      - 15.6%
 
 The size limit in the sign-off limits, 64,000 cells, is a ceiling at twice
-the planned size and not the planned size itself. It is set that high
-because synthesis settings alone move the count by about half. The sign-off
-size check counts every cell of the synthesized netlist, buffers and ties
-included, and read 41,298 in the last whole run.
+the plan's first figure of 32,000 and not the planned size. It is set that
+high because synthesis settings alone move the count by about half. The
+sign-off size check counts every cell of the synthesized netlist, buffers
+and ties included, and read 41,298 in whole run 5 (runs/).
 
 Verification
 ------------
