@@ -49,3 +49,6 @@ comma := ,
 
 # Tree builder: the bound on skew that it otherwise trades for timing
 export CTS_EXTRA_ARGS = -max_skew 0.4 -no_gate_clones
+
+# A layout script outside the stages, with its log: script, log
+run_layout_script = $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
