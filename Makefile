@@ -158,7 +158,8 @@ FORCE:
 # The project's own sign-off checks
 -include scripts/own_checks.mk
 
-# Sign-off from a clean checkout: the layout to GDS, the sign-off command, then the own checks
+# Sign-off from a clean checkout: the layout to GDS and the views read back, the sign-off command, then the own checks
 signoff: gds views
+	$(MAKE) views-check
 	signoff run signoff/$(TOP).toml -j $(THREADS)
-	$(MAKE) own-checks own-checks-bad
+	$(MAKE) own-checks own-checks-bad views-check-bad
