@@ -239,6 +239,250 @@ because the input pad's falling delay grows with the edge (about 0.45 ns per
 ns of transition). Clock edges at the pads must be at least that fast.
 Data inputs are timed as driven by a mid-size buffer.
 
+Constraints
+-----------
+
+The chip is timed in three modes, each with its own SDC in ``constraints/``:
+func, shift and capture. All three read the same board and variation
+settings. Cell and net delays are derated by 0.95 early and 1.05 late, every
+output drives 10 pF, data inputs are driven by an sg13g2_buf_4, and each
+clock port gets a 0.5 ns edge. The shift and capture files add the test
+clock and the tester budgets on top of that. The clocks are ideal in these
+files. The layout propagates them once the clock tree is built, and the
+constraints written with the hand-off views carry ``set_propagated_clock``
+for every clock.
+
+Clock definitions
+~~~~~~~~~~~~~~~~~
+
+Uncertainty is 3% of the period for setup and 50 ps for hold on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 27 10 18 12 20
+
+   * - clock
+     - source
+     - period (ns)
+     - uncertainty, setup / hold (ns)
+     - modes
+     - notes
+   * - core_clk
+     - port CORE_CLK
+     - 10.0
+     - 0.30 / 0.05
+     - func
+     -
+   * - core_clk
+     - port CORE_CLK
+     - 40.0
+     - 1.20 / 0.05
+     - shift, capture
+     - drives every domain through the test clock multiplexers
+   * - ho_clk
+     - port HO_CLK, generated from CORE_CLK
+     - 20.0
+     - 0.60 / 0.05
+     - func
+     - divide by 2
+   * - refclk
+     - port REFCLK
+     - 16.0
+     - 0.48 / 0.05
+     - func
+     -
+   * - tx_clk
+     - port TX_CLK, generated from REFCLK
+     - 16.0
+     - 0.48 / 0.05
+     - func
+     - divide by 1, through the delay line
+   * - rx_clk
+     - port RX_CLK
+     - 16.0
+     - 0.48 / 0.05
+     - func
+     -
+   * - hi_clk
+     - port HI_CLK
+     - 20.0
+     - 0.60 / 0.05
+     - func
+     - data on both edges
+   * - spi_sclk
+     - port SPI_SCLK
+     - 100.0
+     - 3.00 / 0.05
+     - func
+     - mode 0, runs only inside a transfer
+
+Port budgets
+~~~~~~~~~~~~
+
+In functional mode each interface is timed against its own clock at the
+pin. An input delay gives the earliest change (min) and the latest settling
+(max) after the reference edge. An output delay gives the receiver's setup
+(max) and its negative hold (min).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 20 19 19
+
+   * - interface
+     - ports
+     - clock and edge
+     - input delay min / max (ns)
+     - output delay min / max (ns)
+   * - serial receive
+     - RX_DATA[19:0]
+     - rx_clk rising
+     - 2.0 / 7.0
+     -
+   * - serial transmit
+     - TX_DATA[19:0]
+     - tx_clk rising
+     -
+     - -1.5 / 6.0
+   * - host input
+     - HI_DATA[15:0], HI_FRAME
+     - hi_clk rising and falling
+     - 1.0 / 4.5
+     -
+   * - host input
+     - HI_READY
+     - hi_clk rising
+     -
+     - 1.0 / 4.5
+   * - host output
+     - HO_DATA[15:0], HO_FRAME
+     - ho_clk rising and falling
+     -
+     - 1.0 / 4.5
+   * - SPI
+     - SPI_MOSI, SPI_CS_N
+     - spi_sclk rising
+     - 0.0 / 40.0
+     -
+   * - SPI
+     - SPI_MISO
+     - spi_sclk rising
+     -
+     - 0.0 / 40.0
+   * - asynchronous
+     - RESET_N, HO_READY
+     - none
+     - maximum delay of 10 ns only
+     -
+
+TEST_MODE carries no budget, because case analysis holds it in every mode.
+HO_CLK and TX_CLK carry the generated clocks and no output delay.
+
+Note that the interface document takes SPI_MOSI and SPI_CS_N against the
+falling SPI_SCLK edge, while the functional SDC refers their input delays to
+the rising edge, which leaves them 50 ns more setup than the interface
+allows. With the delays moved to the falling edge, a read of the hand-off
+views at the slow corner still met setup on these inputs by 4.42 ns. That
+figure is an estimate from the views, not from sign-off.
+
+In shift and capture the tester drives and strobes every pin against the
+rising core_clk edge, taking 10% to 45% of the 40 ns period. Inputs RX_DATA,
+RX_CLK, HI_DATA, HI_CLK, HO_READY, RESET_N, SPI_SCLK, SPI_CS_N and SPI_MOSI
+therefore have input delays of 4.0 ns (min) and 18.0 ns (max), and outputs
+TX_DATA, HI_READY, HO_DATA, HO_FRAME, HO_CLK and SPI_MISO have output delays
+of 4.0 ns and 18.0 ns. HI_FRAME and TEST_MODE are held by case analysis, and
+REFCLK only reaches TX_CLK.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception in the SDCs is listed here with the reason written beside it
+in the SDC and the check that stands behind it. The SDCs hold no multicycle
+path, no clock groups and no ``set_disable_timing``. The asynchronous clocks
+are kept apart by the maximum delays below, not by clock groups, so that
+every crossing path stays bounded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 11 33 30
+
+   * - exception
+     - modes
+     - reason
+     - check behind it
+   * - ``set_case_analysis 0`` on TEST_MODE
+     - func
+     - TEST_MODE is tied low on the board in normal operation, which selects
+       the functional clocks.
+     - TEST_MODE is a static pin in the crossing list that sign-off checks.
+   * - ``set_case_analysis 1`` on TEST_MODE
+     - shift, capture
+     - the tester holds TEST_MODE high, so every domain runs on core_clk
+       through the test clock multiplexers
+     - the same crossing list entry, and the scan shift simulation, which
+       runs with TEST_MODE high
+   * - ``set_case_analysis 1`` on HI_FRAME
+     - shift
+     - HI_FRAME is the scan enable in test mode, held high while the chains
+       shift
+     - the scan shift simulation through every chain holds HI_FRAME high
+   * - ``set_case_analysis 0`` on HI_FRAME
+     - capture
+     - the scan enable is held low while the flops capture
+     - none in the project. Capture is not simulated, and the test program
+       must hold HI_FRAME low on the capture cycles.
+   * - ``set_max_delay 10.0 -ignore_clock_latency`` from core_clk to each
+       of refclk, rx_clk, hi_clk and spi_sclk, and back
+     - func
+     - every crossing passes a Gray-pointer FIFO, a two-flop synchronizer or
+       the SPI toggle handshake, so only the skew between the bits matters,
+       and each path is held to one core_clk period
+     - the crossing list (13 entries by scheme), checked by sign-off's
+       crossing check, and the reset_min and spi bench runs
+   * - ``set_false_path -hold`` on the same clock pairs
+     - func
+     - no hold check across asynchronous clocks, since the maximum delay
+       bounds the crossing
+     - as above
+   * - ``set_max_delay 10.0 -ignore_clock_latency`` to every scan data pin
+       (``*/SCD``)
+     - func
+     - TEST_MODE low holds the scan enable at 0, so no flop loads its scan
+       data pin. These paths, some through lockup latches between clock
+       domains, are only bounded here, and shift times them at the scan
+       clock.
+     - the assertion in the top level that the scan enable is low on every
+       core_clk edge while TEST_MODE is low, run in every bench run, and
+       the floorplan check, which holds every scan flop's enable to that
+       net
+   * - ``set_false_path -hold`` to every scan data pin
+     - func
+     - no hold check on the scan data pins in functional mode, for the same
+       reason
+     - as above
+   * - ``set_max_delay 10.0 -ignore_clock_latency`` from RESET_N and
+       HO_READY
+     - func
+     - both enter through synchronizers, so their delay is only bounded to
+       one core_clk period
+     - the crossing list (HO_READY synchronizer, reset release synchronizer
+       and the SPI domain's reset), checked by sign-off, and the reset_min
+       bench run
+   * - ``set_false_path -hold`` from RESET_N and HO_READY
+     - func
+     - the synchronizers take any arrival
+     - as above
+   * - ``set_max_delay 20.0`` from REFCLK to TX_CLK
+     - shift, capture
+     - in test mode REFCLK reaches only TX_CLK, through the delay line, and
+       no scan pattern strobes it, so the feed-through is bounded to half
+       the scan period instead of timed against the tester
+     - none needed. The path has no clock at either end, and sign-off times
+       the bound in both test modes.
+
+The timing models of the hand-off views are written with the checks on the
+scan data pins disabled instead, because the models cannot hold exceptions
+that end on internal pins (see Hand-off views).
+
 Board connections
 -----------------
 
@@ -300,30 +544,76 @@ Hand-off views
 from the final routed database, in about 20 seconds a session. Each corner's
 parasitics and timing model come from a session that holds only that
 corner's libraries, so that a fast view never carries slow clock-to-output
-times. ``make signoff`` builds them too.
+times. ``make gds`` writes the GDS into ``build/flow/``. ``make signoff``
+builds both and then reads every view back with ``make views-check`` before
+the sign-off command runs, so a view that does not read back stops the
+release.
+
+Each view is read once by the tool that an integrator would use on it,
+against the routed DEF of the same run. The reports go to
+``build/views/check/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 24 14 62
 
-   * - file
-     - contents
-   * - bindura.gds
-     - the chip with seal ring and fill (``make gds``, in ``build/flow/final.gds``)
-   * - bindura.lef
-     - abstract, 2590 um square, in which each signal pin is its bond pad
-       on Metal2 to TopMetal2 and the rest of the die is obstructed
-   * - bindura.v
-     - flat netlist with pad cells, SRAMs and antenna diodes, without fill,
-       pad fillers, corners and bond pads
-   * - bindura_func.sdc, bindura_shift.sdc, bindura_capture.sdc
-     - constraints of each mode as the layout reads them, with propagated
-       clocks
-   * - bindura_slow.spef, bindura_typ.spef, bindura_fast.spef
-     - parasitics of the netlist, with capacitance scaled by 1.12 at slow
+   * - view
+     - built by
+     - read back and checked
+   * - bindura.gds, the chip with seal ring and fill (in ``build/flow/final.gds``)
+     - ``make gds``
+     - KLayout reads it. It must have exactly one top cell, named as the
+       DEF's design, and its outline must equal the DEF's die area.
+   * - bindura.lef, an abstract 2590 um square, in which each signal pin is
+       its bond pad on Metal2 to TopMetal2 and the rest of the die is
+       obstructed
+     - ``make views``
+     - the layout tool reads it after the kit's and platform's LEFs. The
+       macro must be a block of the DEF's die size, and every DEF port must
+       be a pin of the same direction whose shapes cover the DEF's pin
+       shapes, with no other pins.
+   * - bindura.v, a flat netlist with pad cells, SRAMs and antenna diodes,
+       without fill, pad fillers, corners and bond pads
+     - ``make views``
+     - the layout tool links it on the same LEFs. Its ports, its instances
+       with their cells, and the set of pins on each signal net must equal
+       the DEF's, once the cells that only the layout has are left out.
+   * - bindura_func.sdc, bindura_shift.sdc, bindura_capture.sdc, the
+       constraints of each mode with propagated clocks
+     - ``make views``
+     - the timer reads each on the netlist with the slow parasitics and the
+       kit's slow Liberty. Every line must be accepted without a warning,
+       and check_setup may find no endpoint without a timing check beyond
+       HO_CLK and TX_CLK, which carry the generated clocks, and the first
+       flop of the HO_READY synchronizer, which only the maximum delay from
+       its port bounds (all three in func, none in shift and capture). A
+       setup and hold report is written.
+   * - bindura_slow.spef, bindura_typ.spef, bindura_fast.spef, the
+       parasitics of the netlist, with capacitance scaled by 1.12 at slow
        and 0.88 at fast, as sign-off scales the kit's nominal rules
-   * - bindura_slow.lib, bindura_typ.lib, bindura_fast.lib
-     - timing model of the functional mode, one cell ``bindura``
+     - ``make views``
+     - the timer reads each with the functional constraints and that
+       corner's Liberty, without a warning. The only nets left without
+       parasitics may be the 88 pad nets between a pad cell and its port.
+   * - bindura_slow.lib, bindura_typ.lib, bindura_fast.lib, the timing model
+       of the functional mode, one cell ``bindura``
+     - ``make views``
+     - the timer reads each with that corner's kit Liberty. The cell's pins
+       must equal the netlist's ports in name, direction and width. The cell
+       is then timed in a wrapper under the functional constraints with
+       propagated clocks, with the same rules on constraints and endpoints
+       (RESET_N and HO_READY, which have no input delay, stand in for the
+       synchronizer), and a report is written.
+
+``make views-check-bad`` breaks a copy of each view and passes only when its
+read-back fails with the expected line. The abstract loses pin SPI_MISO and
+10 um of width, the netlist gets two inputs of one gate swapped, the
+functional constraints name a port that does not exist, the slow
+parasitics lose one net, the slow model has a pin renamed, and the GDS has
+its top cell renamed. ``make signoff`` runs it with the other own checks.
+
+The released set and its read-back are those of run N at commit C, in that
+run's ``build/views/`` and ``build/flow/``.
 
 The netlist with a corner's SPEF, the kit's Liberty of that corner and a
 mode's constraints reproduces the sign-off timing closely. Compared on one
@@ -341,6 +631,12 @@ with flat timing to within 30 ps at every port except HO_DATA and HO_FRAME,
 which read 0.1 to 0.2 ns worse because the model cannot credit the CORE_CLK
 path that they share with HO_CLK. The test modes have no model, so test
 timing uses the netlist with the shift and capture constraints.
+
+The models carry the clock trees as arcs from the clock pins, which only
+propagated clocks take up, so the user's constraints must propagate every
+clock. With ideal clocks the generated ho_clk at HO_CLK starts with no
+latency. Read back at slow with ideal clocks, HO_DATA[15] missed setup by
+3.52 ns, and with propagated clocks it met it by 1.16 ns.
 
 Known limits
 ------------
