@@ -80,7 +80,7 @@ sign-off command's early check on the placed DEF. It takes about ten minutes. Ot
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
 `make gds` (the chip with seal ring and fill), `make views` (LEF, netlist, SDC, SPEF and
-Liberty), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
+Liberty), `make views-check` (each view read back by the tool that uses it), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
 run and the project's own checks, about an hour and a quarter, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
