@@ -55,3 +55,6 @@ define run_unit_sizes
 	THREADS=$(THREADS) $(SYNTH) tools/unit_sizes.tcl $(1) $(SDC_FUNC) $(TOP) $(RTL) > $(1)/unit_sizes.log 2>&1 \
 	    || (tail -20 $(1)/unit_sizes.log; exit 1)
 endef
+
+# A layout script outside the stages, with its log: script, log
+run_layout_script = $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
