@@ -71,6 +71,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 (router); 0 counted by sign-off
      - 878,493
      - `005 test modes, crossings, lane clocks and pad ports <005_test_modes_and_crossings.rst>`_
+   * - 6
+     - 66e16fa
+     - clean checkout, ``make signoff`` as one command; layout of run 5 rebuilt
+     - +0.933 (sign-off)
+     - 0
+     - +0.140 (sign-off)
+     - as run 5
+     - 0 counted by sign-off
+     - 878,493
+     - `009 clean rebuild to sign-off <009_clean_rebuild.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
