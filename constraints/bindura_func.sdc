@@ -46,8 +46,9 @@ set_output_delay -clock hi_clk -min 1.0 [get_ports HI_READY]
 create_clock -name spi_sclk -period 100.0 [get_ports SPI_SCLK]
 set_clock_uncertainty -setup 3.0 [get_clocks spi_sclk]
 
-set_input_delay -clock spi_sclk -max 40.0 [get_ports {SPI_MOSI SPI_CS_N}]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports {SPI_MOSI SPI_CS_N}]
+# The master changes MOSI and CS_N after the falling edge
+set_input_delay -clock spi_sclk -clock_fall -max 40.0 [get_ports {SPI_MOSI SPI_CS_N}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {SPI_MOSI SPI_CS_N}]
 set_output_delay -clock spi_sclk -max 40.0 [get_ports SPI_MISO]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports SPI_MISO]
 

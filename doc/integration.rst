@@ -360,7 +360,7 @@ pin. An input delay gives the earliest change (min) and the latest settling
      - 1.0 / 4.5
    * - SPI
      - SPI_MOSI, SPI_CS_N
-     - spi_sclk rising
+     - spi_sclk falling
      - 0.0 / 40.0
      -
    * - SPI
@@ -377,12 +377,9 @@ pin. An input delay gives the earliest change (min) and the latest settling
 TEST_MODE carries no budget, because case analysis holds it in every mode.
 HO_CLK and TX_CLK carry the generated clocks and no output delay.
 
-Note that the interface document takes SPI_MOSI and SPI_CS_N against the
-falling SPI_SCLK edge, while the functional SDC refers their input delays to
-the rising edge, which leaves them 50 ns more setup than the interface
-allows. With the delays moved to the falling edge, a read of the hand-off
-views at the slow corner still met setup on these inputs by 4.42 ns. That
-figure is an estimate from the views, not from sign-off.
+The SPI inputs are referred to the falling SPI_SCLK edge, as the interface
+document gives them, and are captured on the rising edge that follows, so
+they get half the SPI_SCLK period less their 40 ns input delay.
 
 In shift and capture the tester drives and strobes every pin against the
 rising core_clk edge, taking 10% to 45% of the 40 ns period. Inputs RX_DATA,

@@ -92,9 +92,6 @@ Known limits
   release RESET_N with SPI_SCLK idle and SPI_CS_N high.
 - The monitor's notch is filled on every layer. That fill must be cleared
   when the monitor goes in, and the monitor must bring its own.
-- The functional constraints refer the SPI_MOSI and SPI_CS_N input delays to
-  the rising SPI_SCLK edge, while the interface names the falling edge
-  (integration notes, section Constraints).
 - The design is 41,298 cells against a plan of about 32,000, even at the
   smallest allowed descriptor count.
 - Three mutants in control logic (transaction table and inbound router)
