@@ -508,3 +508,40 @@ proc restore_via_resistance {} {
     }
     close $file
 }
+
+# Parasitics of the routed wires, each corner's read into its own scenes
+# The pad nets (port, pad cell and bond pad) are left out, so they are timed by their pins' Liberty
+# capacitance and the board load, as sign-off times them. No wire is routed on them, but the extraction
+# prices the pad cell's and bond pad's own pin shapes, about 1.6 pF a net, which slowed every pad.
+# The rules are nominal only: capacitance is scaled by the corner's factor in capacitance_scales.
+proc extract_corners {base} {
+    restore_via_resistance
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    set pad_nets {}
+    foreach net [get_nets -of_objects [get_ports *]] { dict set pad_nets [get_full_name $net] 1 }
+    set inner_nets {}
+    foreach net [get_nets *] {
+        if {![dict exists $pad_nets [get_full_name $net]]} { lappend inner_nets $net }
+    }
+    write_spef -nets $inner_nets $base.spef
+    foreach {corner scale} $::capacitance_scales {
+        set input [open $base.spef]
+        set output [open $base.$corner.spef w]
+        set found 0
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+([\d.eE+-]+)\s+(\S+)} $line all value unit]} {
+                puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+                set found 1
+                break
+            }
+            puts $output $line
+        }
+        fcopy $input $output
+        close $input
+        close $output
+        if {!$found} { error "parasitics: no C_UNIT line in $base.spef" }
+        foreach mode $::scene_modes { read_spef -corner ${mode}_$corner $base.$corner.spef }
+    }
+    file delete $base.spef
+}

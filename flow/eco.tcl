@@ -18,10 +18,7 @@ foreach {layer share} $route_adjustments {
 set report [file rootname $::env(STAGE_OUT)]
 
 # Timing on the routed wires
-restore_via_resistance
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $report.before.spef
-read_spef $report.before.spef
+extract_corners $report.before
 set file [open $report.before.txt w]
 report_scenes $file
 close $file
@@ -52,9 +49,6 @@ if {$misses} {
 write_stage $::env(STAGE_OUT)
 
 # Timing after the ECO, on wires extracted again
-restore_via_resistance
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $report.spef
-read_spef $report.spef
+extract_corners $report
 report_slack $report
 report_core_clk_spread eco

@@ -94,10 +94,7 @@ write_stage $::env(STAGE_OUT)
 
 # Timing on extracted wires, after the database is written, since extraction drops the router's patches
 if {$step ne "global"} {
-    restore_via_resistance
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $report.spef
-    read_spef $report.spef
+    extract_corners $report
     report_slack $report
 
     report_core_clk_spread route

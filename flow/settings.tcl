@@ -168,6 +168,10 @@ set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# Extraction
+# Capacitance of each corner against the nominal rules: the spread of the kit's max and min rule sets
+set capacitance_scales {slow 1.12 fast 0.88}
+
 # Fill
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so plain fill only
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
