@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Timing is at the slow corner
 (1.08 V, 125 C) in functional mode. Runs 1 to 3 stop at placement and use ideal clocks, so
 their hold figures are for reference only; run 4 is routed and timed by the layout tool on
-extracted wires, and run 5 also by the sign-off command. Area is the standard cell area
+extracted wires, and runs 5 and 6 also by the sign-off command. Area is the standard cell area
 without the SRAMs and pads. The sign-off command's own record of its main figures is
 signoff.csv here, written by ``signoff run --record``.
 
@@ -71,6 +71,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 (router); 0 counted by sign-off
      - 878,493
      - `005 test modes, crossings, lane clocks and pad ports <005_test_modes_and_crossings.rst>`_
+   * - 6
+     - fc39d81
+     - routed layout of run 5 with the ECO stage on the new extraction (no repair needed), fill; sign-off slack only
+     - +0.933 (sign-off); +0.928 (layout tool)
+     - 0
+     - +0.104 (sign-off)
+     - as run 5 (routing not redone)
+     - 0 (router, run 5's routing)
+     - 876,776
+     - `006 timing correlation between the layout tool and sign-off <006_timing_correlation.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
