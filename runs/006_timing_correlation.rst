@@ -137,6 +137,18 @@ database as it is:
 On the new layout the 20 worst setup paths of sign-off read within 0.095 ns in the layout tool
 and the 20 worst hold paths within 0.019 ns, as on the old one.
 
+.. list-table:: Own checks on the new layout
+   :header-rows: 1
+
+   * - check
+     - result
+   * - hold buffer area
+     - pass, 1.12% (734 cells, 9,839 um2), limit 8%
+   * - core_clk insertion, slow / typical / fast
+     - pass, 2.377 / 1.555 / 1.094 ns, limit 3.5 ns
+   * - core_clk skew, slow / typical / fast
+     - pass, 0.545 / 0.345 / 0.229 ns over 6,461 pins, limit 0.6 ns
+
 Comparison tables
 -----------------
 
@@ -465,5 +477,9 @@ Open points
   0.1 ns margin that the routing stage repairs to.
 - The routing stage was not rerun, so its new report is unchecked on a real run. Its extraction
   only feeds that report.
-- Only the slack group of sign-off was run on the new layout, and the GDS was not rebuilt for it.
-  The whole sign-off run is still to be done.
+- The ECO stage's repair did not run in the flow with the new reading. A separate session on the
+  routed database ran setup and hold repair on the per-corner parasitics without a fault (with a
+  hold margin of 0.15 ns for the test, and nothing kept).
+- Sign-off ran only slack, electrical and clocks on the new layout (build/signoff/corr and
+  build/signoff/corr_elec, all passed), and the GDS was not rebuilt for it. The whole sign-off
+  run is still to be done.
