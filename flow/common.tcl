@@ -513,7 +513,7 @@ proc restore_via_resistance {} {
 # The pad nets (port, pad cell and bond pad) are left out, so they are timed by their pins' Liberty
 # capacitance and the board load, as sign-off times them. No wire is routed on them, but the extraction
 # prices the pad cell's and bond pad's own pin shapes, about 1.6 pF a net, which slowed every pad.
-# The rules are nominal only: capacitance is scaled by the corner's factor in capacitance_scales.
+# The rules are nominal only, so capacitance is scaled by the corner's factor in capacitance_scales.
 proc extract_corners {base} {
     restore_via_resistance
     define_process_corner -ext_model_index 0 nominal
