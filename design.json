@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_invert.sv",
+    "rtl/scan_mux.sv",
     "rtl/delay_line.sv",
     "rtl/async_fifo.sv",
     "rtl/sram_1024x32.sv",

@@ -79,44 +79,39 @@ proc pad_net {name pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
-proc scan_out_loads {index} {
+# Scan input of the multiplexer before HO_DATA[i], which the netlist brings from the RTL tied low
+proc scan_out_input {index} {
     set block [ord::get_db_block]
-    foreach net [$block getNets] {
-        if {[regexp "(^|/)scan_out\\\[$index\\\]\$" [string map {\\ {}} [$net getName]]]} {
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} { lappend loads $iterm }
-            }
-            return $loads
-        }
+    set mux [net_driver [[[$block findInst u_pad_HO_DATA_$index] findITerm c2p] getNet]]
+    if {$mux eq "NULL" || ![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
+        error "scan: HO_DATA\[$index\] has no multiplexer before its pad"
     }
-
-    # Else the multiplexer before the pad, whose scan input is still tied off
-    set pad [[$block findInst u_pad_HO_DATA_$index] findITerm c2p]
-    set mux [net_driver [$pad getNet]]
-    if {$mux ne "NULL"} {
-        foreach iterm [$mux getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set driver [net_driver [$iterm getNet]]
-            if {$driver ne "NULL" && [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} { return [list $iterm] }
-        }
+    set select [net_root [[$mux findITerm S] getNet]]
+    if {$select eq "NULL" || [$select getId] != [[pad_net u_pad_TEST_MODE p2c] getId]} {
+        error "scan: [$mux getName] is not selected by TEST_MODE"
     }
+    set input [$mux findITerm A1]
+    set net [$input getNet]
+    if {$net ne "NULL" && ![tied [net_root $net]]} { error "scan: the scan input of [$mux getName] is already driven" }
+    return $input
+}
 
-    # Else synthesis has folded the multiplexer away: put one in front of the pad, selected by TEST_MODE
-    set functional [$pad getNet]
-    set mux [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_mux2_2] "scan_out_mux_$index"]
-    set out [odb::dbNet_create $block "scan_out_pad_$index"]
-    $pad disconnect
-    $pad connect $out
-    [$mux findITerm X] connect $out
-    [$mux findITerm A0] connect $functional
-    [$mux findITerm S] connect [pad_net u_pad_TEST_MODE p2c]
-    set location [[$pad getInst] getLocation]
-    set core [$block getCoreArea]
-    $mux setLocation [expr {min(max([lindex $location 0], [$core xMin]), [$core xMax])}] [$core yMax]
-    $mux setPlacementStatus PLACED
-    puts "scan stitch: multiplexer added before HO_DATA\[$index\]"
-    return [list [$mux findITerm A1]]
+# The repair buffers and the tie cell that a tie-off net leaves without loads
+proc drop_tie_off {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            return
+        }
+        if {![regexp {^sg13g2_(buf|inv)} $master]} return
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
 }
 
 proc output_net {inst pin} {
@@ -169,12 +164,11 @@ foreach chain $chains {
         set previous_net [output_net $inst Q]
         set previous $inst
     }
-    foreach load [scan_out_loads $c] {
-        set old [$load getNet]
-        if {$old ne "NULL"} { $load disconnect }
-        $load connect $previous_net
-        if {$old ne "NULL"} { drop_if_unread $old }
-    }
+    set input [scan_out_input $c]
+    set old [$input getNet]
+    if {$old ne "NULL"} { $input disconnect }
+    $input connect $previous_net
+    if {$old ne "NULL"} { drop_tie_off $old }
     lappend lengths [llength $chain]
     incr c
 }

@@ -49,9 +49,9 @@ module bindura (
   logic        spi_miso;
 
   // Scan chain ends
-  // The layout flow connects the last flop of chain i here after stitching. Until then the nets
-  // are tied low and kept so that the flow can find them by name.
-  (* keep *) logic [15:0] scan_out;
+  // Tied low here. The layout flow joins the last flop of chain i to the scan input of the
+  // multiplexer before HO_DATA[i] once the chains are stitched.
+  logic [15:0] scan_out;
 
   assign scan_out = '0;
 
@@ -62,7 +62,26 @@ module bindura (
   // loads its scan data while TEST_MODE is low. This holds the scan enable to that.
   assert property (@(posedge core_clk) !test_mode |-> !scan_en)
     else $error("scan enable high on a core_clk edge with TEST_MODE low");
-  assign ho_data_pad = test_mode ? scan_out : ho_data;
+
+  // Scan outputs before the HO_DATA pads
+  // Kit cells, because synthesis folded a plain select into the output logic while the scan inputs
+  // were still tied low, and the flow had to build the multiplexers again in the layout.
+  scan_mux u_scan_mux_0 (.functional(ho_data[0]), .scan(scan_out[0]), .test_mode(test_mode), .out(ho_data_pad[0]));
+  scan_mux u_scan_mux_1 (.functional(ho_data[1]), .scan(scan_out[1]), .test_mode(test_mode), .out(ho_data_pad[1]));
+  scan_mux u_scan_mux_2 (.functional(ho_data[2]), .scan(scan_out[2]), .test_mode(test_mode), .out(ho_data_pad[2]));
+  scan_mux u_scan_mux_3 (.functional(ho_data[3]), .scan(scan_out[3]), .test_mode(test_mode), .out(ho_data_pad[3]));
+  scan_mux u_scan_mux_4 (.functional(ho_data[4]), .scan(scan_out[4]), .test_mode(test_mode), .out(ho_data_pad[4]));
+  scan_mux u_scan_mux_5 (.functional(ho_data[5]), .scan(scan_out[5]), .test_mode(test_mode), .out(ho_data_pad[5]));
+  scan_mux u_scan_mux_6 (.functional(ho_data[6]), .scan(scan_out[6]), .test_mode(test_mode), .out(ho_data_pad[6]));
+  scan_mux u_scan_mux_7 (.functional(ho_data[7]), .scan(scan_out[7]), .test_mode(test_mode), .out(ho_data_pad[7]));
+  scan_mux u_scan_mux_8 (.functional(ho_data[8]), .scan(scan_out[8]), .test_mode(test_mode), .out(ho_data_pad[8]));
+  scan_mux u_scan_mux_9 (.functional(ho_data[9]), .scan(scan_out[9]), .test_mode(test_mode), .out(ho_data_pad[9]));
+  scan_mux u_scan_mux_10 (.functional(ho_data[10]), .scan(scan_out[10]), .test_mode(test_mode), .out(ho_data_pad[10]));
+  scan_mux u_scan_mux_11 (.functional(ho_data[11]), .scan(scan_out[11]), .test_mode(test_mode), .out(ho_data_pad[11]));
+  scan_mux u_scan_mux_12 (.functional(ho_data[12]), .scan(scan_out[12]), .test_mode(test_mode), .out(ho_data_pad[12]));
+  scan_mux u_scan_mux_13 (.functional(ho_data[13]), .scan(scan_out[13]), .test_mode(test_mode), .out(ho_data_pad[13]));
+  scan_mux u_scan_mux_14 (.functional(ho_data[14]), .scan(scan_out[14]), .test_mode(test_mode), .out(ho_data_pad[14]));
+  scan_mux u_scan_mux_15 (.functional(ho_data[15]), .scan(scan_out[15]), .test_mode(test_mode), .out(ho_data_pad[15]));
 
   // Forwarded transmit clock
   delay_line u_tx_clk_delay (
