@@ -1123,8 +1123,9 @@ configuration ``signoff/bindura.toml``, which includes the locked limits in
 the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 project's scripts add a scan shift simulation through each chain, a
 short four-state simulation in which no control output is unknown after
-reset, the insertion and skew report at each corner, the hold buffer area
-and the floorplan and utilization check. CI runs the lock, design, bench,
+reset, the insertion and skew report at each corner, the hold buffer area,
+the floorplan and utilization check, and a comparison of the integration
+notes' pad tables with the final layout. CI runs the lock, design, bench,
 coverage and mutant checks, the flow through detailed placement with the
 floorplan check, an equivalence check of the placed netlist against the RTL,
 and the early sign-off check. ``make signoff`` rebuilds everything from a

@@ -24,9 +24,10 @@ SCAN_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -O1 --
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ASSIGNIN
 
 .PHONY: own-checks own-checks-bad xcheck scan-shift hold-area clock-insertion \
-    xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad
+    xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad \
+    pad-list pad-list-update pad-list-bad
 
-own-checks: xcheck scan-shift hold-area clock-insertion check-floorplan
+own-checks: xcheck scan-shift hold-area clock-insertion check-floorplan pad-list
 
 # A bad input passes only when its check fails with the expected line: $(call expected_failure,check,log,pattern),
 # with the check's exit status in the shell variable status
@@ -123,5 +124,24 @@ clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl $(SDC_READ)
 	$(call expected_failure,clock-insertion insertion,$(OWN)/clock/insertion_placed.log,^FAIL core_clk insertion); \
 	$(call expected_failure,clock-insertion skew,$(OWN)/clock/insertion_placed.log,^FAIL core_clk skew)
 
-own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-floorplan-bad
+# The pad tables of the integration notes against the pad order of the settings and the final DEF
+PAD_LIST = python3 scripts/pad_list.py --def $(FINAL_DEF)
+
+pad-list: $(FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integration.rst
+	@mkdir -p $(OWN)/pads
+	$(PAD_LIST) --check doc/integration.rst > $(OWN)/pads/pad_list.log 2>&1; status=$$?; \
+	cat $(OWN)/pads/pad_list.log; exit $$status
+
+pad-list-update: $(FINAL) scripts/pad_list.py $(LAYOUT_COMMON)
+	$(PAD_LIST) --write doc/integration.rst
+
+# Notes whose tables no longer match the layout
+pad-list-bad: $(FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integration.rst tests/cases/pad_list_bad.sed
+	@mkdir -p $(OWN)/pads
+	sed -f tests/cases/pad_list_bad.sed doc/integration.rst > $(OWN)/pads/integration_bad.rst
+	$(PAD_LIST) --check $(OWN)/pads/integration_bad.rst > $(OWN)/pads/pad_list_bad.log 2>&1; status=$$?; \
+	$(call expected_failure,pad-list,$(OWN)/pads/pad_list_bad.log,^FAIL pad list: the tables)
+
+own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-floorplan-bad \
+    pad-list-bad
 	@echo "own-checks-bad: every check failed on its bad input"

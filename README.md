@@ -56,7 +56,8 @@ constraints for the three modes, the clock-domain crossing list, and the layout 
 routed, filled GDS with seal ring: scan, clock trees, routing, a scripted ECO stage on the
 routed database, fill and the hand-off views (`make views`). The project's own checks
 (start-up X check in four states, scan shift through all 16 chains, hold buffer area,
-insertion and skew at each corner, floorplan and utilization) run under `make signoff`, and
+insertion and skew at each corner, floorplan and utilization, the integration notes' pad
+tables against the final layout) run under `make signoff`, and
 each fails on its bad input.
 
 Open: nothing is pending in signoff/pending. The cell count is above the plan even at the smallest allowed descriptor count
