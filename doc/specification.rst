@@ -1155,3 +1155,10 @@ and is listed here with it.
        is unchanged
      - the sign-off exceptions check asks for a proof or an assertion of
        the false hold paths to the scan data pins in functional mode
+   * - bdd7d91
+     - the 16 scan output multiplexers before the HO_DATA pads became kit
+       multiplexers in a wrapper (``scan_mux``), which synthesis keeps, and
+       the layout flow only joins the chain ends to them. With TEST_MODE low
+       the logic is unchanged (equivalence check of the placed netlist)
+     - synthesis folded the multiplexers away and the layout flow inserted
+       them again, so the netlist and the layout did not hold the same logic
