@@ -170,6 +170,7 @@ puts $tb "// Written by scripts/scan_chains.tcl from $::env(STAGE_IN)"
 puts $tb "`timescale 1ns/1ps"
 puts $tb "module scan_shift_tb;"
 puts $tb "  localparam int CYCLES = $cycles;"
+puts $tb "  localparam int CHECKS = 16;"
 puts $tb "  localparam real PERIOD = 40.0;"
 puts $tb "  logic core_clk = 1'b0;"
 puts $tb "  logic reset_n = 1'b0;"
@@ -182,12 +183,31 @@ puts $tb "    .RESET_N(reset_n), .TEST_MODE(1'b1), .HI_FRAME(1'b1), .HI_DATA(hi_
 puts $tb "    .RX_DATA(20'd0), .HO_READY(1'b1), .SPI_CS_N(1'b1), .SPI_MOSI(1'b0),"
 puts $tb "    .TX_DATA(), .TX_CLK(), .HI_READY(), .HO_FRAME(), .HO_CLK(), .SPI_MISO());"
 puts $tb ""
-puts $tb "  task automatic expect_bit(input int chain, input int position, input string name, input logic value, input int age);"
-puts $tb "    if (value !== stream\[chain\]\[CYCLES - 1 - age\]) begin"
-puts $tb "      if (errors < 20) \$display(\"SCAN MISMATCH: chain %0d element %0d (%s) holds %b, the bit shifted in %0d cycles ago is %b\","
-puts $tb "        chain, position, name, value, age, stream\[chain\]\[CYCLES - 1 - age\]);"
+puts $tb "  task automatic expect_bit(input int cycle, input int chain, input int position, input string name, input logic value,"
+puts $tb "      input int age);"
+puts $tb "    if (value !== stream\[chain\]\[cycle - age\]) begin"
+puts $tb "      if (errors < 20) \$display(\"SCAN MISMATCH: cycle %0d chain %0d element %0d (%s) holds %b, the bit shifted in %0d cycles ago is %b\","
+puts $tb "        cycle, chain, position, name, value, age, stream\[chain\]\[cycle - age\]);"
 puts $tb "      errors++;"
 puts $tb "    end"
+puts $tb "  endtask"
+puts $tb ""
+# Every element against the order of the stitched layout, read while the clock is still high. One reading
+# would pass two neighbours swapped whenever their two bits happen to agree, so the last CHECKS cycles are read.
+puts $tb "  task automatic expect_elements(input int cycle);"
+set c 0
+foreach chain $chains {
+    lassign $chain elements inverted
+    set position 0
+    foreach element $elements age [ages $elements] {
+        lassign $element kind name falling flip
+        set value "dut.\\$name .Q"
+        if {$flip} { set value "~$value" }
+        puts $tb "    expect_bit(cycle, $c, $position, \"$name\", $value, $age);"
+        incr position
+    }
+    incr c
+}
 puts $tb "  endtask"
 puts $tb ""
 puts $tb "  initial begin"
@@ -222,6 +242,7 @@ foreach entry $summary {
     puts $tb "      if (k >= $age && $out !== stream\[$c\]\[k - $age\]) late\[$c\]++;"
     incr c
 }
+puts $tb "      if (k >= CYCLES - CHECKS) expect_elements(k);"
 puts $tb "      if (k < CYCLES - 1) begin"
 puts $tb "        #(PERIOD * 0.2) core_clk = 1'b0;"
 puts $tb "        #(PERIOD * 0.5);"
@@ -239,22 +260,7 @@ foreach entry $summary {
     incr c
 }
 puts $tb ""
-puts $tb "    // Every element against the order of the stitched layout, read while the clock is still high"
-set c 0
-foreach chain $chains {
-    lassign $chain elements inverted
-    set position 0
-    foreach element $elements age [ages $elements] {
-        lassign $element kind name falling flip
-        set value "dut.\\$name .Q"
-        if {$flip} { set value "~$value" }
-        puts $tb "    expect_bit($c, $position, \"$name\", $value, $age);"
-        incr position
-    }
-    incr c
-}
-puts $tb ""
-puts $tb "    if (errors == 0) \$display(\"SCAN PASS: 16 chains, %0d shift cycles, every chain and element in order\", CYCLES);"
+puts $tb "    if (errors == 0) \$display(\"SCAN PASS: 16 chains, %0d shift cycles, every chain and element in order in each of the last %0d cycles\", CYCLES, CHECKS);"
 puts $tb "    else \$display(\"SCAN FAIL: %0d mismatches\", errors);"
 puts $tb "    \$finish;"
 puts $tb "  end"
