@@ -71,6 +71,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 (router); 0 counted by sign-off
      - 878,493
      - `005 test modes, crossings, lane clocks and pad ports <005_test_modes_and_crossings.rst>`_
+   * - 6
+     - bdd7d91
+     - routed, ECO, final database; partial sign-off runs
+     - +0.977 (sign-off); +0.736 (layout tool)
+     - 0
+     - +0.138 (sign-off)
+     - 1 track on 1 gcell edge, with free tracks
+     - 0 (router)
+     - 874,973 after fill (layout tool)
+     - `006 scan output multiplexers in the RTL <006_scan_output_multiplexers.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
