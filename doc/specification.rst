@@ -1190,8 +1190,9 @@ configuration ``signoff/bindura.toml``, which includes the locked limits in
 the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 project's scripts add a scan shift simulation through each chain, a
 short four-state simulation in which no control output is unknown after
-reset, the insertion and skew report at each corner, the hold buffer area
-and the floorplan and utilization check. CI runs the lock, design, bench,
+reset, the insertion and skew report at each corner, the hold buffer area,
+the floorplan and utilization check, and a comparison of the integration
+notes' pad tables with the final layout. CI runs the lock, design, bench,
 coverage and mutant checks, the flow through detailed placement with the
 floorplan check, an equivalence check of the placed netlist against the RTL,
 and the early sign-off check. ``make signoff`` rebuilds everything from a
@@ -1221,3 +1222,10 @@ and is listed here with it.
        is unchanged
      - the sign-off exceptions check asks for a proof or an assertion of
        the false hold paths to the scan data pins in functional mode
+   * - bdd7d91
+     - the 16 scan output multiplexers before the HO_DATA pads became kit
+       multiplexers in a wrapper (``scan_mux``), which synthesis keeps, and
+       the layout flow only joins the chain ends to them. With TEST_MODE low
+       the logic is unchanged (equivalence check of the placed netlist)
+     - synthesis folded the multiplexers away and the layout flow inserted
+       them again, so the netlist and the layout did not hold the same logic
