@@ -54,6 +54,9 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports SPI_MISO]
 # Hold uncertainty on every clock
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Transition on every clock path
+set_max_transition -clock_path $clock_transition_limit [all_clocks]
+
 # Crossings between the asynchronous clocks
 # Every crossing passes a Gray-pointer FIFO, a two-flop synchronizer or the SPI toggle handshake, so
 # only the skew between the bits matters: each path is held to one core_clk period and not checked for hold.

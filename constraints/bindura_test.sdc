@@ -8,6 +8,7 @@ set_case_analysis 1 [get_ports TEST_MODE]
 create_clock -name core_clk -period 40.0 [get_ports CORE_CLK]
 set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+set_max_transition -clock_path $clock_transition_limit [get_clocks core_clk]
 
 # Tester budgets: 10% to 45% of the scan period on every port
 set tester_inputs [get_ports {RX_DATA[*] RX_CLK HI_DATA[*] HI_CLK HO_READY RESET_N SPI_SCLK SPI_CS_N SPI_MOSI}]

@@ -1020,6 +1020,41 @@ cells are. The main customers of hold buffers are the 354 SRAM inputs (about
 all domains run on core_clk through trees of different insertion. The
 insertion and skew report per domain names each SRAM.
 
+Clock transitions
+~~~~~~~~~~~~~~~~~
+
+Every clock path is held to 0.5 ns of transition, set on the clocks of each
+mode in the constraints and met at the slow corner. The limit comes from the
+SRAM clock pin. A_CLK is characterized for input transitions up to 0.595 ns
+(its max_transition in the slow views), and beyond that the SRAM's access and
+setup tables are extrapolated. Taking off the 5% late derate and about 10% for
+the difference between the flow's extraction and sign-off's gives
+0.595 / 1.05 / 1.1 = 0.515 ns, which we round down to 0.5 ns.
+
+The clock buffers' own tables run to 2.5 ns, so they set no tighter bound, but
+they show what the limit costs. In the slow views a buffer's output edge
+hardly depends on its input edge, and it reaches 0.5 ns at about a quarter of
+the cell's max_capacitance (0.62 of 2.4 pF for sg13g2_buf_8, 1.24 of 4.8 pF
+for sg13g2_buf_16). The limit therefore leaves the tree builder its usual
+fanout and wire lengths and binds only where a weak cell drives a long wire.
+The delay does grow with the input edge. sg13g2_buf_8 into 0.31 pF takes
+0.26 ns after a 0.02 ns edge, 0.40 ns after 0.33 ns and 0.48 ns after
+0.64 ns, so two leaves whose input edges differ by 0.1 ns differ by about
+0.04 ns per stage.
+
+The one place on the chip that broke the limit was the forwarded TX_CLK. The
+last delay cell of ``delay_line`` sits at the south edge of the notch and
+drove the 0.7 mm of wire to the TX_CLK pad itself, which left a 0.88 ns edge
+at the pad at slow. A buffer (sg13g2_buf_8) beside the delay cell now drives
+that wire.
+
+The limit covers every pin from a clock pad's core-side output down to the
+register, latch and SRAM clock pins, including the clock gates, multiplexers,
+inverters and delay cells on the way. The board side of the pads is left out.
+The edge into each clock input pad is the 0.5 ns board edge of the
+constraints, and the pad outputs of HO_CLK and TX_CLK drive the 10 pF board
+load, which the pad tables cover.
+
 Power
 -----
 
