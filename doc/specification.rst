@@ -1012,9 +1012,14 @@ targets below.
      - requirement
 
 The SRAM clock pins are sinks of the register tree, not of a separate macro
-tree. They may sit up to a few hundred picoseconds early inside the skew
-window, which adds to the read margin and costs input hold, where the delay
-cells are. The main customers of hold buffers are the 354 SRAM inputs (about
+tree. The tree builder gives each SRAM a leaf of its own, and these leaves
+come out 0.3 to 0.45 ns ahead of the flops, which alone takes the skew to
+about 0.55 ns. After the trees are built, the layout puts up to four small
+buffers in front of each SRAM clock pin, one at a time, until the pin arrives
+between the early end of the flops (their 2nd percentile) and their mean.
+The SRAMs then sit inside the flops' spread. An SRAM that is early still adds
+to the read margin and costs input hold, and the mean bounds what the inputs
+give up. The main customers of hold buffers are the 354 SRAM inputs (about
 5,800 um^2 of sg13g2_dlygate4sd3_1, under 1% of any cell area above
 0.58 mm^2), the pad inputs, and the test-mode paths between domains, where
 all domains run on core_clk through trees of different insertion. The

@@ -258,6 +258,81 @@ foreach inst $inverters {
         [$inst getName] [llength $pins] $offset $clock_name $size [$net getName]]
 }
 
+# Forwarded clock
+# The last delay cell drives the TX_CLK pad across the notch, about 0.7 mm of wire, and its weak output
+# leaves a 0.9 ns edge at the pad at slow. A buffer beside the delay cell drives the wire instead.
+set pad_input [[$block findInst u_pad_TX_CLK] findITerm c2p]
+set delay_cell [[[$pad_input getNet] getFirstOutput] getInst]
+lassign [$delay_cell getLocation] x y
+set buffer [insert_buffer -buffer_cell $forward_clock_buffer -load_pins [get_pins u_pad_TX_CLK/c2p] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name tx_clk_forward -net_name tx_clk_forward]
+set_dont_touch [get_name $buffer]
+puts "cts: TX_CLK pad driven by [get_name $buffer] beside [$delay_cell getName]"
+
+# SRAM clock pins
+# The builder gives each SRAM a leaf of its own, and these arrive 0.3 to 0.45 ns ahead of the flops,
+# which sets the skew of core_clk. Buffers go in front of each SRAM clock pin, one at a time and in
+# the size that comes nearest, until the pin lies between the early end of the flops and their mean.
+# The mean bounds the hold that the SRAM inputs lose.
+proc window_distance {arrival low high} {
+    expr {$arrival < $low ? $low - $arrival : ($arrival > $high ? $arrival - $high : 0.0)}
+}
+estimate_parasitics -placement
+set core_period [get_property [get_clocks core_clk] period]
+set flop_arrivals {}
+foreach pin [dict get $clock_pins core_clk] {
+    if {[string match */A_CLK [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $core_period / 2.0 - 0.001} { set arrival [expr {$arrival - $core_period / 2.0}] }
+    lappend flop_arrivals $arrival
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set sram_target [lindex $flop_arrivals [expr {int([llength $flop_arrivals] * $sram_clock_percentile / 100.0)}]]
+set sram_ceiling [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "cts: core_clk flops from %.3f to %.3f ns, SRAM clock window %.3f to %.3f ns" \
+    [lindex $flop_arrivals 0] [lindex $flop_arrivals end] $sram_target $sram_ceiling]
+dict for {name inst} [find_macros] {
+    set iterm [$inst findITerm A_CLK]
+    set pin [sta::db_to_sta_pin $iterm]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    set first [get_property $pin arrival_max_rise]
+    set arrival $first
+    set added 0
+    while {$arrival < $sram_target - $sram_clock_tolerance && $added < $sram_clock_stages} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $sram_clock_cells 0] -load_pins $pin \
+            -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]]
+        set best {}
+        foreach size $sram_clock_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set trial [get_property $pin arrival_max_rise]
+            set distance [window_distance $trial $sram_target $sram_ceiling]
+            if {![llength $best] || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && $trial < [lindex $best 2])} {
+                set best [list $distance $size $trial]
+            }
+        }
+        lassign $best distance size trial
+        if {$distance >= [window_distance $arrival $sram_target $sram_ceiling]} {
+            set input_net [[$buffer findITerm A] getNet]
+            set output_net [[$buffer findITerm X] getNet]
+            $iterm disconnect
+            $iterm connect $input_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+            estimate_parasitics -placement
+            break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        set_dont_touch [$buffer getName]
+        estimate_parasitics -placement
+        set arrival [get_property $pin arrival_max_rise]
+        incr added
+    }
+    puts [format "cts: %s clock pin from %.3f to %.3f ns through %d added buffers" $name $first $arrival $added]
+}
+
 detailed_placement
 report_cts -out_file $report.cts.txt
 

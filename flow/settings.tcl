@@ -156,6 +156,15 @@ set clock_inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set balanced_inverters {u_ref_clk_invert u_hi_clk_invert}
 set clock_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
+# The forwarded TX_CLK leaves the delay line through this buffer
+set forward_clock_buffer sg13g2_buf_8
+# SRAM clock pins are delayed into the window from this percentile of the core_clk flops' arrivals
+# (less the tolerance) to their mean, by up to this many buffers
+set sram_clock_percentile 2
+set sram_clock_tolerance 0.02
+set sram_clock_stages 4
+set sram_clock_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
 # Timing repair after the tree
 set setup_margin 0.1
 # The SRAM inputs need this much hold margin to pass at sign-off
