@@ -23,10 +23,10 @@ SCAN_MODELS = $(OWN)/scan/cells.v scripts/scan_cells.v $(KIT)/sg13g2_io/verilog/
 SCAN_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -O1 --build-jobs $(OWN_THREADS) \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ASSIGNIN
 
-.PHONY: own-checks own-checks-bad xcheck scan-shift hold-area clock-insertion \
-    xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad
+.PHONY: own-checks own-checks-bad xcheck scan-shift hold-area clock-insertion clock-slew clock-report \
+    xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad clock-slew-bad
 
-own-checks: xcheck scan-shift hold-area clock-insertion check-floorplan
+own-checks: xcheck scan-shift hold-area clock-insertion clock-slew check-floorplan
 
 # A bad input passes only when its check fails with the expected line: $(call expected_failure,check,log,pattern),
 # with the check's exit status in the shell variable status
@@ -123,5 +123,53 @@ clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl $(SDC_READ)
 	$(call expected_failure,clock-insertion insertion,$(OWN)/clock/insertion_placed.log,^FAIL core_clk insertion); \
 	$(call expected_failure,clock-insertion skew,$(OWN)/clock/insertion_placed.log,^FAIL core_clk skew)
 
-own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-floorplan-bad
+# Transitions at every clock tree pin of the final layout, in every mode at every corner, on the wires
+# extracted after the ECO (fill adds no wires)
+FINAL_SPEF = $(basename $(ECO)).spef
+CLOCK_MODES = func shift capture
+CLOCK_CORNERS = slow typ fast
+
+# $(call clock_slew,mode,corner,name,extra settings): one run, with its report and log under $(OWN)/clock
+define clock_slew
+STAGE_IN=$(FINAL_DEF) STAGE_SDC=constraints/bindura_$(1).sdc SPEF=$(FINAL_SPEF) CORNER=$(2) REPORT=$(OWN)/clock/$(3).txt $(4) \
+    $(OPENROAD_RUN) scripts/clock_slew.tcl > $(OWN)/clock/$(3).log 2>&1
+endef
+
+clock-slew: $(FINAL) scripts/clock_slew.tcl $(SDC_MODES_READ)
+	@mkdir -p $(OWN)/clock
+	@rm -f $(OWN)/clock/slew_*.txt
+	@failed=0; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    $(call clock_slew,$$mode,$$corner,slew_$${mode}_$$corner,) || failed=1; \
+	    if [ -s $(OWN)/clock/slew_$${mode}_$$corner.txt ]; then grep -E '^(PASS|FAIL|    )' $(OWN)/clock/slew_$${mode}_$$corner.txt; \
+	    else echo "FAIL clock slew $$mode $$corner: no report"; tail -5 $(OWN)/clock/slew_$${mode}_$$corner.log; failed=1; fi; \
+	done; done; \
+	test $$failed -eq 0
+
+# A limit far below the real transitions must fail the tree of core_clk
+clock-slew-bad: $(FINAL) scripts/clock_slew.tcl $(SDC_MODES_READ)
+	@mkdir -p $(OWN)/clock
+	$(call clock_slew,func,slow,slew_bad,SLEW_LIMIT=0.05); status=$$?; \
+	$(call expected_failure,clock-slew,$(OWN)/clock/slew_bad.txt,^FAIL clock slew core_clk func slow)
+
+# Insertion, skew and SRAM arrivals of every clock, every mode and corner, into the committed report
+CLOCK_REPORT = doc/clock_report.txt
+clock-report: $(FINAL) scripts/clock_report.tcl $(SDC_MODES_READ)
+	@mkdir -p $(OWN)/clock
+	@git diff --quiet HEAD -- flow constraints || { echo "clock-report: flow or constraints differ from the commit"; exit 1; }
+	{ echo "Clock insertion and skew of the final layout, written by scripts/clock_report.tcl (make clock-report)"; \
+	  echo "Layout: final.def, sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-16), from the flow at commit $$(git log -1 --format=%h -- flow constraints)"; \
+	  echo "Parasitics: the wires extracted after the ECO, one extraction for every corner"; \
+	  echo "Times in ns from the clock's pad edge, late arrivals with the constraints' derates"; \
+	  echo ""; } > $(OWN)/clock/report.txt
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    STAGE_IN=$(FINAL_DEF) STAGE_SDC=constraints/bindura_$$mode.sdc SPEF=$(FINAL_SPEF) CORNER=$$corner \
+	        REPORT=$(OWN)/clock/report_$${mode}_$$corner.txt $(OPENROAD_RUN) scripts/clock_report.tcl \
+	        > $(OWN)/clock/report_$${mode}_$$corner.log 2>&1 || { tail -5 $(OWN)/clock/report_$${mode}_$$corner.log; exit 1; }; \
+	    cat $(OWN)/clock/report_$${mode}_$$corner.txt >> $(OWN)/clock/report.txt; \
+	done; done
+	mv $(OWN)/clock/report.txt $(CLOCK_REPORT)
+	cat $(CLOCK_REPORT)
+
+own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad clock-slew-bad check-floorplan-bad
 	@echo "own-checks-bad: every check failed on its bad input"

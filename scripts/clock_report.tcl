@@ -1,0 +1,95 @@
+# Insertion, skew and SRAM arrivals of every clock in one mode (STAGE_SDC) at one corner (CORNER)
+
+set flow [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow/settings.tcl
+source $flow/common.tcl
+
+set corner $::env(CORNER)
+set corner_names {slow "slow (1.08 V, 125 C)" typ "typical (1.20 V, 25 C)" fast "fast (1.32 V, -40 C)"}
+if {![dict exists $corner_names $corner]} { error "clock report: no corner $corner" }
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib [set ${corner}_libs] { read_liberty $lib }
+read_def $::env(STAGE_IN)
+
+set ::clock_tree_built 1
+set mode [lindex [split [file rootname [file tail $::env(STAGE_SDC)]] _] end]
+read_constraints $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+if {![file exists $::env(SPEF)]} { error "clock report: no parasitics at $::env(SPEF)" }
+read_spef $::env(SPEF)
+
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Rising-edge arrival at a pin for each clock that reaches it; a pin reached by the falling edge
+# of its source has half a period taken off, as in the insertion check
+proc arrivals {pin} {
+    get_property $pin arrival_max_rise
+    set found {}
+    foreach vertex [sta::Pin_vertices $pin] {
+        set paths [sta::Vertex_path_iterator $vertex rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {(\S+) ([\^v]) \(clock prop\)} [sta::Path_tag $path] match clock edge]} continue
+            set arrival [expr {[sta::Path_arrival $path] * 1e9}]
+            if {$edge eq "v"} { set arrival [expr {$arrival - [get_property [get_clocks $clock] period] / 2.0}] }
+            if {![dict exists $found $clock] || $arrival > [dict get $found $clock]} { dict set found $clock $arrival }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+proc place {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    format "(%.0f, %.0f)" [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]
+}
+
+# Sinks: register and latch clock pins and the SRAM clock pins
+set srams [dict create]
+dict for {name inst} [find_macros] {
+    dict set srams $name [get_pins [string map {\\ {}} [$inst getName]]/A_CLK]
+}
+set sinks [all_registers -clock_pins]
+dict for {name pin} $srams { if {$pin ni $sinks} { lappend sinks $pin } }
+
+set by_clock [dict create]
+foreach pin $sinks {
+    dict for {clock arrival} [arrivals $pin] { dict lappend by_clock $clock [list $arrival $pin] }
+}
+
+set report [open $::env(REPORT) w]
+puts $report "$mode, [dict get $corner_names $corner]"
+puts $report [format "  %-9s %6s %10s %9s %7s   %s" clock sinks "insertion" "earliest" skew "latest and earliest pins at (x, y) um"]
+set names {core_clk ho_clk refclk tx_clk rx_clk hi_clk spi_sclk}
+foreach clock $names {
+    if {![llength [get_clocks -quiet $clock]]} continue
+    if {[dict exists $by_clock $clock]} {
+        set sorted [lsort -real -index 0 [dict get $by_clock $clock]]
+        lassign [lindex $sorted 0] low early
+        lassign [lindex $sorted end] high late
+        puts $report [format "  %-9s %6d %10.3f %9.3f %7.3f   %s %s" $clock [llength $sorted] $high $low \
+            [expr {$high - $low}] [get_full_name $late] [place $late]]
+        puts $report [format "  %46s   %s %s" "" [get_full_name $early] [place $early]]
+        continue
+    }
+    # A clock generated on an output port has no sinks in the chip: its insertion is the arrival
+    # of its rising edge at the port, through the pad into the board load
+    set port [lindex [get_property [get_clocks $clock] sources] 0]
+    set arrival [get_property $port arrival_max_rise]
+    puts $report [format "  %-9s %6s %10.3f %9s %7s   %s port" $clock - $arrival - - [get_full_name $port]]
+}
+if {[dict exists $by_clock core_clk]} {
+    set line "  core_clk at the SRAMs:"
+    foreach name {rb0 rb1 os0 os1 ib0 ib1 tt rt} {
+        if {![dict exists $srams $name]} { error "clock report: no SRAM $name" }
+        set found [arrivals [dict get $srams $name]]
+        if {![dict exists $found core_clk]} { error "clock report: core_clk does not reach SRAM $name" }
+        append line [format " %s %.3f" $name [dict get $found core_clk]]
+    }
+    puts $report $line
+}
+puts $report ""
+close $report
