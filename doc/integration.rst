@@ -239,6 +239,83 @@ because the input pad's falling delay grows with the edge (about 0.45 ns per
 ns of transition). Clock edges at the pads must be at least that fast.
 Data inputs are timed as driven by a mid-size buffer.
 
+The table gives each clock's insertion from its pad edge to the latest sink
+and its skew over all sinks in functional mode, from the clock report
+(``make clock-report``) of the layout at commit fac96a2. The report also
+names the earliest and latest pins and the arrival at each SRAM. The typical
+and fast columns reuse the wires extracted for the slow corner, so they are
+estimates. HO_CLK and TX_CLK are generated on their output ports, and their
+figure is the arrival at the port into the 10 pF board load.
+
+.. list-table:: Clock insertion and skew in functional mode (ns)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - clock
+     - insertion slow
+     - typical
+     - fast
+     - skew slow
+     - typical
+     - fast
+   * - core_clk
+     - 2.40
+     - 1.59
+     - 1.13
+     - 0.31
+     - 0.20
+     - 0.14
+   * - HO_CLK port
+     - 8.50
+     - 5.36
+     - 3.73
+     -
+     -
+     -
+   * - refclk
+     - 1.97
+     - 1.48
+     - 1.18
+     - 0.41
+     - 0.45
+     - 0.47
+   * - TX_CLK port
+     - 7.60
+     - 4.75
+     - 3.34
+     -
+     -
+     -
+   * - rx_clk
+     - 1.55
+     - 1.04
+     - 0.74
+     - 0.19
+     - 0.13
+     - 0.09
+   * - hi_clk
+     - 1.92
+     - 1.44
+     - 1.15
+     - 0.54
+     - 0.54
+     - 0.52
+   * - spi_sclk
+     - 1.45
+     - 1.12
+     - 0.92
+     - 0.11
+     - 0.23
+     - 0.30
+
+The eight SRAM clock pins see core_clk between 2.16 and 2.28 ns at slow,
+inside the flops' spread. The skew of refclk and hi_clk includes the
+falling-edge registers behind their clock inverters and the scan lockup
+latches. In the test modes every domain runs on core_clk, which then reaches
+8,116 sinks with 2.91 ns of insertion and 0.95 ns of skew at slow. Every clock
+path is held to 0.5 ns of transition, and the worst clock pin at slow is the
+REFCLK pad's core-side output at 0.44 ns.
+
 Board connections
 -----------------
 

@@ -601,7 +601,10 @@ Without the delay line the setup slack at slow is -0.35 ns, and a REFCLK
 edge of 1.2 ns transition takes another 0.5 ns off. With the delay line we
 keep about 1 ns of setup even with that slow edge, and several nanoseconds of
 hold at both corners. The REFCLK and TX_CLK routes
-pass the notch, about 0.8 mm, and are part of this budget.
+pass the notch, about 0.8 mm, and are part of this budget. A buffer beside
+the last delay cell drives the TX_CLK wire (see Clock transitions). The sharper
+edge makes the TX_CLK pad faster and moves TX_CLK about 0.6 ns earlier at
+slow, which the setup slack above gives up.
 
 Receive window
 ~~~~~~~~~~~~~~
