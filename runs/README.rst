@@ -71,6 +71,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 (router); 0 counted by sign-off
      - 878,493
      - `005 test modes, crossings, lane clocks and pad ports <005_test_modes_and_crossings.rst>`_
+   * - 6
+     - fac96a2
+     - clock tree to fill from run 5's placement; partial sign-off (slack, electrical, clocks)
+     - +0.577 (sign-off); +0.028 (layout tool)
+     - 0
+     - +0.144 (sign-off)
+     - 2 tracks on 2 gcell edges, all with free tracks
+     - 0 (router); not counted by sign-off
+     - 876,290
+     - `006 clock transitions and SRAM clock skew <006_clock_transitions_and_sram_skew.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
