@@ -76,3 +76,31 @@ $(ROUTED_PICTURE): $(STAMPS)/final_db.sha $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 STAGE_IN=$(FINAL_DEF) STAGE_OUT=$@ \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 	test -s $@
+
+# Timing with the GDS step's metal fill in the extraction, against the same extraction without it.
+# Sign-off's extraction leaves the fill out, so this is a measurement beside sign-off (see runs/007).
+FILL_TIMING := $(BUILD)/fill_timing
+FILL_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: fill-timing
+fill-timing: $(FINAL_GDS) scripts/fill_shapes.py scripts/fill_extract.tcl scripts/fill_sta.tcl $(SDC_MODES_READ)
+	@mkdir -p $(FILL_TIMING)
+	$(PYTHON_EXE) scripts/fill_shapes.py $(FINAL_GDS) $(TOP) $(FILL_TIMING)/shapes.txt
+	STAGE_IN=$(FINAL_DEF) SPEF=$(FILL_TIMING)/without $(FILL_OPENROAD) scripts/fill_extract.tcl \
+	    > $(FILL_TIMING)/without_extract.log 2>&1 || (tail -20 $(FILL_TIMING)/without_extract.log; exit 1)
+	FILL_SHAPES=$(FILL_TIMING)/shapes.txt STAGE_IN=$(FINAL_DEF) SPEF=$(FILL_TIMING)/with $(FILL_OPENROAD) \
+	    scripts/fill_extract.tcl > $(FILL_TIMING)/with_extract.log 2>&1 || (tail -20 $(FILL_TIMING)/with_extract.log; exit 1)
+	grep -h '^fill timing:' $(FILL_TIMING)/*_extract.log
+	for sdc in $(SDC_MODES); do mode=$$(basename $$sdc .sdc | sed 's/.*_//'); \
+	    for corner in slow fast; do for fill in without with; do \
+	        CORNER=$$corner STAGE_IN=$(FINAL_DEF) STAGE_SDC=$$sdc SPEF=$(FILL_TIMING)/$${fill}_$$corner.spef \
+	        REPORT=$(FILL_TIMING)/$${fill}_$${mode}_$$corner $(FILL_OPENROAD) scripts/fill_sta.tcl \
+	            > $(FILL_TIMING)/$${fill}_$${mode}_$$corner.log 2>&1 || (tail -20 $(FILL_TIMING)/$${fill}_$${mode}_$$corner.log; exit 1); \
+	    done; done; done
+	@printf '%-8s %-5s %14s %14s %14s %14s\n' mode corner "setup without" "setup with" "hold without" "hold with" \
+	    | tee $(FILL_TIMING)/summary.txt
+	@for sdc in $(SDC_MODES); do mode=$$(basename $$sdc .sdc | sed 's/.*_//'); for corner in slow fast; do \
+	    read -r _ _ setup0 _ _ _ _ hold0 _ _ < $(FILL_TIMING)/without_$${mode}_$$corner.txt; \
+	    read -r _ _ setup1 _ _ _ _ hold1 _ _ < $(FILL_TIMING)/with_$${mode}_$$corner.txt; \
+	    printf '%-8s %-5s %14s %14s %14s %14s\n' $$mode $$corner $$setup0 $$setup1 $$hold0 $$hold1; \
+	done; done | tee -a $(FILL_TIMING)/summary.txt
