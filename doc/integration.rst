@@ -361,8 +361,11 @@ Known limits
 - The monitor's notch is filled on every layer, because the density
   windows over it fail otherwise. That fill must be cleared when the
   monitor goes in, and the monitor must bring its own.
-- The extracted parasitics and the timing leave the fill out; its coupling
-  on Metal1 to Metal5 has not been measured.
+- Sign-off's parasitics and the hand-off SPEF leave the metal fill out,
+  because the extraction cannot see fill. Measured with the fill taken as
+  grounded metal, the worst functional setup at slow falls by 0.05 ns and
+  that of the HO_DATA outputs from +1.38 to +0.99 ns, and every mode keeps a
+  positive setup and hold margin at slow and fast (runs/ run 7).
 - RESET_N reaches the SPI target without a synchronizer, since SPI_SCLK runs
   only inside a transfer. The board must release RESET_N with SPI_SCLK idle
   and SPI_CS_N high.

@@ -71,6 +71,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 (router); 0 counted by sign-off
      - 878,493
      - `005 test modes, crossings, lane clocks and pad ports <005_test_modes_and_crossings.rst>`_
+   * - 7
+     - 9d7144d
+     - run 5's layout extracted with and without the GDS fill, every mode at slow and fast
+     - +0.871 with fill, +0.925 without (worst of all clocks, layout stages' views)
+     - 0
+     - +0.275 with fill, +0.316 without (fast: +0.138 and +0.127)
+     - as run 5
+     - as run 5
+     - 878,493
+     - `007 metal fill in the timing <007_fill_in_timing.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
