@@ -36,6 +36,9 @@ METAL_SPACE = 0.45
 TOP_METAL_SPACE = 3.2
 SEAL_CLEARANCE = 3.0
 
+# Fill over the monitor's notch goes into this cell, placed once, so that one instance clears it
+NOTCH_CELL = "bindura_notch_fill"
+
 
 def settings(*names):
     """Values of the layout settings, read by Tcl so that the views match the layout stages."""
@@ -59,6 +62,25 @@ def def_header(def_file):
                 x0, y0, x1, y1 = (float(words[i]) / units for i in (2, 3, 6, 7))
                 return design, db.DBox(x0, y0, x1, y1)
     raise SystemExit(f"gds: no DIEAREA in {def_file}")
+
+
+def notch_box(def_file):
+    """The monitor's notch, as the Metal1 routing blockage of the DEF, in microns."""
+    units = 1000.0
+    boxes = []
+    with open(def_file) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:4] == ["-", "LAYER", "Metal1", "RECT"]:
+                x0, y0, x1, y1 = (float(words[i]) / units for i in (5, 6, 9, 10))
+                boxes.append(db.DBox(x0, y0, x1, y1))
+            elif words[:1] == ["NETS"]:
+                break
+    if len(boxes) != 1:
+        raise SystemExit(f"gds: {len(boxes)} Metal1 routing blockages in {def_file}, expected the notch's one")
+    return boxes[0]
 
 
 def to_dbu(layout, microns):
@@ -204,6 +226,25 @@ def fill(layout, top, classes):
     print("gds: fill shapes " + ", ".join(f"{layer} {count}" for layer, count in counts.items()))
 
 
+def notch_fill(layout, top, notch):
+    """Every fill instance that touches the notch, moved from the top cell into the notch cell."""
+    cell = layout.create_cell(NOTCH_CELL)
+    box = notch.to_itype(layout.dbu)
+    arrays = [instance for instance in top.each_overlapping_inst(box)
+              if instance.cell.name.startswith("fill_") and instance.is_regular_array()]
+    for instance in arrays:
+        instance.explode()
+    moved = 0
+    for instance in list(top.each_overlapping_inst(box)):
+        if not instance.cell.name.startswith("fill_"):
+            continue
+        cell.insert(instance.cell_inst)
+        instance.delete()
+        moved += 1
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    print(f"gds: {NOTCH_CELL} holds {moved} fill cells over the notch {notch}, extent {cell.dbbox()}")
+
+
 def kit_script(name, options):
     """Run one of the kit's KLayout scripts in the sg13g2 technology."""
     kit = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.tech" / "klayout"
@@ -219,6 +260,7 @@ def main():
     (tech_lef,), cell_lefs, cell_gds, (layer_map,), (allow_empty,) = settings(
         "tech_lef", "cell_lefs", "cell_gds", "layer_map", "gds_allow_empty")
     design, die = def_header(def_file)
+    notch = notch_box(def_file)
 
     # Stream the DEF
     # LEF paths are given whole: the technology file's would count from the DEF's folder and lose the vias.
@@ -264,11 +306,12 @@ def main():
                                f"offset_x={die.left}", f"offset_y={die.bottom}"])
 
     # Fill inside the seal ring
-    # The notch kept for the monitor is filled like any open area, because the density windows over it fail
-    # without fill. That fill has to be cleared when the monitor goes in.
+    # The monitor's notch is filled like any open area, because the density windows over it fail without
+    # fill. Its fill then moves into a cell of its own, which the monitor's integration removes.
     layout = db.Layout()
     layout.read(str(sealed))
     fill(layout, layout.cell(design), lef_classes(cell_lefs))
+    notch_fill(layout, layout.cell(design), notch)
     layout.write(str(gds_file))
 
     for stage in (merged, sealed):
