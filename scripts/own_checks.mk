@@ -23,10 +23,10 @@ SCAN_MODELS = $(OWN)/scan/cells.v scripts/scan_cells.v $(KIT)/sg13g2_io/verilog/
 SCAN_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -O1 --build-jobs $(OWN_THREADS) \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ASSIGNIN
 
-.PHONY: own-checks own-checks-bad xcheck scan-shift hold-area clock-insertion \
-    xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad
+.PHONY: own-checks own-checks-bad xcheck scan-shift hold-area clock-insertion check-notch \
+    xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-notch-bad
 
-own-checks: xcheck scan-shift hold-area clock-insertion check-floorplan
+own-checks: xcheck scan-shift hold-area clock-insertion check-floorplan check-notch
 
 # A bad input passes only when its check fails with the expected line: $(call expected_failure,check,log,pattern),
 # with the check's exit status in the shell variable status
@@ -123,5 +123,22 @@ clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl $(SDC_READ)
 	$(call expected_failure,clock-insertion insertion,$(OWN)/clock/insertion_placed.log,^FAIL core_clk insertion); \
 	$(call expected_failure,clock-insertion skew,$(OWN)/clock/insertion_placed.log,^FAIL core_clk skew)
 
-own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-floorplan-bad
+# The monitor's notch on the finished layout: no cell, no signal wire, supplies only on the grid's layers
+check-notch: $(FINAL) scripts/check_notch.tcl
+	@mkdir -p $(OWN)/notch
+	STAGE_IN=$(FINAL_DEF) $(OPENROAD_RUN) scripts/check_notch.tcl > $(OWN)/notch/notch.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|notch|strap|check_notch)' $(OWN)/notch/notch.log || tail -20 $(OWN)/notch/notch.log; exit $$status
+
+# A cell, a signal wire and a Metal4 strap planted in the notch, and its Metal3 blockage taken away
+check-notch-bad: $(FINAL) scripts/check_notch.tcl tests/cases/notch_bad.tcl
+	@mkdir -p $(OWN)/notch
+	STAGE_IN=$(FINAL_DEF) STAGE_EDIT=tests/cases/notch_bad.tcl \
+	    $(OPENROAD_RUN) scripts/check_notch.tcl > $(OWN)/notch/notch_bad.log 2>&1; status=$$?; \
+	$(call expected_failure,check-notch keep-outs,$(OWN)/notch/notch_bad.log,^FAIL notch_keepouts); \
+	$(call expected_failure,check-notch cells,$(OWN)/notch/notch_bad.log,^FAIL notch_cells); \
+	$(call expected_failure,check-notch wires,$(OWN)/notch/notch_bad.log,^FAIL notch_wires); \
+	$(call expected_failure,check-notch supplies,$(OWN)/notch/notch_bad.log,^FAIL notch_supplies)
+
+own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-floorplan-bad \
+    check-notch-bad
 	@echo "own-checks-bad: every check failed on its bad input"
