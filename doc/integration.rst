@@ -309,7 +309,9 @@ times. ``make signoff`` builds them too.
    * - file
      - contents
    * - bindura.gds
-     - the chip with seal ring and fill (``make gds``, in ``build/flow/final.gds``)
+     - the chip with seal ring and fill (``make gds``, in ``build/flow/final.gds``);
+       the fill over the monitor's notch is the one instance of cell
+       ``bindura_notch_fill``
    * - bindura.lef
      - abstract, 2590 um square, in which each signal pin is its bond pad
        on Metal2 to TopMetal2 and the rest of the die is obstructed
@@ -342,6 +344,64 @@ which read 0.1 to 0.2 ns worse because the model cannot credit the CORE_CLK
 path that they share with HO_CLK. The test modes have no model, so test
 timing uses the netlist with the shift and capture constraints.
 
+The monitor's notch
+^^^^^^^^^^^^^^^^^^^
+
+The north-east corner of the core box is kept for the temperature and supply
+monitor. The notch runs from (1295.04, 1606.50) to (2234.88, 2233.98) um,
+939.84 x 627.48 um, and carries a placement blockage and routing blockages on
+Metal1 to Metal5. It has no rows, no standard cell, no SRAM and no signal
+wire. ``make check-notch`` proves this on the final DEF, and
+``make check-notch-bad`` shows the check failing on a cell, a signal wire, a
+Metal4 strap and a missing blockage planted in the notch.
+
+Only the core grid crosses the notch, on the top metals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - layer
+     - net
+     - strap centres, 5 um wide
+   * - TopMetal1 (north-south)
+     - VDD
+     - x = 1405.20, 1555.20, 1705.20, 1855.20, 2005.20, 2155.20 um
+   * - TopMetal1 (north-south)
+     - VSS
+     - x = 1330.20, 1480.20, 1630.20, 1780.20, 1930.20, 2080.20, 2230.20 um
+   * - TopMetal2 (east-west)
+     - VDD
+     - y = 1705.32, 1855.32, 2005.32, 2155.32 um
+   * - TopMetal2 (east-west)
+     - VSS
+     - y = 1630.32, 1780.32, 1930.32, 2080.32, 2230.32 um
+
+The straps are joined by TopVia2 where they cross (24 VDD and 35 VSS vias in
+the notch). The monitor takes VDD and VSS from these straps through TopVia1
+down to its own Metal5.
+
+The core's signals are routed up to the notch's edges. SRAMs sit along most
+of them: ib1 and rt on the west edge, rb0 and rb1 on the south edge, where
+signals cross only on Metal5. A monitor signal can enter the notch on any
+signal layer through these openings:
+
+- west edge, y = 1606.50 to 1646.82 um (below rt)
+- west edge, y = 1765.60 to 1897.14 um (between rt and ib1)
+- south edge, x = 1295.04 to 1361.28 um (west of rb0)
+- south edge, x = 1777.92 to 1818.24 um (between rb0 and rb1)
+
+The north and east edges face the ring channel, which carries the pad
+signals beside the notch (HO_DATA[11:0] on the north side, REFCLK and TX_CLK
+on the east side).
+
+All fill over the notch, on Activ, GatPoly, Metal1 to Metal5 and TopMetal1
+to TopMetal2, is in cell ``bindura_notch_fill``, which the top cell places
+once at the origin. The cell also holds every fill shape that straddles the
+notch's edge, so its extent is (1290.0, 1597.2) to (2240.8, 2240.8) um.
+Deleting that one instance clears the notch. With the instance in place the
+kit's density checks pass.
+
 Known limits
 ------------
 
@@ -358,9 +418,12 @@ Known limits
   previous frame drains, so inbound traffic should spread over the queues.
 - The SRAM fast views are characterized at -55 C and stand in for the fast
   corner at -40 C.
-- The monitor's notch is filled on every layer, because the density
-  windows over it fail otherwise. That fill must be cleared when the
-  monitor goes in, and the monitor must bring its own.
+- The core has no signal for the monitor yet. Connecting one needs a change
+  to the RTL and a new layout, and its wire must enter the notch through
+  one of the openings listed under "The monitor's notch".
+- Without ``bindura_notch_fill`` the density windows over the notch fail,
+  so the monitor's layout must bring its own fill to the edge of the
+  cleared area.
 - Sign-off's parasitics and the hand-off SPEF leave the metal fill out,
   because the extraction cannot see fill. Measured with the fill taken as
   grounded metal, the worst functional setup at slow falls by 0.05 ns and
