@@ -56,8 +56,10 @@ constraints for the three modes, the clock-domain crossing list, and the layout 
 routed, filled GDS with seal ring: scan, clock trees, routing, a scripted ECO stage on the
 routed database, fill and the hand-off views (`make views`). The project's own checks
 (start-up X check in four states, scan shift through all 16 chains, hold buffer area,
-insertion and skew at each corner, floorplan and utilization) run under `make signoff`, and
-each fails on its bad input.
+insertion and skew at each corner, floorplan and utilization, the monitor's notch on the
+final DEF) run under `make signoff`, and each fails on its bad input. The metal fill is
+measured in the timing beside sign-off (runs/ run 7), because sign-off's extraction cannot see
+it, and every mode keeps its margins with it.
 
 Open: nothing is pending in signoff/pending. The cell count is above the plan even at the smallest allowed descriptor count
 (no pending row, since the size check passes). Three surviving mutants were shown by
@@ -79,8 +81,8 @@ its planted failure), the equivalence proof of the placed netlist against the RT
 sign-off command's early check on the placed DEF. It takes about ten minutes. Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
-`make gds` (the chip with seal ring and fill), `make views` (LEF, netlist, SDC, SPEF and
-Liberty), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
+`make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
+without the metal fill), `make views` (LEF, netlist, SDC, SPEF and Liberty), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
 run and the project's own checks, about an hour and a quarter, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
