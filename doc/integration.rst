@@ -399,8 +399,41 @@ All fill over the notch, on Activ, GatPoly, Metal1 to Metal5 and TopMetal1
 to TopMetal2, is in cell ``bindura_notch_fill``, which the top cell places
 once at the origin. The cell also holds every fill shape that straddles the
 notch's edge, so its extent is (1290.0, 1597.2) to (2240.8, 2240.8) um.
-Deleting that one instance clears the notch. With the instance in place the
-kit's density checks pass.
+Deleting that one instance clears the notch. The kit's density checks
+(its DRC script with density only) pass with the instance in place and fail
+without it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - layer
+     - with the cell
+     - without it
+     - kit's limit
+   * - Activ, global
+     - 37.68%
+     - 33.18%
+     - 35% to 55%
+   * - GatPoly, global
+     - 17.72%
+     - 14.23%
+     - at least 15%
+   * - Metal1, global
+     - 40.17%
+     - 34.58%
+     - 35% to 60%
+   * - Metal2, global
+     - 40.97%
+     - 33.68%
+     - 35% to 60%
+   * - 800 x 800 um windows
+     - pass
+     - fail on Activ and Metal1 to Metal5
+     - as the kit's rules
+
+So the monitor's own layout must fill the cleared area to at least the
+density that the cell gives it.
 
 Known limits
 ------------
@@ -421,7 +454,8 @@ Known limits
 - The core has no signal for the monitor yet. Connecting one needs a change
   to the RTL and a new layout, and its wire must enter the notch through
   one of the openings listed under "The monitor's notch".
-- Without ``bindura_notch_fill`` the density windows over the notch fail,
+- Without ``bindura_notch_fill`` the chip fails the kit's global density on
+  Activ, GatPoly, Metal1 and Metal2 and its 800 um windows over the notch,
   so the monitor's layout must bring its own fill to the edge of the
   cleared area.
 - Sign-off's parasitics and the hand-off SPEF leave the metal fill out,
