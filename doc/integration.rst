@@ -400,8 +400,8 @@ to TopMetal2, is in cell ``bindura_notch_fill``, which the top cell places
 once at the origin. The cell also holds every fill shape that straddles the
 notch's edge, so its extent is (1290.0, 1597.2) to (2240.8, 2240.8) um.
 Deleting that one instance clears the notch. The kit's density checks
-(its DRC script with density only) pass with the instance in place and fail
-without it:
+(its DRC script with density only, on the GDS of run 5's layout made at
+commit 7877c78) pass with the instance in place and fail without it:
 
 .. list-table::
    :header-rows: 1
