@@ -111,6 +111,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 (router); not counted by sign-off
      - 876,290
      - `011 clock transitions and SRAM clock skew <011_clock_transitions_and_sram_skew.rst>`_
+   * - 10
+     - 9d7144d
+     - run 5's layout extracted with and without the GDS fill, every mode at slow and fast
+     - +0.871 with fill, +0.925 without (worst of all clocks, layout stages' views)
+     - 0
+     - +0.275 with fill, +0.316 without (fast: +0.138 and +0.127)
+     - as run 5
+     - as run 5
+     - 878,493
+     - `007 metal fill in the timing <007_fill_in_timing.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
