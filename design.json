@@ -101,7 +101,8 @@
       "+test=reset_core",
       "+test=reset_lanes",
       "+test=reset_min +seed=3",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=inbound_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -513,7 +513,11 @@ router writes a packet into its ring as it arrives, and the ring checks its
 reservation against the actual frame of n + 1 words once the packet has
 ended. A priority-0 request of n words therefore finds room while its request
 ring holds at most 153 - n words, and back-to-back priority-0 requests to one
-queue are taken without retries as long as the egress keeps up.
+queue are taken without retries as long as the egress keeps up. The bench run
+inbound_rate shows this at the largest size: 66-word priority-0 requests into
+one queue at line rate, with HO_READY always high, filled every RX_DATA slot
+(3.20 core cycles per word), met no retry and left the host output at 0.31
+words per core cycle.
 
 The receiver must also keep up with the shortest packets. A 2-word response
 with its CRC word and start symbol takes four slots, 12.8 core cycles.

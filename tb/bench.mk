@@ -10,7 +10,8 @@ BENCH_RTL ?= $(RTL)
 
 # One entry per run, as the sign-off configuration lists them
 BENCH_RUNS := test=workload test=retry test=not_accepted test=routing test=transactions test=deadlock \
-    test=spi test=reset_core test=reset_lanes test=reset_min,seed=3 test=murphi
+    test=spi test=reset_core test=reset_lanes test=reset_min,seed=3 test=murphi \
+    test=inbound_rate
 
 # Kit models for the pads, the clock gate, multiplexer and delay cells, and the SRAMs.
 # FUNCTIONAL selects the SRAMs' plain behavioural core without timing checks.

@@ -2155,6 +2155,48 @@ module bindura_tb;
     finish_checks();
   endtask
 
+  // Back-to-back priority-0 requests of the largest size into host queue 0 at line rate, with
+  // HO_READY always high
+  task automatic test_inbound_rate();
+    realtime start;
+    real cycles;
+    real in_figure;
+    real out_words_per_cycle;
+    longint words_before;
+    int retries_before;
+    int packets;
+    watchdog_us = 300.0;
+    bring_up();
+    host_out.ho_ready = 1;
+    retries_before = partner.retries_received;
+    packets = 40;
+    for (int n = 0; n < packets; n++)
+      partner.send_queue.push_back(partner_request(SWRITE, 0, 63, host_id(0)));
+
+    // Measured once the ring has filled, until the partner has nothing more to send
+    #20us;
+    partner.clear_counts();
+    words_before = host_out.words_seen;
+    start = $realtime;
+    wait (partner.send_queue.size() == 0);
+    cycles = ($realtime - start) / core_period_ns;
+    in_figure = cycles / real'(partner.in_slots_used + partner.in_slots_compensation);
+    out_words_per_cycle = real'(host_out.words_seen - words_before) / cycles;
+    $display("FIGURE inbound_rate_cycles_per_word %0.4f", in_figure);
+    $display("FIGURE inbound_rate_host_words_per_cycle %0.4f", out_words_per_cycle);
+    $display("FIGURE inbound_rate_retries %0d", partner.retries_received - retries_before);
+    note($sformatf("window %0.0f core cycles; RX_DATA slots: %0d used, %0d clock compensation; idle %0d window full, %0d awaiting link-response, %0d nothing ready",
+                   cycles, partner.in_slots_used, partner.in_slots_compensation, partner.in_idle_window_full,
+                   partner.in_idle_link_response, partner.in_idle_nothing));
+    if (partner.retries_received != retries_before)
+      note($sformatf("the bridge retried %0d of %0d packets", partner.retries_received - retries_before, packets));
+    if (in_figure > 3.2)
+      note("line rate into one host queue misses its goal of 3.2 core cycles per word");
+
+    drain(80.0);
+    finish_checks();
+  endtask
+
   // Each run brings the link up at its own bit alignment on RX_DATA, and reset_min sweeps the rest
   int run_bit_slip[string] = '{"workload": 1, "not_accepted": 2, "routing": 3, "transactions": 4, "deadlock": 5,
                                "spi": 6, "reset_core": 7, "reset_lanes": 8, "murphi": 9, "retry": 10,
@@ -2176,6 +2218,7 @@ module bindura_tb;
       "reset_lanes": test_reset_lanes();
       "reset_min": test_reset_min();
       "murphi": test_murphi();
+      "inbound_rate": test_inbound_rate();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
