@@ -82,6 +82,7 @@
       "tb/host_input.sv",
       "tb/host_output.sv",
       "tb/spi_master.sv",
+      "tb/spi_crossing_checks.sv",
       "tb/bindura_tb.sv"
     ],
     "inc": [],

@@ -123,5 +123,5 @@ clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl $(SDC_READ)
 	$(call expected_failure,clock-insertion insertion,$(OWN)/clock/insertion_placed.log,^FAIL core_clk insertion); \
 	$(call expected_failure,clock-insertion skew,$(OWN)/clock/insertion_placed.log,^FAIL core_clk skew)
 
-own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-floorplan-bad
+own-checks-bad: bench-bad xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad check-floorplan-bad
 	@echo "own-checks-bad: every check failed on its bad input"

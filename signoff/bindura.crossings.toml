@@ -65,7 +65,7 @@ scheme = "other"
 from = ["u_core.u_reg_file.spi_rdata"]
 to = ["u_core.u_spi_target.miso"]
 modes = ["func"]
-reason = "read data held by the register file from its update until the next request; the turnaround byte gives the core eight SPI_SCLK periods (800 ns at 10 MHz) to update it, and until then the read phase term holds the falling-edge MISO flop's input at 0"
+reason = "read data held by the register file from its update until the next request; the turnaround byte gives the core eight SPI_SCLK periods (800 ns at 10 MHz) to update it, and until then the read phase term holds the falling-edge MISO flop's input at 0; a bench assertion bound to the SPI target fails any run in which the read data changes inside the read phase"
 
 # Resets
 [[crossing]]
@@ -73,7 +73,7 @@ scheme = "other"
 from = ["RESET_N"]
 to = ["u_core.u_spi_target.*"]
 modes = ["func"]
-reason = "the spi domain has no synchronizer, since SPI_SCLK runs only inside a transfer; RESET_N clears it asynchronously and is released between transfers with SPI_SCLK idle, the shift logic is then released by the falling SPI_CS_N (timed as recovery against spi_sclk), and the toggle and held request keep their reset values through any SPI_SCLK edge near the release, since no request is raised within 16 edges of it"
+reason = "the spi domain has no synchronizer, since SPI_SCLK runs only inside a transfer; RESET_N clears it asynchronously and is released between transfers with SPI_SCLK idle, the shift logic is then released by the falling SPI_CS_N (timed as recovery against spi_sclk), and the toggle and held request keep their reset values through any SPI_SCLK edge near the release, since no request is raised within 16 edges of it; a bench assertion fails any run in which a transfer's request edge comes fewer than 16 SPI_SCLK edges after the release"
 
 [[crossing]]
 scheme = "reset"

@@ -5,7 +5,7 @@ BENCH_TOP := bindura_tb
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 10
 BENCH_FILES := tb/bindura_ref_pkg.sv tb/link_partner.sv tb/host_input.sv tb/host_output.sv tb/spi_master.sv \
-    tb/bindura_tb.sv
+    tb/spi_crossing_checks.sv tb/bindura_tb.sv
 BENCH_RTL ?= $(RTL)
 
 # One entry per run, as the sign-off configuration lists them
@@ -83,3 +83,17 @@ bench-sim: $(BENCH_DIR)/bench.f
 	    fi; \
 	done
 	@test ! -f $(BENCH_DIR)/failed-sim
+
+# The bench's checks of the two SPI crossings, each on a run that must make it fire: a read that
+# starts while RESET_N is low, and SPI_SCLK too fast for the core to update the read data
+.PHONY: bench-bad spi-reset-bad spi-read-bad
+
+bench-bad: spi-reset-bad spi-read-bad
+
+spi-reset-bad: $(BENCH_BINARY)
+	@$(BENCH_BINARY) +test=spi +spi_read_across_reset +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/spi-reset-bad.log 2>&1; status=$$?; \
+	$(call expected_failure,spi-reset-bad,$(BENCH_DIR)/spi-reset-bad.log,Assertion failed.*SPI request raised [0-9]+ SPI_SCLK edges after RESET_N rose)
+
+spi-read-bad: $(BENCH_BINARY)
+	@$(BENCH_BINARY) +test=spi +spi_fast_read +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/spi-read-bad.log 2>&1; status=$$?; \
+	$(call expected_failure,spi-read-bad,$(BENCH_DIR)/spi-read-bad.log,Assertion failed.*SPI read data changed inside the read phase)

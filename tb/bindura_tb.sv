@@ -844,6 +844,33 @@ module bindura_tb;
   always @(posedge HO_READY)
     ho_ready_rose = $realtime;
 
+  // RESET_N into the SPI domain
+  // The SPI domain has no reset synchronizer. It relies on RESET_N being released between
+  // transfers, so that the edge that raises a request (the 16th of a read, the 48th of a write) is
+  // at least the 16th SPI_SCLK edge after the release.
+  int sclk_edges_since_release = 1000;
+  int sclk_edges_in_transfer = 0;
+  bit transfer_is_read = 0;
+
+  always @(posedge RESET_N)
+    sclk_edges_since_release = 0;
+
+  always @(negedge SPI_CS_N)
+    sclk_edges_in_transfer = 0;
+
+  always @(posedge SPI_SCLK) begin
+    if (sclk_edges_since_release < 1000)
+      sclk_edges_since_release++;
+    if (!SPI_CS_N) begin
+      sclk_edges_in_transfer++;
+      if (sclk_edges_in_transfer == 1)
+        transfer_is_read = SPI_MOSI;
+      if (RESET_N && (sclk_edges_in_transfer == (transfer_is_read ? 16 : 48)))
+        assert (sclk_edges_since_release >= 16)
+        else $error("SPI request raised %0d SPI_SCLK edges after RESET_N rose", sclk_edges_since_release);
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------
   // SPI access
   // ---------------------------------------------------------------------------------------------
@@ -1500,6 +1527,24 @@ module bindura_tb;
         tid_accepted[n] = $realtime;
     #5us;
 
+    // The same while a second request takes its transaction ID, its frame moved on by 1.1 core
+    // cycles at each step across the commit of the first one's response, which comes about 2.07 us
+    // after the first request takes its ID
+    for (int step = 0; step < 36; step++) begin
+      partner.hold_acks = 1;
+      partner_response_delay_ns = 100.0;
+      host_in.frame_queue.push_back(host_request(NWRITE_R, 0, 4, 1));
+      #(1700.0 + 11.0 * step);
+      host_in.frame_queue.push_back(host_request(NWRITE_R, 0, 4, 2));
+      #4us;
+      partner.hold_acks = 0;
+      partner_response_delay_ns = 300.0;
+      foreach (tid_state[n])
+        if (tid_state[n] == LIVE)
+          tid_accepted[n] = $realtime;
+      #2us;
+    end
+
     // Injected parity error on the next transaction table write, found by the time-out check
     partner_responds = 0;
     partner.hold_acks = 1;
@@ -1634,7 +1679,20 @@ module bindura_tb;
     logic [31:0] value;
     logic [7:0] turnaround;
     watchdog_us = 900.0;
-    chip_reset();
+
+    // Bad input for the checks of the SPI crossings: a read that starts while RESET_N is low, or
+    // SPI_SCLK too fast for the core to update the read data within the turnaround byte
+    if ($test$plusargs("spi_read_across_reset")) begin
+      #10ns;
+      fork
+        spi.transfer(1, REG_ID, 32'h0, value, turnaround);
+        chip_reset();
+      join
+    end else begin
+      chip_reset();
+    end
+    if ($test$plusargs("spi_fast_read"))
+      spi.half_period_ns = 2.0;
     spi_write(REG_TXN_TIMEOUT, 32'h0000_1234);
     spi_expect(REG_TXN_TIMEOUT, 32'h0000_1234);
     spi_expect(REG_ID, ID_VALUE);
