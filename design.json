@@ -82,7 +82,6 @@
       "tb/host_input.sv",
       "tb/host_output.sv",
       "tb/spi_master.sv",
-      "tb/spi_crossing_checks.sv",
       "tb/bindura_tb.sv"
     ],
     "inc": [],

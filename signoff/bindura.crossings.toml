@@ -65,7 +65,7 @@ scheme = "other"
 from = ["u_core.u_reg_file.spi_rdata"]
 to = ["u_core.u_spi_target.miso"]
 modes = ["func"]
-reason = "read data held by the register file from its update until the next request; the turnaround byte gives the core eight SPI_SCLK periods (800 ns at 10 MHz) to update it, and until then the read phase term holds the falling-edge MISO flop's input at 0; a bench assertion bound to the SPI target fails any run in which the read data changes inside the read phase"
+reason = "read data held by the register file from its update until the next request; the turnaround byte gives the core eight SPI_SCLK periods (800 ns at 10 MHz) to update it, and until then the read phase term holds the falling-edge MISO flop's input at 0; an assertion bound to the SPI target fails any RTL bench run of make bench in which the read data changes inside the read phase"
 
 # Resets
 [[crossing]]

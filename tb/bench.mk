@@ -4,6 +4,8 @@ BENCH_DIR ?= build/bench
 BENCH_TOP := bindura_tb
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 10
+# The sign-off configuration lists the same files but the SPI read data check, which is bound inside
+# the design and so runs only here
 BENCH_FILES := tb/bindura_ref_pkg.sv tb/link_partner.sv tb/host_input.sv tb/host_output.sv tb/spi_master.sv \
     tb/spi_crossing_checks.sv tb/bindura_tb.sv
 BENCH_RTL ?= $(RTL)
