@@ -158,6 +158,9 @@ FORCE:
 # The project's own sign-off checks
 -include scripts/own_checks.mk
 
+# Proofs of mutants that no bench run can catch
+-include formal/formal.mk
+
 # Sign-off from a clean checkout: the layout to GDS, the sign-off command, then the own checks
 signoff: gds views
 	signoff run signoff/$(TOP).toml -j $(THREADS)

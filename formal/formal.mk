@@ -1,0 +1,40 @@
+# Proofs that surviving mutants change no output. Each proof NAME has formal/NAME.sby, and its
+# mutant as tests/cases/mutant_NAME.patch against rtl/. The RTL is copied with the patch applied,
+# and the patched module is renamed with _mutant to stand beside the original. Where the proof
+# takes a group of modules, formal/NAME_pair.sv joins them, and a copy around the mutant is made.
+
+FORMAL = $(BUILD)/formal
+PROOFS = fifo_ready link_rx_squashed txn_timeout router_match_slot
+SBY ?= sby
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs: $(addprefix proof-,$(PROOFS))
+
+# $(call prepare_proof,name,patch,folder)
+define prepare_proof
+rm -rf $(3); mkdir -p $(3)/design $(3)/patched; \
+cp rtl/*.sv $(3)/design/; cp rtl/*.sv $(3)/patched/; \
+cp formal/$(1).sby formal/kit_cells.v $(3)/; cp formal/$(1)_*.sv $(3)/ 2>/dev/null || true; \
+patch -s -d $(3)/patched -p2 < $(2) || exit 1; \
+file=$$(sed -n 's#^+++ b/rtl/\([a-z_0-9.]*\).*#\1#p' $(2)); \
+module=$${file%.sv}; \
+sed -e 's/^module \([a-z_0-9]*\)/module \1_mutant/' $(3)/patched/$$file > $(3)/mutant.sv; \
+if [ -f $(3)/$(1)_pair.sv ]; then \
+    sed -e 's/^module \([a-z_0-9]*\)/module \1_mutant/' -e "s/^\( *\)$$module /\1$${module}_mutant /" \
+        $(3)/$(1)_pair.sv > $(3)/$(1)_pair_mutant.sv; \
+fi
+endef
+
+proof-%: formal/%.sby tests/cases/mutant_%.patch $(RTL)
+	@$(call prepare_proof,$*,tests/cases/mutant_$*.patch,$(FORMAL)/$*)
+	@cd $(FORMAL)/$* && $(SBY) -f -d run $*.sby > sby.log 2>&1; status=$$?; \
+	tail -1 sby.log; exit $$status
+
+# Each miter on a mutant that does change an output, which its proof must find
+mutant-proofs-bad: $(addprefix proof-bad-,$(PROOFS))
+
+proof-bad-%: formal/%.sby tests/cases/mutant_%_bad.patch $(RTL)
+	@$(call prepare_proof,$*,tests/cases/mutant_$*_bad.patch,$(FORMAL)/$*_bad)
+	@cd $(FORMAL)/$*_bad && $(SBY) -f -d run $*.sby > sby.log 2>&1; status=$$?; \
+	$(call expected_failure,proof-bad-$*,sby.log,DONE .FAIL)
