@@ -71,6 +71,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 (router); 0 counted by sign-off
      - 878,493
      - `005 test modes, crossings, lane clocks and pad ports <005_test_modes_and_crossings.rst>`_
+   * - 8
+     - 6873ed7
+     - RTL bench and proofs only, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `008 surviving mutants, SPI crossing checks and inbound line rate <008_bench_findings.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
