@@ -164,6 +164,9 @@ FORCE:
 # The project's own sign-off checks
 -include scripts/own_checks.mk
 
+# Proofs of mutants that no bench run can catch
+-include formal/formal.mk
+
 # Sign-off from a clean checkout: the layout to GDS and the views read back, the sign-off command, then the own checks
 signoff: gds views
 	$(MAKE) views-check

@@ -121,6 +121,16 @@ signoff.csv here, written by ``signoff run --record``.
      - as run 5
      - 878,493
      - `007 metal fill in the timing <007_fill_in_timing.rst>`_
+   * - 11
+     - 6873ed7
+     - RTL bench and proofs only, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `008 surviving mutants, SPI crossing checks and inbound line rate <008_bench_findings.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

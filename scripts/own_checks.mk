@@ -209,6 +209,6 @@ check-notch-bad: $(FINAL) scripts/check_notch.tcl tests/cases/notch_bad.tcl
 	$(call expected_failure,check-notch supplies,$(OWN)/notch/notch_bad.log,^FAIL notch_supplies)
 
 
-own-checks-bad: xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad clock-slew-bad \
+own-checks-bad: bench-bad xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad clock-slew-bad \
     check-floorplan-bad check-notch-bad pad-list-bad
 	@echo "own-checks-bad: every check failed on its bad input"

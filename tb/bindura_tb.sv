@@ -844,6 +844,33 @@ module bindura_tb;
   always @(posedge HO_READY)
     ho_ready_rose = $realtime;
 
+  // RESET_N into the SPI domain
+  // The SPI domain has no reset synchronizer. It relies on RESET_N being released between
+  // transfers, so that the edge that raises a request (the 16th of a read, the 48th of a write) is
+  // at least the 16th SPI_SCLK edge after the release.
+  int sclk_edges_since_release = 1000;
+  int sclk_edges_in_transfer = 0;
+  bit transfer_is_read = 0;
+
+  always @(posedge RESET_N)
+    sclk_edges_since_release = 0;
+
+  always @(negedge SPI_CS_N)
+    sclk_edges_in_transfer = 0;
+
+  always @(posedge SPI_SCLK) begin
+    if (sclk_edges_since_release < 1000)
+      sclk_edges_since_release++;
+    if (!SPI_CS_N) begin
+      sclk_edges_in_transfer++;
+      if (sclk_edges_in_transfer == 1)
+        transfer_is_read = SPI_MOSI;
+      if (RESET_N && (sclk_edges_in_transfer == (transfer_is_read ? 16 : 48)))
+        assert (sclk_edges_since_release >= 16)
+        else $error("SPI request raised %0d SPI_SCLK edges after RESET_N rose", sclk_edges_since_release);
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------
   // SPI access
   // ---------------------------------------------------------------------------------------------
@@ -1500,6 +1527,24 @@ module bindura_tb;
         tid_accepted[n] = $realtime;
     #5us;
 
+    // The same while a second request takes its transaction ID, its frame moved on by 1.1 core
+    // cycles at each step across the commit of the first one's response, which comes about 2.07 us
+    // after the first request takes its ID
+    for (int step = 0; step < 36; step++) begin
+      partner.hold_acks = 1;
+      partner_response_delay_ns = 100.0;
+      host_in.frame_queue.push_back(host_request(NWRITE_R, 0, 4, 1));
+      #(1700.0 + 11.0 * step);
+      host_in.frame_queue.push_back(host_request(NWRITE_R, 0, 4, 2));
+      #4us;
+      partner.hold_acks = 0;
+      partner_response_delay_ns = 300.0;
+      foreach (tid_state[n])
+        if (tid_state[n] == LIVE)
+          tid_accepted[n] = $realtime;
+      #2us;
+    end
+
     // Injected parity error on the next transaction table write, found by the time-out check
     partner_responds = 0;
     partner.hold_acks = 1;
@@ -1634,7 +1679,20 @@ module bindura_tb;
     logic [31:0] value;
     logic [7:0] turnaround;
     watchdog_us = 900.0;
-    chip_reset();
+
+    // Bad input for the checks of the SPI crossings: a read that starts while RESET_N is low, or
+    // SPI_SCLK too fast for the core to update the read data within the turnaround byte
+    if ($test$plusargs("spi_read_across_reset")) begin
+      #10ns;
+      fork
+        spi.transfer(1, REG_ID, 32'h0, value, turnaround);
+        chip_reset();
+      join
+    end else begin
+      chip_reset();
+    end
+    if ($test$plusargs("spi_fast_read"))
+      spi.half_period_ns = 2.0;
     spi_write(REG_TXN_TIMEOUT, 32'h0000_1234);
     spi_expect(REG_TXN_TIMEOUT, 32'h0000_1234);
     spi_expect(REG_ID, ID_VALUE);
@@ -2155,6 +2213,48 @@ module bindura_tb;
     finish_checks();
   endtask
 
+  // Back-to-back priority-0 requests of the largest size into host queue 0 at line rate, with
+  // HO_READY always high
+  task automatic test_inbound_rate();
+    realtime start;
+    real cycles;
+    real in_figure;
+    real out_words_per_cycle;
+    longint words_before;
+    int retries_before;
+    int packets;
+    watchdog_us = 300.0;
+    bring_up();
+    host_out.ho_ready = 1;
+    retries_before = partner.retries_received;
+    packets = 40;
+    for (int n = 0; n < packets; n++)
+      partner.send_queue.push_back(partner_request(SWRITE, 0, 63, host_id(0)));
+
+    // Measured once the ring has filled, until the partner has nothing more to send
+    #20us;
+    partner.clear_counts();
+    words_before = host_out.words_seen;
+    start = $realtime;
+    wait (partner.send_queue.size() == 0);
+    cycles = ($realtime - start) / core_period_ns;
+    in_figure = cycles / real'(partner.in_slots_used + partner.in_slots_compensation);
+    out_words_per_cycle = real'(host_out.words_seen - words_before) / cycles;
+    $display("FIGURE inbound_rate_cycles_per_word %0.4f", in_figure);
+    $display("FIGURE inbound_rate_host_words_per_cycle %0.4f", out_words_per_cycle);
+    $display("FIGURE inbound_rate_retries %0d", partner.retries_received - retries_before);
+    note($sformatf("window %0.0f core cycles; RX_DATA slots: %0d used, %0d clock compensation; idle %0d window full, %0d awaiting link-response, %0d nothing ready",
+                   cycles, partner.in_slots_used, partner.in_slots_compensation, partner.in_idle_window_full,
+                   partner.in_idle_link_response, partner.in_idle_nothing));
+    if (partner.retries_received != retries_before)
+      note($sformatf("the bridge retried %0d of %0d packets", partner.retries_received - retries_before, packets));
+    if (in_figure > 3.2)
+      note("line rate into one host queue misses its goal of 3.2 core cycles per word");
+
+    drain(80.0);
+    finish_checks();
+  endtask
+
   // Each run brings the link up at its own bit alignment on RX_DATA, and reset_min sweeps the rest
   int run_bit_slip[string] = '{"workload": 1, "not_accepted": 2, "routing": 3, "transactions": 4, "deadlock": 5,
                                "spi": 6, "reset_core": 7, "reset_lanes": 8, "murphi": 9, "retry": 10,
@@ -2176,6 +2276,7 @@ module bindura_tb;
       "reset_lanes": test_reset_lanes();
       "reset_min": test_reset_min();
       "murphi": test_murphi();
+      "inbound_rate": test_inbound_rate();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
