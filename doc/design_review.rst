@@ -211,3 +211,132 @@ was eased. Bench runs are named by their ``+test`` name.
      - The transmit crossing's abort starts link-request recovery, and
        nothing is dropped.
      - reset_lanes, Murphi model link_message
+
+Implementation findings
+-----------------------
+
+A reading of the implementation after the first whole sign-off run found the
+items below. Each is fixed, or listed with its figure, and no requirement was
+eased. Run records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The layout had never been rebuilt from a clean checkout as one
+       command, and the outline was not held by the sign-off limits.
+     - moderate
+     - The die area goal (at most 6,708,100 um2) is in the limits, and
+       ``make signoff`` was run from a clean clone with an empty build.
+     - runs 6 and 12 (records 009 and 012), sign-off goals
+   * - I2
+     - The layout tool read func setup 0.9 ns worse than sign-off, so the
+       ECO stage repaired paths that sign-off did not see miss. Its
+       extraction priced the pad and bond pad pin shapes of the 88 unrouted
+       pad nets (1.62 pF a net) and used nominal capacitance at both corners.
+     - moderate
+     - The flow's extraction leaves the pad nets out and scales capacitance
+       by 1.12 at slow and 0.88 at fast, as sign-off does. The 20 worst
+       setup paths now agree within 0.095 ns and the 20 worst hold paths
+       within 0.018 ns.
+     - record 006, ``scripts/path_correlation.tcl``
+   * - I3
+     - The metal fill was in no timing figure.
+     - minor
+     - Sign-off's extraction does not see fill held in the database, so the
+       fill's effect is measured: every mode keeps positive setup and hold
+       with the fill as grounded metal (func setup at slow +0.871 ns against
+       +0.925 ns without).
+     - record 007, ``make fill-timing``
+   * - I4
+     - No constraint limited the transition on clock paths, and TX_CLK's
+       delay line drove 0.7 mm of wire with a 0.879 ns edge.
+     - moderate
+     - A 0.5 ns limit, derived from the SRAM clock pin's characterized
+       range, is set with ``set_max_transition -clock_path`` in every mode.
+       A buffer follows the last delay cell.
+     - ``make clock-slew`` (own check, every mode and corner), sign-off
+       electrical
+   * - I5
+     - core_clk skew was 0.545 ns at slow against 0.6 ns, because the eight
+       SRAM clock pins arrived 0.3 to 0.45 ns ahead of the flops.
+     - minor
+     - Buffers in front of each SRAM clock pin bring it into the flops'
+       window.
+     - ``make clock-insertion``, ``doc/clock_report.txt``
+   * - I6
+     - Mutants in the transaction table's write commit (taken beside a
+       write allocation), the router's match slot and the transaction
+       time-out event's reset survived the bench.
+     - moderate
+     - The transactions run sweeps a second request across the commit of
+       an overtaking response, which catches the first. The match slot
+       mutant is proved equivalent. The time-out event's reset differs only
+       while the core is in reset, and its proof has not been run.
+     - transactions, ``make proof-router_match_slot``, tb/pending
+   * - I7
+     - Three earlier survivors (the transmit FIFO's ready flag never reset,
+       the staging pair's hold flag inverted in the write stall, the
+       receive queue's squash flag) rested on proofs that were not in the
+       repository.
+     - minor
+     - The proofs are committed with each mutant as a patch. The FIFO flag
+       is proved unobservable. The squash flag's proof was undecided after
+       two hours, and the write stall has no proof or test yet.
+     - ``make proof-fifo_ready``, tb/pending
+   * - I8
+     - The two crossings of scheme "other" (register read data into the
+       SPI MISO flop, RESET_N into the SPI domain) rested on written reasons
+       only.
+     - moderate
+     - Bench assertions fire when the read data changes inside the read
+       phase and when a request comes within 16 SPI_SCLK edges of the
+       reset's release. Each is seen to fire on a bad input.
+     - spi, ``make bench-bad``
+   * - I9
+     - The host output scan multiplexers were folded by synthesis and
+       re-inserted by the flow, so the netlist and the layout held
+       different logic.
+     - moderate
+     - Sixteen ``scan_mux`` wrappers on kit multiplexers in the RTL; the
+       flow only joins the chain ends. The scan shift check now reads every
+       element in the last 16 shift cycles, since one reading let two
+       swapped neighbours pass.
+     - ``make equivalence``, ``make scan-shift``, record 010
+   * - I10
+     - The integration notes said back-to-back priority-0 requests into one
+       host queue are retried, and the specification said they are not.
+     - minor
+     - The inbound_rate run sends 66-word priority-0 requests into one
+       queue at line rate: 3.20 core cycles per word and no retry. Both
+       documents now say so.
+     - inbound_rate
+   * - I11
+     - The chip is 16% over the plan's 32,000 cells even at the smallest
+       DESCRIPTORS, and the 64,000-cell size limit could be read as the
+       plan.
+     - minor
+     - The planned size is corrected to the count at DESCRIPTORS = 16, with
+       the units that set it, and the limit is explained as a ceiling.
+     - specification (Sizing), ``make unit-sizes``
+   * - I12
+     - The functional SDC referred the SPI_MOSI and SPI_CS_N input delays
+       to the rising SPI_SCLK edge, which gave them half a period more than
+       the interface allows.
+     - moderate
+     - The delays are referred to the falling edge, as the interface gives
+       them.
+     - sign-off slack and sdc in func
+   * - I13
+     - The monitor's notch was filled like the rest of the die, so the
+       monitor could not go in without editing the fill.
+     - minor
+     - The notch's fill is one instance of its own cell. An own check shows
+       no cell and no signal wire in the notch.
+     - ``make check-notch``, sign-off drc with the cell in place
