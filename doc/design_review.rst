@@ -279,7 +279,8 @@ eased. Run records are in ``runs/``.
        an overtaking response, which catches the first. The match slot
        mutant is proved equivalent. The time-out event's reset differs only
        while the core is in reset, and its proof has not been run.
-     - transactions, ``make proof-router_match_slot``, tb/pending
+     - transactions, ``make proof-router_match_slot``; open items in the
+       README
    * - I7
      - Three earlier survivors (the transmit FIFO's ready flag never reset,
        the staging pair's hold flag inverted in the write stall, the
@@ -289,7 +290,7 @@ eased. Run records are in ``runs/``.
      - The proofs are committed with each mutant as a patch. The FIFO flag
        is proved unobservable. The squash flag's proof was undecided after
        two hours, and the write stall has no proof or test yet.
-     - ``make proof-fifo_ready``, tb/pending
+     - ``make proof-fifo_ready``; open items in the README
    * - I8
      - The two crossings of scheme "other" (register read data into the
        SPI MISO flop, RESET_N into the SPI domain) rested on written reasons
