@@ -143,19 +143,19 @@ pad-list-bad: $(FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integration.rst 
 	$(call expected_failure,pad-list,$(OWN)/pads/pad_list_bad.log,^FAIL pad list: the tables)
 
 
-# Transitions at every clock tree pin of the final layout, in every mode at every corner, on the wires
-# extracted after the ECO (fill adds no wires)
-FINAL_SPEF = $(basename $(ECO)).spef
+# Transitions at every clock tree pin of the final layout, in every mode at every corner, on the
+# hand-off parasitics of each corner (extracted from the final database; fill adds no wires)
+CORNER_SPEF = $(VIEWS)/$(TOP)_$(1).spef
 CLOCK_MODES = func shift capture
 CLOCK_CORNERS = slow typ fast
 
 # $(call clock_slew,mode,corner,name,extra settings): one run, with its report and log under $(OWN)/clock
 define clock_slew
-STAGE_IN=$(FINAL_DEF) STAGE_SDC=constraints/bindura_$(1).sdc SPEF=$(FINAL_SPEF) CORNER=$(2) REPORT=$(OWN)/clock/$(3).txt $(4) \
+STAGE_IN=$(FINAL_DEF) STAGE_SDC=constraints/bindura_$(1).sdc SPEF=$(call CORNER_SPEF,$(2)) CORNER=$(2) REPORT=$(OWN)/clock/$(3).txt $(4) \
     $(OPENROAD_RUN) scripts/clock_slew.tcl > $(OWN)/clock/$(3).log 2>&1
 endef
 
-clock-slew: $(FINAL) scripts/clock_slew.tcl $(SDC_MODES_READ)
+clock-slew: $(FINAL) $(VIEW_SPEFS) scripts/clock_slew.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/clock
 	@rm -f $(OWN)/clock/slew_*.txt
 	@failed=0; \
@@ -167,23 +167,23 @@ clock-slew: $(FINAL) scripts/clock_slew.tcl $(SDC_MODES_READ)
 	test $$failed -eq 0
 
 # A limit far below the real transitions must fail the tree of core_clk
-clock-slew-bad: $(FINAL) scripts/clock_slew.tcl $(SDC_MODES_READ)
+clock-slew-bad: $(FINAL) $(VIEW_SPEFS) scripts/clock_slew.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/clock
 	$(call clock_slew,func,slow,slew_bad,SLEW_LIMIT=0.05); status=$$?; \
 	$(call expected_failure,clock-slew,$(OWN)/clock/slew_bad.txt,^FAIL clock slew core_clk func slow)
 
 # Insertion, skew and SRAM arrivals of every clock, every mode and corner, into the committed report
 CLOCK_REPORT = doc/clock_report.txt
-clock-report: $(FINAL) scripts/clock_report.tcl $(SDC_MODES_READ)
+clock-report: $(FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/clock
 	@git diff --quiet HEAD -- flow constraints || { echo "clock-report: flow or constraints differ from the commit"; exit 1; }
 	{ echo "Clock insertion and skew of the final layout, written by scripts/clock_report.tcl (make clock-report)"; \
 	  echo "Layout: final.def, sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-16), from the flow at commit $$(git log -1 --format=%h -- flow constraints)"; \
-	  echo "Parasitics: the wires extracted after the ECO, one extraction for every corner"; \
+	  echo "Parasitics: the hand-off SPEF of each corner, extracted from the final database"; \
 	  echo "Times in ns from the clock's pad edge, late arrivals with the constraints' derates"; \
 	  echo ""; } > $(OWN)/clock/report.txt
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	    STAGE_IN=$(FINAL_DEF) STAGE_SDC=constraints/bindura_$$mode.sdc SPEF=$(FINAL_SPEF) CORNER=$$corner \
+	    STAGE_IN=$(FINAL_DEF) STAGE_SDC=constraints/bindura_$$mode.sdc SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
 	        REPORT=$(OWN)/clock/report_$${mode}_$$corner.txt $(OPENROAD_RUN) scripts/clock_report.tcl \
 	        > $(OWN)/clock/report_$${mode}_$$corner.log 2>&1 || { tail -5 $(OWN)/clock/report_$${mode}_$$corner.log; exit 1; }; \
 	    cat $(OWN)/clock/report_$${mode}_$$corner.txt >> $(OWN)/clock/report.txt; \
