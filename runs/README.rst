@@ -132,5 +132,36 @@ signoff.csv here, written by ``signoff run --record``.
      - not run
      - `008 surviving mutants, SPI crossing checks and inbound line rate <008_bench_findings.rst>`_
 
+   * - 12
+     - 196aa0e
+     - clean checkout, ``make signoff`` as one command; release layout
+     - see run 13 (same layout)
+     - 0
+     - see run 13
+     - 1 track on 1 gcell edge, with free tracks
+     - 0 counted by sign-off
+     - as run 13
+     - `012 release layout <012_release_layout.rst>`_
+   * - 13
+     - 196aa0e
+     - whole sign-off run with ``--release``; failed only the record check
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - 1 track on 1 gcell edge, with free tracks
+     - 0 counted by sign-off
+     - 871,270
+     - `012 release layout <012_release_layout.rst>`_
+   * - 14
+     - 196aa0e
+     - ``signoff run --only bench,power --record``: figures recorded
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `012 release layout <012_release_layout.rst>`_
+
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

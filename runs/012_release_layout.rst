@@ -1,0 +1,73 @@
+012 Release layout: clean rebuild, release run and own checks
+=============================================================
+
+The branches of the closure work were joined at commit 196aa0e: the flow's extraction without
+the pad nets and with capacitance scaled by corner (record 006), the clock transition limit
+and the SRAM clock buffers (record 011), the scan output multiplexers in the RTL (record 010),
+the notch fill cell (record 007), the SPI input delays on the falling SPI_SCLK edge and the
+inbound_rate bench run (record 008). The layout was built at eight threads in the working
+tree and again in a fresh clone; the two final DEFs are identical (sha256 117401af...).
+
+Run 12 is ``make signoff THREADS=8`` in a fresh clone of 196aa0e with an empty build folder
+and an empty HOME. Run 13 is ``signoff run --release`` on the same layout in the working tree.
+Run 13 passed every check that judges the design and failed only the record check:
+
+::
+
+  FAIL  record       15 of 17 items passed
+        fail listed: 3 figures are not in runs/signoff.csv (--record writes them): bench_inbound_rate_cycles_per_word, ...
+        fail power_mw: 115.24, recorded as 117.71 (within 2.35)
+  SIGNOFF FAIL bindura (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The new bench run adds three figures, and the power fell by 2.1% with the new clock trees and
+fewer hold buffers. Run 14 renewed those figures with ``signoff run --only bench,power
+--record``, and runs/signoff.csv is committed from it. Run 12 meets the same record check, so
+its ``make signoff`` stops before the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5 (layout of f672ce5)
+     - run 13 (layout of 196aa0e)
+   * - func setup slack at slow
+     - +0.933 ns
+     - +0.908 ns
+   * - worst hold slack
+     - +0.140 ns
+     - +0.061 ns (fast, ib1 write data into its SRAM)
+   * - cells, buffers and ties aside
+     - 
+     - 38,339
+   * - cell area
+     - 878,493 um2
+     - 871,270 um2 (recorded as 8.7127e5)
+   * - power at typical
+     - 117.7 mW
+     - 115.2 mW
+   * - IR drop VDD / VSS
+     - 0.78% / 0.63%
+     - 0.73% / 0.59%
+   * - mutants, all / control
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 18 of 20
+
+The project's own checks ran in the working tree on the same layout, first at 196aa0e, where
+the clock slew check failed because its recipe still named the single ECO SPEF that the new
+extraction no longer writes (``FAIL clock slew: no extracted parasitics given (SPEF)``). At
+commit 2f1f8ec the clock slew check and the clock report read the hand-off SPEF of each
+corner, and the rest of the own checks and every bad input were run there.
+
+::
+
+  XCHECK PASS: 10000 samples over 5000 ns after RESET_N rose, 1123 with a change, no control output unknown
+  SCAN PASS: 16 chains, 569 shift cycles, every chain and element in order in each of the last 16 cycles
+  PASS hold buffer area 14288 um2 in 1042 cells named hold*, 1.64% of the standard cell area (limit 8%)
+  PASS core_clk insertion 2.244 ns, target 3.5 ns
+  PASS core_clk skew 0.237 ns over 6461 flops, latches and SRAMs, target 0.6 ns
+  PASS clock slew refclk func slow: worst 0.384 ns, limit 0.500 ns
+  PASS notch_cells: 0 cells in the notch
+  PASS pad list: doc/integration.rst matches build/flow/final.def, 96 pads
+
+Not run: a whole sign-off run after the figures were recorded, and so no ``--release`` pass;
+the own checks as part of one clean-checkout ``make signoff``.

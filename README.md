@@ -16,58 +16,75 @@ the L-shaped core with the monitor's notch at the north-east, the inbound buffer
 north edge of the west arm, the staging and transaction table SRAMs on the south edge, and the
 retry buffer under the notch. It is made by `make readme-picture`.
 
-**Sign-off: SIGNOFF PASS.** The whole run of the sign-off command on the layout of commit
-f672ce5 passed with nothing pending, at commit f91eaa6 (runs/ run 5). The RTL is frozen
-(specification, RTL freeze).
+**Sign-off: not yet SIGNOFF PASS on the release layout.** The layout of commit 196aa0e (the
+scan output multiplexers in the RTL, the SPI input edge, the new clock trees and extraction,
+the notch fill cell) passes every check of the sign-off command that judges the design: the
+whole run with `--release` (runs/ run 13) failed only its record check, because the new bench
+figures and the power had not been recorded. They were then recorded with `--record`
+(run 14), and no whole run has been made since. The last SIGNOFF PASS is run 6, a clean
+checkout's `make signoff` at commit 66e16fa on the layout of run 5, with every own check
+passing. The RTL is frozen (specification, RTL freeze), with two changes after the freeze
+listed there.
 
 ## Targets and results
 
-Figures from the layout of commit f672ce5 and the whole sign-off runs on it (runs/ run 5;
-runs/signoff.csv holds the sign-off figures), unless a row says otherwise. The timing figures
-are the sign-off command's; the layout tool's own reports read about 0.9 ns of setup worse.
-Rows marked "own script" come from the project's checks under `make signoff` on the same
-layout, listed in runs/005.
+Figures from the layout of commit 196aa0e and the whole sign-off run on it (runs/ run 13),
+unless a row says otherwise. Rows marked "own script" come from the project's checks on the
+same layout (runs/ record 012). The layout tool now reads func setup within 0.1 ns of
+sign-off (runs/ record 006).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 100 MHz at slow | sign-off slack passes in every mode at every corner: func setup +0.933 ns, hold +0.140 ns | met |
+| core clock | 100 MHz at slow | sign-off slack passes in every mode at every corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | met |
 | test modes | scan shift 25 MHz, capture | sign-off slack passes in shift and capture at every corner | met |
-| size | about 32,000 cells | 37,276 logic cells at DESCRIPTORS = 16 (runs/001, first synthesis); 41,298 cells with buffers and ties (sign-off size check) | 16% over, open |
+| size | 38,205 logic cells at DESCRIPTORS = 16 (the plan's 32,000, corrected in the specification's Sizing section) | 38,339 cells without buffers and ties by the sign-off size check, under its 64,000 ceiling | met against the corrected plan |
 | throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | met |
-| throughput in | 3.2 core cycles per word or less | 3.2000 (bench run workload) | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.377 / 1.555 / 1.094 ns at slow / typical / fast (own script) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.545 / 0.345 / 0.229 ns over 6,461 pins (own script) | met |
+| throughput in | 3.2 core cycles per word or less | 3.2000 (bench run workload); 3.1995 with back-to-back priority-0 requests into one host queue and no retry (bench run inbound_rate) | met |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | met |
+| clock transition | 0.5 ns on every clock path (specification, Clock transitions) | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | met |
 | port register skew | sign-off's clocks check | passes for every clock at every corner | met |
-| hold buffers | under 8% of cell area | 1.32% (975 cells, own script) | met |
-| receive, transmit, host, SPI budgets | as the specification's windows | sign-off slack and sdc checks pass | met |
+| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | met |
+| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc checks pass; SPI inputs now on the falling SPI_SCLK edge | met |
 | outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | met |
-| utilization | 52% of the free L area sets the die unless the pad ring needs more | 42.5% after placement; the pad ring sets the die at 2590 um (specification, Die size) | met |
-| static IR drop | 3% or less per rail | VDD 0.78%, VSS 0.63% (sign-off ir) | met |
-| power | reported | 117.7 mW at the typical corner on the bench workload (sign-off power) | reported |
-| DRC, LVS | clean, no waiver | DRC finds nothing it counts (997 bond pad edge markers inside the kit's pad cells are not counted); density passes with the project's own fill; LVS passes | met |
+| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | met |
+| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | met |
+| power | reported | 115.2 mW at the typical corner on the bench workload (sign-off power) | reported |
+| DRC, LVS | clean, no waiver | DRC finds nothing it counts (997 bond pad edge markers inside the kit's pad cells are not counted); density passes with the notch fill cell in place; LVS passes | met |
+| mutants | sign-off's bars | 27 of 30 caught over all modules, 18 of 20 in control logic | met |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration and design review documents, two Murphi
-models of the link rules, the whole RTL at full size (frozen, see the specification's RTL
-freeze section), the self-checking testbench (eleven runs, coverage above 97% of lines and
-branches, 27 of 30 mutants caught over all modules and 17 of 20 in control logic),
-constraints for the three modes, the clock-domain crossing list, and the layout flow to a
-routed, filled GDS with seal ring: scan, clock trees, routing, a scripted ECO stage on the
-routed database, fill and the hand-off views (`make views`). The project's own checks
-(start-up X check in four states, scan shift through all 16 chains, hold buffer area,
-insertion and skew at each corner, clock transitions, floorplan and utilization, the
-monitor's notch on the final DEF, the integration notes' pad tables against the final layout)
-run under `make signoff`, and each fails on its bad input. The metal fill is measured in the
-timing beside sign-off (runs/ record 007), because sign-off's extraction cannot see it.
+Closed: the specification, interface, integration notes (pad list generated from the layout,
+constraints hand-over, clock report, the monitor's notch), design review (findings I1 to I13
+on the implementation), release notes draft, two Murphi models of the link rules, the RTL at
+full size, the self-checking testbench (twelve runs, coverage 98.6% of lines and 97.9% of
+branches), constraints for the three modes with a clock transition limit, the crossing list
+with bench assertions behind its two written reasons, and the layout flow to a routed, filled
+GDS with seal ring, hand-off views and their read-back (`make views-check`). The project's
+own checks run under `make signoff` and each fails on its bad input: start-up X check in
+four states, scan shift through all 16 chains, hold buffer area, insertion and skew at each
+corner, clock transitions in every mode and corner, floorplan and utilization, the monitor's
+notch on the final DEF, the pad tables against the final layout, the SPI crossing
+assertions, and the views' read-back. On the layout of 196aa0e all of them passed at commit
+2f1f8ec (runs/ record 012). The metal fill is measured in the timing beside sign-off
+(runs/ record 007), because sign-off's extraction cannot see it.
 
-Open: nothing is pending in signoff/pending. The cell count is above the plan even at the smallest allowed descriptor count
-(no pending row, since the size check passes). Three surviving mutants were shown by
-k-induction on scratch copies to be unobservable at the pins or equivalent (host_ingress
-write stall, link_rx queue squash, a FIFO flag that every reset clock edge loads); three
-control-logic survivors in the transaction table and inbound router remain without a test
-that catches them. The crossing entries of scheme "other" (SPI read data, RESET_N into the
-SPI domain) rest on their written reasons, which the check does not verify.
+Open:
+
+- A whole sign-off run after recording the figures, and `signoff run --release` passing,
+  on the release layout. The clean-checkout `make signoff` at 196aa0e (run 12) was stopped
+  by the same record check, and its own checks did not run; they ran in place (record 012).
+- Mutant proofs: the transmit FIFO flag (survivor 0) and the router's match slot (93) are
+  proved; the receive queue's squash flag (32) was undecided after about two hours, the
+  transaction time-out event's reset (101) has not been run, and the host ingress write
+  stall (13) has neither a test nor a proof (runs/ record 008). The sign-off pending list
+  cannot hold them, since the mutant check passes.
+- The SPI read data assertion runs in `make bench` only, because the sign-off design check
+  refuses a bind into the design.
+- The scan shift check takes about 18 minutes a netlist to compile since it reads every
+  element in the last 16 cycles.
+- The core has no signal for the monitor yet (integration notes, Known limits).
 
 ## Using it
 
@@ -84,7 +101,7 @@ sign-off command's early check on the placed DEF. It takes about ten minutes. Ot
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
 without the metal fill), `make views` (LEF, netlist, SDC, SPEF and Liberty), `make views-check`
 (each view read back by the tool that uses it), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
-run and the project's own checks, about an hour and a quarter, outside CI).
+run and the project's own checks, about two hours, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
