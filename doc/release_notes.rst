@@ -13,41 +13,43 @@ square, and it is signed off flat as the level ``bindura``.
 Sign-off
 --------
 
-Release 1.0 is the layout signed off by run N at commit C. The whole run of
-the sign-off command covers the modes func, shift and capture at the corners
-slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with DRC, LVS, antennas,
-density, timing, crossings, the gate-level simulation, power and IR drop
-among its checks. The project's own checks run beside it under
-``make signoff``: the four-state start-up check, the scan shift through all
-16 chains, the hold buffer area, insertion and skew at each corner, the
-floorplan and utilization check, and the read-back of every hand-off view.
-Each of them also fails on its own bad input.
-
-The figures below are those recorded under runs/ for run 5, the last whole
-sign-off run recorded there (layout of commit f672ce5, sign-off record at
-commit f91eaa6). They are the sign-off command's own, and the figures of
-run N replace them in the release.
+Release 1.0 is the layout of commit 196aa0e. The whole run of the sign-off
+command with ``--release`` on it (runs/ run 13) covers the modes func, shift
+and capture at the corners slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C, with DRC, LVS, antennas, density, timing, crossings, the
+gate-level simulation, power and IR drop among its checks. It passed every
+check but the record check, which failed because the new bench figures and
+the lower power had not been recorded. Those were recorded by run 14, and no
+whole run has been made since, so the release is not yet signed off. The
+project's own checks on this layout passed at commit 2f1f8ec (record 012):
+the four-state start-up check, the scan shift through all 16 chains, the
+hold buffer area, insertion and skew at each corner, clock transitions in
+every mode and corner, the floorplan and utilization check, the monitor's
+notch, the pad tables, the SPI crossing assertions and the read-back of
+every hand-off view. Each of them also fails on its own bad input.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - run 5
-   * - func setup slack
-     - +0.933 ns
-   * - func hold slack
-     - +0.140 ns
+     - run 13
+   * - func setup slack, slow
+     - +0.908 ns
+   * - worst hold slack (fast)
+     - +0.061 ns
    * - standard cell area without fill
-     - 878,493 um^2
-   * - cells, with buffers and ties (size check)
-     - 41,298
+     - 871,270 um^2
+   * - cells without buffers and ties (size check)
+     - 38,339
    * - power, typical corner, bench workload
-     - 117.7 mW
+     - 115.2 mW
    * - static IR drop
-     - VDD 0.78%, VSS 0.63%
+     - VDD 0.73%, VSS 0.59%
    * - DRC, LVS
      - nothing counted by DRC, LVS passes
+   * - mutants caught, all / control
+     - 27 of 30 / 18 of 20
 
 The power figure rests on the typical corner and one bench workload only,
 so it is an estimate for any other use.
@@ -65,8 +67,8 @@ read-back checks and how the timing models are to be used.
 Pending rows
 ------------
 
-There are none. The sign-off pending list is empty, and the testbench has
-no pending list, since every bench run passes.
+There are none. The sign-off pending list is empty, and it cannot hold the
+open mutant proofs below, because the mutant check itself passes.
 
 Known limits
 ------------
@@ -77,38 +79,39 @@ Known limits
   slots on the line (specification, Round trip and line rate).
 - The kit's SRAM fast views are characterized at -55 C and stand in for the
   fast corner at -40 C.
-- The hold margin of HO_DATA and HO_FRAME against HO_CLK is the smallest of
-  the chip, about 0.2 ns at slow by estimate, and depends on the HO
-  registers sharing one clock branch.
 - TX_DATA carries no valid code group during a refclk reset, and HO_CLK
   stops low during a core reset. The serializer and the host must tolerate
   both.
 - A core soft reset loses the posted writes in flight without naming them,
   and it returns the control registers and the counters to their reset
   values.
-- Back-to-back priority-0 requests into one host queue are retried while the
-  previous frame drains, so inbound traffic should spread over the queues.
 - RESET_N reaches the SPI target without a synchronizer. The board must
-  release RESET_N with SPI_SCLK idle and SPI_CS_N high.
-- The monitor's notch is filled on every layer. That fill must be cleared
-  when the monitor goes in, and the monitor must bring its own.
-- The design is 41,298 cells against a plan of about 32,000, even at the
-  smallest allowed descriptor count.
-- Three mutants in control logic (transaction table and inbound router)
-  survive the testbench without a test that catches them.
-- The crossing entries of scheme "other" (the SPI read data and RESET_N into
-  the SPI domain) rest on their written reasons, which the crossing check
-  does not verify.
+  release RESET_N with SPI_SCLK idle and SPI_CS_N high; the bench asserts
+  that no request comes within 16 SPI_SCLK edges of the release.
+- The monitor's notch holds only the grid's top straps and one fill cell,
+  ``bindura_notch_fill``. The core has no signal for the monitor yet, and
+  the monitor must bring its own fill when the cell is removed.
+- The planned size is corrected to 38,205 logic cells at DESCRIPTORS = 16
+  (specification, Sizing).
+- Sign-off's parasitics leave the metal fill out. Measured as grounded
+  metal, it costs the functional setup at slow 0.05 ns, and every mode keeps
+  positive setup and hold (runs/ record 007).
+- Mutant survivors: the receive queue's squash flag and the transaction
+  time-out event's reset have no finished proof, and the host ingress write
+  stall mutant has neither a test nor a proof (runs/ record 008).
+- The SPI read data assertion runs in ``make bench`` only, since the
+  sign-off design check refuses a bind into the design.
 
 Not run
 -------
 
-- The extracted parasitics and the timing leave the fill out, so its
-  coupling on Metal1 to Metal5 has not been measured.
+- A whole sign-off run after the figures were recorded, and therefore no
+  passing ``--release`` run, on the release layout.
 - Capture mode is timed by sign-off but not simulated, and the project has
   generated no scan test patterns. The scan simulation covers shift only.
 - The timing models exist for the functional mode only. The test modes are
   timed on the netlist with their own constraints.
 - The read-back of the shift and capture constraints runs at the slow corner
   only.
+- The typical corner was not timed with the metal fill.
 - Nothing has been measured on silicon.
