@@ -1,5 +1,8 @@
 name,figure,value
 bindura,bench_in_cycles_per_word,3.2
+bindura,bench_inbound_rate_cycles_per_word,3.1995
+bindura,bench_inbound_rate_host_words_per_cycle,0.3095
+bindura,bench_inbound_rate_retries,0
 bindura,bench_out_cycles_per_word,3.2
 bindura,cell_area_um2,878493
 bindura,core_area_um2,3.53128e+06
@@ -9,7 +12,7 @@ bindura,exceptions,13
 bindura,hold_slack_ns,0.140383
 bindura,max_delays_ns,30
 bindura,period_ns,10
-bindura,power_mw,117.711
+bindura,power_mw,115.245
 bindura,setup_slack_ns,0.933003
 bindura,synth_cells,41298
 bindura,timed_endpoints,58427
