@@ -56,7 +56,11 @@ The project's own checks ran in the working tree on the same layout, first at 19
 the clock slew check failed because its recipe still named the single ECO SPEF that the new
 extraction no longer writes (``FAIL clock slew: no extracted parasitics given (SPEF)``). At
 commit 2f1f8ec the clock slew check and the clock report read the hand-off SPEF of each
-corner, and the rest of the own checks and every bad input were run there.
+corner, and the rest of the own checks and the bad inputs were run there. Every bad input
+failed as expected except the planted chain drop, which did not run: its testbench compile
+(16.8 GB in one compiler process) was killed for lack of memory while the swapped-chain
+compile and two sign-off runs shared the machine, and there was no time to run it again. The
+same planted drop failed as expected at 66e16fa (run 6).
 
 ::
 

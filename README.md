@@ -67,7 +67,8 @@ four states, scan shift through all 16 chains, hold buffer area, insertion and s
 corner, clock transitions in every mode and corner, floorplan and utilization, the monitor's
 notch on the final DEF, the pad tables against the final layout, the SPI crossing
 assertions, and the views' read-back. On the layout of 196aa0e all of them passed at commit
-2f1f8ec (runs/ record 012). The metal fill is measured in the timing beside sign-off
+2f1f8ec, and every bad input failed as expected but the planted chain drop, whose testbench
+compile was killed for lack of memory and was not run again (runs/ record 012). The metal fill is measured in the timing beside sign-off
 (runs/ record 007), because sign-off's extraction cannot see it.
 
 Open:
@@ -82,8 +83,9 @@ Open:
   cannot hold them, since the mutant check passes.
 - The SPI read data assertion runs in `make bench` only, because the sign-off design check
   refuses a bind into the design.
-- The scan shift check takes about 18 minutes a netlist to compile since it reads every
-  element in the last 16 cycles.
+- The scan shift check takes about 18 minutes and 17 GB a netlist to compile since it reads
+  every element in the last 16 cycles; two compiles beside two sign-off runs ran out of
+  memory.
 - The core has no signal for the monitor yet (integration notes, Known limits).
 
 ## Using it
