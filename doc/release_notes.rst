@@ -19,8 +19,8 @@ and capture at the corners slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C, with DRC, LVS, antennas, density, timing, crossings, the
 gate-level simulation, power and IR drop among its checks. It passed every
 check but the record check, which failed because the new bench figures and
-the lower power had not been recorded. Those were recorded by run 14, and no
-whole run has been made since, so the release is not yet signed off. The
+the lower power had not been recorded. Those were recorded by run 14, and
+the whole run with ``--release`` then passed (run 15, SIGNOFF PASS). The
 project's own checks on this layout passed at commit 2f1f8ec (record 012):
 the four-state start-up check, the scan shift through all 16 chains, the
 hold buffer area, insertion and skew at each corner, clock transitions in
@@ -105,8 +105,9 @@ Known limits
 Not run
 -------
 
-- A whole sign-off run after the figures were recorded, and therefore no
-  passing ``--release`` run, on the release layout.
+- One clean-checkout ``make signoff`` that passes as a whole on the release
+  layout; its sign-off verdict and own checks ran separately (runs/ record
+  012).
 - Capture mode is timed by sign-off but not simulated, and the project has
   generated no scan test patterns. The scan simulation covers shift only.
 - The timing models exist for the functional mode only. The test modes are

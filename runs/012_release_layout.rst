@@ -73,5 +73,13 @@ same planted drop failed as expected at 66e16fa (run 6).
   PASS notch_cells: 0 cells in the notch
   PASS pad list: doc/integration.rst matches build/flow/final.def, 96 pads
 
-Not run: a whole sign-off run after the figures were recorded, and so no ``--release`` pass;
-the own checks as part of one clean-checkout ``make signoff``.
+Run 15 is ``signoff run --release`` again on the same layout, with runs/signoff.csv of run 14
+in the working tree:
+
+::
+
+  PASS  goals        3 of 3 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS bindura: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not run: the own checks as part of one clean-checkout ``make signoff`` that passed.

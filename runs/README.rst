@@ -163,5 +163,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - `012 release layout <012_release_layout.rst>`_
 
+   * - 15
+     - d48af14
+     - whole sign-off run with ``--release`` after the figures were recorded: SIGNOFF PASS
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - 1 track on 1 gcell edge, with free tracks
+     - 0 counted by sign-off
+     - 871,270
+     - `012 release layout <012_release_layout.rst>`_
+
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -16,19 +16,16 @@ the L-shaped core with the monitor's notch at the north-east, the inbound buffer
 north edge of the west arm, the staging and transaction table SRAMs on the south edge, and the
 retry buffer under the notch. It is made by `make readme-picture`.
 
-**Sign-off: not yet SIGNOFF PASS on the release layout.** The layout of commit 196aa0e (the
-scan output multiplexers in the RTL, the SPI input edge, the new clock trees and extraction,
-the notch fill cell) passes every check of the sign-off command that judges the design: the
-whole run with `--release` (runs/ run 13) failed only its record check, because the new bench
-figures and the power had not been recorded. They were then recorded with `--record`
-(run 14), and no whole run has been made since. The last SIGNOFF PASS is run 6, a clean
-checkout's `make signoff` at commit 66e16fa on the layout of run 5, with every own check
-passing. The RTL is frozen (specification, RTL freeze), with two changes after the freeze
-listed there.
+**Sign-off: SIGNOFF PASS with `--release`** on the layout of commit 196aa0e (runs/ run 15,
+a whole run of the sign-off command with nothing pending and its figures recorded). The
+first whole run on this layout (run 13) had failed only the record check, because the new
+bench figures and the power had not been recorded; run 14 recorded them. The own checks on
+the same layout passed at commit 2f1f8ec (runs/ record 012). The RTL is frozen
+(specification, RTL freeze), with two changes after the freeze listed there.
 
 ## Targets and results
 
-Figures from the layout of commit 196aa0e and the whole sign-off run on it (runs/ run 13),
+Figures from the layout of commit 196aa0e and the whole sign-off runs on it (runs/ runs 13 and 15),
 unless a row says otherwise. Rows marked "own script" come from the project's checks on the
 same layout (runs/ record 012). The layout tool now reads func setup within 0.1 ns of
 sign-off (runs/ record 006).
@@ -73,9 +70,9 @@ compile was killed for lack of memory and was not run again (runs/ record 012). 
 
 Open:
 
-- A whole sign-off run after recording the figures, and `signoff run --release` passing,
-  on the release layout. The clean-checkout `make signoff` at 196aa0e (run 12) was stopped
-  by the same record check, and its own checks did not run; they ran in place (record 012).
+- The clean-checkout `make signoff` at 196aa0e (run 12) met the record check before the
+  figures were recorded, so the release has no one-command run that passed; the sign-off
+  verdict (run 15) and the own checks (record 012) ran in the working tree on the same layout.
 - Mutant proofs: the transmit FIFO flag (survivor 0) and the router's match slot (93) are
   proved; the receive queue's squash flag (32) was undecided after about two hours, the
   transaction time-out event's reset (101) has not been run, and the host ingress write
