@@ -21,8 +21,9 @@ Run 13 passed every check that judges the design and failed only the record chec
 
 The new bench run adds three figures, and the power fell by 2.1% with the new clock trees and
 fewer hold buffers. Run 14 renewed those figures with ``signoff run --only bench,power
---record``, and runs/signoff.csv is committed from it. Run 12 meets the same record check, so
-its ``make signoff`` stops before the own checks.
+--record``, and runs/signoff.csv is committed from it. Run 12 failed the same record check
+(``SIGNOFF FAIL bindura (not signed off): 29 passed; failed: record``), so its
+``make signoff`` stopped before the own checks.
 
 .. list-table::
    :header-rows: 1

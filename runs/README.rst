@@ -134,7 +134,7 @@ signoff.csv here, written by ``signoff run --record``.
 
    * - 12
      - 196aa0e
-     - clean checkout, ``make signoff`` as one command; release layout
+     - clean checkout, ``make signoff`` as one command; failed only the record check, own checks not reached
      - see run 13 (same layout)
      - 0
      - see run 13
