@@ -194,17 +194,48 @@ puts $tb "  endtask"
 puts $tb ""
 # Every element against the order of the stitched layout, read while the clock is still high. One reading
 # would pass two neighbours swapped whenever their two bits happen to agree, so the last CHECKS cycles are read.
-puts $tb "  task automatic expect_elements(input int cycle);"
+# Each chain's elements are gathered into one vector, with tables of their names, ages and polarities, and
+# read by a loop; one task call per element made a testbench that took 18 minutes and 17 GB to compile.
 set c 0
 foreach chain $chains {
     lassign $chain elements inverted
+    set count [llength $elements]
+    if {$count == 0} {
+        incr c
+        continue
+    }
+    set ages_list {}
+    set flips {}
+    puts $tb "  // Chain $c: $count elements from HI_DATA\[$c\]"
+    puts $tb "  wire \[$count-1:0\] chain${c}_q;"
+    puts $tb "  string chain${c}_name \[$count\];"
     set position 0
     foreach element $elements age [ages $elements] {
         lassign $element kind name falling flip
-        set value "dut.\\$name .Q"
-        if {$flip} { set value "~$value" }
-        puts $tb "    expect_bit(cycle, $c, $position, \"$name\", $value, $age);"
+        puts $tb "  assign chain${c}_q\[$position\] = dut.\\$name .Q;"
+        lappend ages_list $age
+        set flips "$flip$flips"
         incr position
+    }
+    puts $tb "  localparam int CHAIN${c}_AGE \[$count\] = '{[join $ages_list {, }]};"
+    puts $tb "  localparam bit \[$count-1:0\] CHAIN${c}_FLIP = $count'b$flips;"
+    puts $tb "  initial begin"
+    set position 0
+    foreach element $elements {
+        puts $tb "    chain${c}_name\[$position\] = \"[lindex $element 1]\";"
+        incr position
+    }
+    puts $tb "  end"
+    puts $tb ""
+    incr c
+}
+puts $tb "  task automatic expect_elements(input int cycle);"
+set c 0
+foreach chain $chains {
+    set count [llength [lindex $chain 0]]
+    if {$count} {
+        puts $tb "    for (int p = 0; p < $count; p++)"
+        puts $tb "      expect_bit(cycle, $c, p, chain${c}_name\[p\], chain${c}_q\[p\] ^ CHAIN${c}_FLIP\[p\], CHAIN${c}_AGE\[p\]);"
     }
     incr c
 }
