@@ -20,20 +20,25 @@ fast_1p32V_m40C, with DRC, LVS, antennas, density, timing, crossings, the
 gate-level simulation, power and IR drop among its checks. It passed every
 check but the record check, which failed because the new bench figures and
 the lower power had not been recorded. Those were recorded by run 14, and
-the whole run with ``--release`` then passed (run 15, SIGNOFF PASS). The
-project's own checks on this layout passed at commit 2f1f8ec (record 012):
+the whole run with ``--release`` then passed (run 15, SIGNOFF PASS).
+
+The release run is ``make signoff`` on a clean checkout of commit 1c09486,
+run once as one command with an empty build folder (run 16, record 012). It
+rebuilt the same layout from the committed files, gave SIGNOFF PASS with the
+recorded figures, and ran the project's own checks, which all passed:
 the four-state start-up check, the scan shift through all 16 chains, the
 hold buffer area, insertion and skew at each corner, clock transitions in
 every mode and corner, the floorplan and utilization check, the monitor's
 notch, the pad tables, the SPI crossing assertions and the read-back of
-every hand-off view. Each of them also fails on its own bad input.
+every hand-off view. Each of them also failed on its own bad input in that
+run.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - run 13
+     - runs 13, 15 and 16
    * - func setup slack, slow
      - +0.908 ns
    * - worst hold slack (fast)
@@ -105,9 +110,6 @@ Known limits
 Not run
 -------
 
-- One clean-checkout ``make signoff`` that passes as a whole on the release
-  layout; its sign-off verdict and own checks ran separately (runs/ record
-  012).
 - Capture mode is timed by sign-off but not simulated, and the project has
   generated no scan test patterns. The scan simulation covers shift only.
 - The timing models exist for the functional mode only. The test modes are

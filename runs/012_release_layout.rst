@@ -83,4 +83,32 @@ in the working tree:
   PASS  record       20 of 20 items passed
   SIGNOFF PASS bindura: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Not run: the own checks as part of one clean-checkout ``make signoff`` that passed.
+Run 16 is ``make signoff THREADS=8`` again in a fresh clone, of commit 1c09486, with an
+empty build folder and an empty HOME, as one command. Between 196aa0e and 1c09486 only
+documents, run records, runs/signoff.csv and the own checks' scripts changed, so it rebuilt the
+same layout (final DEF sha256 117401af..., as before). The scan shift testbench of 1c09486
+gathers each chain into one vector with tables of names, ages and polarities in place of one
+task call per element; it compiled in about a minute a netlist, against 18 minutes and 17 GB
+before, and still fails on the swapped and the dropped chain. The run took 64 minutes, from
+16:10 to 17:14. Inside the sign-off command, DRC was the last check to end, 2,914 s after
+the command started.
+
+::
+
+  SIGNOFF PASS bindura: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed
+  SCAN PASS: 16 chains, 569 shift cycles, every chain and element in order in each of the last 16 cycles
+  scan-shift drop: failed as expected: SCAN MISMATCH: chain 0, 36 of 65 bits at HO_DATA[0] differ from the input 504 cycles before
+  scan-shift swap: failed as expected: SCAN MISMATCH: cycle 553 chain 0 element 65 (u_core/ib0/men_q$_DFF_P_) holds 1, ...
+  clock-slew: failed as expected: FAIL clock slew core_clk func slow: 8394 pins over 0.050 ns, worst 0.200 ns at u_pad_CORE_CLK/p2c
+  own-checks-bad: every check failed on its bad input
+  views-check-bad: every read-back failed on its broken view
+
+Every sign-off figure equals run 15's, and the figures of runs/signoff.csv, which run 14 wrote,
+passed the record check unchanged. The own checks gave the figures of the table above and of
+the lines at the top of this record: hold buffers 1.64%, core_clk insertion 2.244 / 1.461 /
+1.033 ns and skew 0.237 / 0.149 / 0.110 ns at slow / typical / fast, worst clock transition
+0.384 ns (REFCLK tree at slow), utilization 42.4% of the free area in the L, 96 pads against
+the integration notes. The record's figures come from this run; the layout tool's timing
+against sign-off's (record 006) and the fill's effect on timing (record 007) were not run
+again in it.

@@ -16,18 +16,18 @@ the L-shaped core with the monitor's notch at the north-east, the inbound buffer
 north edge of the west arm, the staging and transaction table SRAMs on the south edge, and the
 retry buffer under the notch. It is made by `make readme-picture`.
 
-**Sign-off: SIGNOFF PASS with `--release`** on the layout of commit 196aa0e (runs/ run 15,
-a whole run of the sign-off command with nothing pending and its figures recorded). The
-first whole run on this layout (run 13) had failed only the record check, because the new
-bench figures and the power had not been recorded; run 14 recorded them. The own checks on
-the same layout passed at commit 2f1f8ec (runs/ record 012). The RTL is frozen
+**Sign-off: SIGNOFF PASS** from `make signoff` run once, as one command, on a clean
+checkout of commit 1c09486 with an empty build folder (runs/ run 16): the layout rebuilt, the
+whole sign-off run passed with its recorded figures, every own check passed and every bad
+input failed as expected. The layout is that of commit 196aa0e (final DEF unchanged), on
+which `signoff run --release` also passed with nothing pending (run 15). The RTL is frozen
 (specification, RTL freeze), with two changes after the freeze listed there.
 
 ## Targets and results
 
-Figures from the layout of commit 196aa0e and the whole sign-off runs on it (runs/ runs 13 and 15),
-unless a row says otherwise. Rows marked "own script" come from the project's checks on the
-same layout (runs/ record 012). The layout tool now reads func setup within 0.1 ns of
+Figures from run 16 (`make signoff` on a clean checkout of commit 1c09486, layout of commit
+196aa0e), unless a row says otherwise; runs 13 and 15 gave the same sign-off figures. Rows
+marked "own script" come from the project's checks in the same run (runs/ record 012). The layout tool now reads func setup within 0.1 ns of
 sign-off (runs/ record 006).
 
 | target | specification | measured | state |
@@ -54,7 +54,7 @@ sign-off (runs/ record 006).
 
 Closed: the specification, interface, integration notes (pad list generated from the layout,
 constraints hand-over, clock report, the monitor's notch), design review (findings I1 to I13
-on the implementation), release notes draft, two Murphi models of the link rules, the RTL at
+on the implementation), release notes for 1.0, two Murphi models of the link rules, the RTL at
 full size, the self-checking testbench (twelve runs, coverage 98.6% of lines and 97.9% of
 branches), constraints for the three modes with a clock transition limit, the crossing list
 with bench assertions behind its two written reasons, and the layout flow to a routed, filled
@@ -63,16 +63,12 @@ own checks run under `make signoff` and each fails on its bad input: start-up X 
 four states, scan shift through all 16 chains, hold buffer area, insertion and skew at each
 corner, clock transitions in every mode and corner, floorplan and utilization, the monitor's
 notch on the final DEF, the pad tables against the final layout, the SPI crossing
-assertions, and the views' read-back. On the layout of 196aa0e all of them passed at commit
-2f1f8ec, and every bad input failed as expected but the planted chain drop, whose testbench
-compile was killed for lack of memory and was not run again (runs/ record 012). The metal fill is measured in the timing beside sign-off
+assertions, and the views' read-back. In run 16 all of them passed and every bad input failed
+as expected (runs/ record 012). The metal fill is measured in the timing beside sign-off
 (runs/ record 007), because sign-off's extraction cannot see it.
 
 Open:
 
-- The clean-checkout `make signoff` at 196aa0e (run 12) met the record check before the
-  figures were recorded, so the release has no one-command run that passed; the sign-off
-  verdict (run 15) and the own checks (record 012) ran in the working tree on the same layout.
 - Mutant proofs: the transmit FIFO flag (survivor 0) and the router's match slot (93) are
   proved; the receive queue's squash flag (32) was undecided after about two hours, the
   transaction time-out event's reset (101) has not been run, and the host ingress write
@@ -80,9 +76,6 @@ Open:
   cannot hold them, since the mutant check passes.
 - The SPI read data assertion runs in `make bench` only, because the sign-off design check
   refuses a bind into the design.
-- The scan shift check takes about 18 minutes and 17 GB a netlist to compile since it reads
-  every element in the last 16 cycles; two compiles beside two sign-off runs ran out of
-  memory.
 - The core has no signal for the monitor yet (integration notes, Known limits).
 
 ## Using it
@@ -100,7 +93,7 @@ sign-off command's early check on the placed DEF. It takes about ten minutes. Ot
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
 without the metal fill), `make views` (LEF, netlist, SDC, SPEF and Liberty), `make views-check`
 (each view read back by the tool that uses it), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
-run and the project's own checks, about two hours, outside CI).
+run and the project's own checks, about an hour at THREADS=8, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
