@@ -1,5 +1,5 @@
 005 Test modes, crossings, lane clocks and pad ports
-===================================================
+====================================================
 
 This record follows the misses of the first whole sign-off run (record 003) through to the
 partial runs that passed them, from commit 43bf0e3 to 31efc79. Each partial run used
