@@ -2,6 +2,8 @@
 # mutant as tests/cases/mutant_NAME.patch against rtl/. The RTL is copied with the patch applied,
 # and the patched module is renamed with _mutant to stand beside the original. Where the proof
 # takes a group of modules, formal/NAME_pair.sv joins them, and a copy around the mutant is made.
+# A proof in several tasks runs them one after the other, each in run_TASK, and passes only if
+# every task passes.
 
 FORMAL = $(BUILD)/formal
 PROOFS = fifo_ready link_rx_squashed txn_timeout router_match_slot
@@ -28,7 +30,7 @@ endef
 
 proof-%: formal/%.sby tests/cases/mutant_%.patch $(RTL)
 	@$(call prepare_proof,$*,tests/cases/mutant_$*.patch,$(FORMAL)/$*)
-	@cd $(FORMAL)/$* && $(SBY) -f -d run $*.sby > sby.log 2>&1; status=$$?; \
+	@cd $(FORMAL)/$* && $(SBY) -f --sequential --prefix run $*.sby > sby.log 2>&1; status=$$?; \
 	tail -1 sby.log; exit $$status
 
 # Each miter on a mutant that does change an output, which its proof must find
@@ -36,5 +38,5 @@ mutant-proofs-bad: $(addprefix proof-bad-,$(PROOFS))
 
 proof-bad-%: formal/%.sby tests/cases/mutant_%_bad.patch $(RTL)
 	@$(call prepare_proof,$*,tests/cases/mutant_$*_bad.patch,$(FORMAL)/$*_bad)
-	@cd $(FORMAL)/$*_bad && $(SBY) -f -d run $*.sby > sby.log 2>&1; status=$$?; \
+	@cd $(FORMAL)/$*_bad && $(SBY) -f --sequential --prefix run $*.sby > sby.log 2>&1; status=$$?; \
 	$(call expected_failure,proof-bad-$*,sby.log,DONE .FAIL)
