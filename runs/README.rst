@@ -173,6 +173,17 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 counted by sign-off
      - 871,270
      - `012 release layout <012_release_layout.rst>`_
+   * - 16
+     - 90730f1
+     - mutant proofs on the RTL of 196aa0e: time-out event and squash flag proved, write stall
+       observable (its proof fails from reset)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `013 mutant proofs <013_mutant_proofs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -1,0 +1,180 @@
+013 Mutant proofs: time-out event, squash flag and write stall
+==============================================================
+
+Run 16 settles the three control mutants that record 008 left open. The time-out event's
+missing reset and the receive queue's squash flag are proved to change no output. The host
+ingress write stall (survivor 13) is observable, and its proof fails from reset with a short
+trace. All proofs ran on the RTL of 196aa0e, which is unchanged since, with ``make proof-NAME``
+and ``make proof-bad-NAME`` at commit 90730f1 (router_match_slot at fad3772), one sby job per
+thread and at most three at once, each under ``timeout``. The results are in build/formal.
+
+A miter that compared one way
+-----------------------------
+
+The miters made by ``miter -equiv`` carried ``-ignore_gold_x``. After ``setundef -zero`` the
+option's comparison with x becomes a comparison with zero, so such a miter fails only where the
+design output is 1 and the mutant output is 0. We found this because the time-out event's bad
+patch (reset value 1) gave no counterexample: bmc3 found none in 20 frames, and pdr ran for
+about 30 minutes with scorr ahead of it. Without the option the same bad patch fails at step 3.
+Every input is driven and every register starts at zero, so no output is ever unknown and the
+option is not needed. It is gone from txn_timeout and router_match_slot. The proof of the
+transmit FIFO flag uses its own miter and was not affected, but router_match_slot was proved in
+record 008 with the one-way miter, and its bad patch was not run then.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - formulation
+     - engine
+     - result
+     - time
+   * - txn_timeout, first run
+     - table and register file pair, one-way miter
+     - abc pdr
+     - undecided, stopped by hand (anytime passes up to frame 150)
+     - 2677 s
+   * - txn_timeout
+     - same pair, two-way miter
+     - abc scorr; pdr
+     - proved (scorr merges all 2120 latches)
+     - 33 s
+   * - txn_timeout, bad patch
+     - same pair, two-way miter
+     - abc scorr; pdr
+     - fails at step 3, as it must
+     - 32 s
+   * - link_rx_squashed, earlier miter
+     - output-only miter
+     - abc scorr; pdr
+     - undecided, stopped by hand at frame 8 (scorr merges 56 of 641 latches)
+     - about 300 s
+   * - link_rx_squashed, task invariant
+     - queue invariant on the unchanged copy
+     - abc pdr
+     - proved, frame 5
+     - 1 s
+   * - link_rx_squashed, task miter
+     - invariant assumed, every register compared
+     - abc pdr
+     - proved, frame 16
+     - 21 s
+   * - link_rx_squashed, bad patch
+     - both tasks
+     - abc pdr
+     - invariant proved, miter fails at step 11, as it must
+     - 16 s
+   * - host_ingress_stall
+     - ingress and staging pair, from reset
+     - abc pdr
+     - fails at step 5: the mutant is observable
+     - 6 s
+   * - host_ingress_stall, bad patch
+     - same
+     - abc pdr
+     - fails at step 5, as it must
+     - 6 s
+   * - router_match_slot, bad patch
+     - two-way miter
+     - abc scorr; pdr
+     - fails at step 9, as it must
+     - 2 s
+   * - router_match_slot
+     - two-way miter
+     - abc scorr; pdr
+     - see below
+     - 
+
+Time-out event
+--------------
+
+The mutant differs only while the core is in reset. In reset the mutant's flag keeps its old
+value until a clock edge, and counter 12 of the register file, the only reader of the flag, is
+held in reset meanwhile. At the first edge in reset the flag takes the table's decision, which
+is 0 because the engine's stage counter is reset. The proofs model an asynchronous reset as held
+for whole cycles, and this holds in the chip, because core_rst_n is released only by its
+synchronizer's second flop, so at least one core_clk edge sees it low in functional mode.
+
+Plain pdr could not decide the miter, which holds the 256-entry free map and accepted flags and
+sixteen 16-bit counters on each side. Since the two copies share every register, signal
+correspondence (ABC's scorr, which proves register pairs equal by induction from the start state
+and merges them) removes the whole miter before pdr starts. The merge is sound, because scorr
+keeps the sequential behaviour of the miter's output.
+
+Squash flag
+-----------
+
+The mutant writes the pushed squash flag into every entry, not only into ``fill``. This is
+harmless because of a queue invariant of the unchanged design: an occupied entry is squashed
+only while the receiver is stopped (retry or input) outside a packet, so no packet can close and
+push behind it. The only push while entries are squashed is the squashed rest of a streamed
+packet in the cycle after the squash, and then both copies squash every entry. A queue that
+takes a push therefore holds no squashed entry, and the flags that the mutant overwrites are
+either zero already or in entries that are not occupied, which nothing reads.
+
+The proof has two tasks on the same model. The first proves the invariant as assertions on the
+unchanged copy (link_rx_squashed_check). The second is a miter written out in
+link_rx_squashed_miter.sv. It takes the invariant as an assumption and compares every output,
+every register other than the squash flags, and the squash flags of the occupied entries. The
+assumption removes no trace, since it holds in every state that the unchanged copy reaches from
+the same start. The extra comparisons make the relation between the copies inductive, and pdr
+closes in 21 s. With only the outputs and the queue length compared it had not closed after a
+minute. The own assertions of link_rx are no longer taken as assumptions. To see that the
+invariant task can fail, we replaced its first claim by one that no squashed entry waits while
+retry_stopped is set, and it failed at step 14.
+
+Write stall
+-----------
+
+In the mutant, host ingress stalls while the staging pair is ready (``os_wr_valid &&
+os_wr_ready``) instead of while the pair holds a word. The proof joins host ingress and its
+staging pair (AW = 10) as in the core, starts both copies in reset and compares every output.
+The counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - crossing word offered (fifo_rd_data)
+     - design and mutant
+   * - 0
+     - none, rst_n low
+     - reset
+   * - 1
+     - eof only (0x1_0000_0000)
+     - read
+   * - 2
+     - header, sof and length 16 (0x2_0000_0010)
+     - read; the stray word of step 1 is a frame error
+   * - 3
+     - word 0, SWRITE at priority 1 (0x0046_0000)
+     - read; the header is taken
+   * - 4
+     - word 1 (0), desc_avail 0xF
+     - read; word 0 is admitted and written to staging
+   * - 5
+     - word 2 (0)
+     - the design writes word 1 and reads word 2 (fifo_rd_en high); the mutant stalls
+       with fifo_rd_en low
+
+fifo_rd_ready is high, fifo_rd_empty and fifo_rd_abort are low throughout. The trace also
+returns staging blocks that were never taken (block_free in steps 1 and 2), which the copy
+engine would not do, and reads staging bank 1, but the stall depends on neither.
+
+In general the mutant takes a word from the crossing only every second cycle, since each
+staging write is followed by a stall. That is exactly the word rate of the host at HI_CLK, so
+we expect frames to pass unchanged, a few cycles later where words bunch up in the crossing. A
+word would be lost only if the staging pair held a word for two cycles, which takes reads of one
+bank in two consecutive cycles, and the copy engine's reads step through consecutive addresses,
+so they alternate banks. Neither claim was checked by a tool. A bench test would have to watch
+the crossing read rate or the time from a frame's last word to its post.
+
+Not run
+-------
+
+No bench test was written for the write stall. The mutant check of the sign-off command was not
+run, so the survivor counts after these proofs are not known. The transmit FIFO proof was not
+rerun.
