@@ -5,7 +5,8 @@
 # A proof in several tasks runs them one after the other, each in run_TASK, and passes only if
 # every task passes.
 
-# host_ingress_stall fails, since its mutant changes when host ingress reads the crossing.
+# host_ingress_stall fails in its task miter, since its mutant changes when host ingress reads the
+# crossing.
 FORMAL = $(BUILD)/formal
 PROOFS = fifo_ready link_rx_squashed txn_timeout router_match_slot host_ingress_stall
 SBY ?= sby
