@@ -3,10 +3,12 @@
 
 Run 16 settles the three control mutants that record 008 left open. The time-out event's
 missing reset and the receive queue's squash flag are proved to change no output. The host
-ingress write stall (survivor 13) is observable, and its proof fails from reset with a short
-trace. All proofs ran on the RTL of 196aa0e, which is unchanged since, with ``make proof-NAME``
-and ``make proof-bad-NAME`` at commit 90730f1 (router_match_slot at fad3772), one sby job per
-thread and at most three at once, each under ``timeout``. The results are in build/formal.
+ingress write stall (survivor 13) is observable, since it halves the rate at which host ingress
+reads its crossing, and its miter fails from reset with a short trace, but it loses no word.
+All proofs ran on the RTL of 196aa0e, which is unchanged since, with ``make proof-NAME`` and
+``make proof-bad-NAME`` at commit ae461b6 (txn_timeout and router_match_slot at fad3772, the
+squash flag at abc67fb), one sby job per thread and at most three at once, each under
+``timeout``. The results are in build/formal.
 
 A miter that compared one way
 -----------------------------
@@ -41,14 +43,14 @@ Results
      - same pair, two-way miter
      - abc scorr; pdr
      - proved (scorr merges all 2120 latches)
-     - 33 s
+     - 36 s
    * - txn_timeout, bad patch
      - same pair, two-way miter
      - abc scorr; pdr
      - fails at step 3, as it must
-     - 32 s
+     - 39 s
    * - link_rx_squashed, earlier miter
-     - output-only miter
+     - output-only one-way miter of record 008
      - abc scorr; pdr
      - undecided, stopped by hand at frame 8 (scorr merges 56 of 641 latches)
      - about 300 s
@@ -67,16 +69,21 @@ Results
      - abc pdr
      - invariant proved, miter fails at step 11, as it must
      - 16 s
-   * - host_ingress_stall
+   * - host_ingress_stall, task miter
      - ingress and staging pair, from reset
      - abc pdr
      - fails at step 5: the mutant is observable
      - 6 s
-   * - host_ingress_stall, bad patch
-     - same
+   * - host_ingress_stall, tasks loss and reads
+     - mutated pair alone, and the copy engine
      - abc pdr
-     - fails at step 5, as it must
-     - 6 s
+     - both proved
+     - 1 s
+   * - host_ingress_stall, bad patch
+     - all three tasks
+     - abc pdr
+     - miter fails at step 6 and loss at step 5, as they must; reads proved
+     - 8 s
    * - router_match_slot, bad patch
      - two-way miter
      - abc scorr; pdr
@@ -130,7 +137,7 @@ Write stall
 -----------
 
 In the mutant, host ingress stalls while the staging pair is ready (``os_wr_valid &&
-os_wr_ready``) instead of while the pair holds a word. The proof joins host ingress and its
+os_wr_ready``) instead of while the pair holds a word. The task miter joins host ingress and its
 staging pair (AW = 10) as in the core, starts both copies in reset and compares every output.
 The counterexample:
 
@@ -150,7 +157,7 @@ The counterexample:
      - header, sof and length 16 (0x2_0000_0010)
      - read; the stray word of step 1 is a frame error
    * - 3
-     - word 0, SWRITE at priority 1 (0x0046_0000)
+     - word 0, SWRITE at priority 3 (0x00C6_0000)
      - read; the header is taken
    * - 4
      - word 1 (0), desc_avail 0xF
@@ -160,17 +167,22 @@ The counterexample:
      - the design writes word 1 and reads word 2 (fifo_rd_en high); the mutant stalls
        with fifo_rd_en low
 
-fifo_rd_ready is high, fifo_rd_empty and fifo_rd_abort are low throughout. The trace also
-returns staging blocks that were never taken (block_free in steps 1 and 2), which the copy
-engine would not do, and reads staging bank 1, but the stall depends on neither.
+fifo_rd_ready is high from step 1, fifo_rd_empty and fifo_rd_abort are low throughout. The trace
+also returns staging blocks that were never taken (block_free in steps 1 and 2), which the copy
+engine would not do, and reads staging in every step, but the stall depends on neither. This is
+the trace of build/formal/host_ingress_stall/run_miter. An earlier run of the same miter, before
+the tasks loss and reads were added, found the same stall with word 0 at priority 1.
 
 In general the mutant takes a word from the crossing only every second cycle, since each
 staging write is followed by a stall. That is exactly the word rate of the host at HI_CLK, so
-we expect frames to pass unchanged, a few cycles later where words bunch up in the crossing. A
-word would be lost only if the staging pair held a word for two cycles, which takes reads of one
-bank in two consecutive cycles, and the copy engine's reads step through consecutive addresses,
-so they alternate banks. Neither claim was checked by a tool. A bench test would have to watch
-the crossing read rate or the time from a frame's last word to its post.
+we expect frames to pass unchanged, a few cycles later where words bunch up in the crossing;
+this was not checked. A word is never lost, which the other two tasks of the proof show. The
+task loss proves on the mutated pair alone that no word waiting in the staging write register
+is replaced before the pair takes it, as long as staging is never read on one bank in two
+consecutive cycles. The task reads proves that of the copy engine, the only reader of staging.
+Both pass in about a second. In a trial without the read assumption, loss failed at step 7, and
+with the bad patch (no stall at all) it fails at step 5. A bench test would have to watch the crossing
+read rate or the time from a frame's last word to its post.
 
 Not run
 -------

@@ -174,7 +174,7 @@ signoff.csv here, written by ``signoff run --record``.
      - 871,270
      - `012 release layout <012_release_layout.rst>`_
    * - 16
-     - 90730f1
+     - ae461b6
      - mutant proofs on the RTL of 196aa0e: time-out event and squash flag proved, write stall
        observable (its proof fails from reset)
      - not timed
