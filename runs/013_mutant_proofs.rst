@@ -92,8 +92,8 @@ Results
    * - router_match_slot
      - two-way miter
      - abc scorr; pdr
-     - see below
-     - 
+     - undecided, stopped by hand at frame 41 (scorr merges 113 of 1059 latches)
+     - 1842 s
 
 Time-out event
 --------------
@@ -187,6 +187,9 @@ read rate or the time from a frame's last word to its post.
 Not run
 -------
 
-No bench test was written for the write stall. The mutant check of the sign-off command was not
-run, so the survivor counts after these proofs are not known. The transmit FIFO proof was not
-rerun.
+The router's match slot is open again. Its proof with the two-way miter was stopped undecided
+after 1842 s, where the one-way miter of record 008 took 3646 s to frame 136; it was not given
+longer. No bench test was written for the write stall. The mutant check of the sign-off command
+was not run, so the survivor counts after these proofs are not known. The transmit FIFO proof,
+whose miter is its own, was rerun only to try the new way formal.mk calls sby, and passed in
+256 s; its bad patch was not rerun.

@@ -176,7 +176,8 @@ signoff.csv here, written by ``signoff run --record``.
    * - 16
      - ae461b6
      - mutant proofs on the RTL of 196aa0e: time-out event and squash flag proved, write stall
-       observable (its proof fails from reset)
+       observable (its miter fails from reset); router match slot undecided with the two-way
+       miter
      - not timed
      - 
      - 
