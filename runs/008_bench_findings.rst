@@ -37,6 +37,10 @@ Mutants
      - open; it only costs a stall cycle unless a held write lasts two cycles, which the
        egress read pattern seems to exclude, but nothing shows it
 
+Record 013 takes up the last four rows. The miters of this table compared outputs one way
+only, so the match slot proof above no longer stands; the squash flag and the time-out event
+are proved there with two-way miters, and the write stall is shown to be observable.
+
 Both proofs start from zeros, as the sign-off command's own do, and compare every output in
 every step. The single-clock proofs take the asynchronous resets as held for whole cycles.
 

@@ -5,7 +5,8 @@ Run 17 settles the three control mutants that record 008 left open. The time-out
 missing reset and the receive queue's squash flag are proved to change no output. The host
 ingress write stall (survivor 13) is observable, since it halves the rate at which host ingress
 reads its crossing, and its miter fails from reset with a short trace, but it loses no word.
-All proofs ran on the RTL of 196aa0e, which is unchanged since, with ``make proof-NAME`` and
+The router's match slot, whose proof in record 008 used a miter that compared one way, is
+proved again with a two-way miter (run 18). All proofs ran on the RTL of 196aa0e, which is unchanged since, with ``make proof-NAME`` and
 ``make proof-bad-NAME`` at commit ae461b6 (txn_timeout and router_match_slot at fad3772, the
 squash flag at abc67fb), one sby job per thread and at most three at once, each under
 ``timeout``. The results are in build/formal.
@@ -94,6 +95,16 @@ Results
      - abc scorr; pdr
      - undecided, stopped by hand at frame 41 (scorr merges 113 of 1059 latches)
      - 1842 s
+   * - router_match_slot, run 18
+     - two-way miter, at 20b9bff
+     - abc scorr; pdr
+     - proved, converged in frame 2 after anytime passes to frame 47
+     - 1680 s
+   * - fifo_ready, bad patch, run 18
+     - its own miter, at 20b9bff
+     - abc pdr
+     - fails, as it must
+     - 5 s
 
 Time-out event
 --------------
@@ -187,9 +198,11 @@ read rate or the time from a frame's last word to its post.
 Not run
 -------
 
-The router's match slot is open again. Its proof with the two-way miter was stopped undecided
-after 1842 s, where the one-way miter of record 008 took 3646 s to frame 136; it was not given
-longer. No bench test was written for the write stall. The mutant check of the sign-off command
+The router's match slot proof with the two-way miter was first stopped undecided after 1842 s.
+Run again at commit 20b9bff under a two-hour limit, the same proof passed in 1680 s, so the
+match slot mutant is proved to change no output with a miter that compares both ways. The
+router's own assertions are taken as assumptions on the unchanged copy, as in record 008; they
+hold in every bench run but are not proved. No bench test was written for the write stall. The mutant check of the sign-off command
 was not run, so the survivor counts after these proofs are not known. The transmit FIFO proof,
 whose miter is its own, was rerun only to try the new way formal.mk calls sby, and passed in
-256 s; its bad patch was not rerun.
+256 s; its bad patch was rerun at 20b9bff and fails as it must.

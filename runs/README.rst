@@ -195,6 +195,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `013 mutant proofs <013_mutant_proofs.rst>`_
+   * - 18
+     - 20b9bff
+     - router match slot proof with the two-way miter: proved in 1680 s; transmit FIFO flag's bad patch fails as it must
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `013 mutant proofs <013_mutant_proofs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
