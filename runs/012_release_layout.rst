@@ -112,3 +112,10 @@ the lines at the top of this record: hold buffers 1.64%, core_clk insertion 2.24
 the integration notes. The record's figures come from this run; the layout tool's timing
 against sign-off's (record 006) and the fill's effect on timing (record 007) were not run
 again in it.
+
+The sign-off antenna check and the kit's antenna deck count a gate as protected by any diode on
+its net. As a probe beside run 16, the GDS of run 16 was also read by a stricter copy of the
+kit's antenna deck, which counts no diode at all (the kit's deck with its diode terms set to
+zero, made at run time and not committed). It ran for 26 minutes in KLayout and wrote no
+marker, so the layout meets the antenna ratios even without its diodes. This probe is not part
+of ``make signoff``.
