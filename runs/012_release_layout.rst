@@ -113,9 +113,8 @@ the integration notes. The record's figures come from this run; the layout tool'
 against sign-off's (record 006) and the fill's effect on timing (record 007) were not run
 again in it.
 
-The sign-off antenna check and the kit's antenna deck count a gate as protected by any diode on
-its net. As a probe beside run 16, the GDS of run 16 was also read by a stricter copy of the
-kit's antenna deck, which counts no diode at all (the kit's deck with its diode terms set to
-zero, made at run time and not committed). It ran for 26 minutes in KLayout and wrote no
-marker, so the layout meets the antenna ratios even without its diodes. This probe is not part
-of ``make signoff``.
+The kit's antenna deck counts a gate as protected by a diode anywhere on its net, even one that
+only a higher metal joins. As a probe beside run 16, the GDS of run 16 was also read by a
+stricter copy of that deck, which counts a diode only where it is joined at the metal level
+being checked (the kit's deck with its diode terms changed at run time, not committed). It ran
+for 26 minutes in KLayout and wrote no marker. This probe is not part of ``make signoff``.
