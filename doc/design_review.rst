@@ -277,20 +277,21 @@ eased. Run records are in ``runs/``.
      - moderate
      - The transactions run sweeps a second request across the commit of
        an overtaking response, which catches the first. The match slot
-       mutant is proved equivalent. The time-out event's reset differs only
-       while the core is in reset, and its proof has not been run.
-     - transactions, ``make proof-router_match_slot``; open items in the
-       README
+       mutant and the time-out event's missing reset are proved to change
+       no output, with miters that compare both ways.
+     - transactions, ``make proof-router_match_slot``,
+       ``make proof-txn_timeout``, records 008 and 013
    * - I7
      - Three earlier survivors (the transmit FIFO's ready flag never reset,
        the staging pair's hold flag inverted in the write stall, the
        receive queue's squash flag) rested on proofs that were not in the
        repository.
      - minor
-     - The proofs are committed with each mutant as a patch. The FIFO flag
-       is proved unobservable. The squash flag's proof was undecided after
-       two hours, and the write stall has no proof or test yet.
-     - ``make proof-fifo_ready``; open items in the README
+     - The proofs are committed with each mutant as a patch, and each bad
+       patch fails its proof. The FIFO flag and the squash flag are proved
+       unobservable. WRITE_STALL_TEXT
+     - ``make proof-fifo_ready``, ``make proof-link_rx_squashed``,
+       ``make proof-host_ingress_stall``, record 013
    * - I8
      - The two crossings of scheme "other" (register read data into the
        SPI MISO flop, RESET_N into the SPI domain) rested on written reasons
@@ -341,3 +342,12 @@ eased. Run records are in ``runs/``.
      - The notch's fill is one instance of its own cell. An own check shows
        no cell and no signal wire in the notch.
      - ``make check-notch``, sign-off drc with the cell in place
+   * - I14
+     - The mutant miters compared outputs one way only. With unknown
+       values set to zero, the option that ignores the design's unknown
+       outputs made each miter fail only where the design gave 1 and the
+       mutant 0, so the match slot proof of record 008 did not stand.
+     - moderate
+     - The option is gone. Each of the five proofs was run with its bad
+       patch, and each bad patch fails.
+     - ``make proof-bad-NAME`` for each proof, record 013

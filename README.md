@@ -53,7 +53,7 @@ sign-off (runs/ record 006).
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes (pad list generated from the layout,
-constraints hand-over, clock report, the monitor's notch), design review (findings I1 to I13
+constraints hand-over, clock report, the monitor's notch), design review (findings I1 to I14
 on the implementation), release notes for 1.0, two Murphi models of the link rules, the RTL at
 full size, the self-checking testbench (twelve runs, coverage 98.6% of lines and 97.9% of
 branches), constraints for the three modes with a clock transition limit, the crossing list
