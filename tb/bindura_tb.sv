@@ -102,6 +102,7 @@ module bindura_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("hi_period_ns=%f", hi_clk_period_ns));
     partner.trace = $test$plusargs("trace");
     void'($urandom(seed));
   end
