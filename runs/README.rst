@@ -195,6 +195,17 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `013 mutant proofs <013_mutant_proofs.rst>`_
+   * - 18
+     - ad18bf7
+     - RTL bench with a host ingress probe and the sign-off mutant check: the write stall
+       (survivor 13) matches the design at every pin at the specified clocks and stays open
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `014 write stall at the pins <014_write_stall_test.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
