@@ -289,9 +289,14 @@ eased. Run records are in ``runs/``.
      - minor
      - The proofs are committed with each mutant as a patch, and each bad
        patch fails its proof. The FIFO flag and the squash flag are proved
-       unobservable. WRITE_STALL_TEXT
+       unobservable. The write stall changes when host ingress reads
+       its crossing, but at the specified clocks the crossing never shows
+       two words in consecutive core cycles, so the mutant matches the
+       design at every pin. It posts late only with a host clock about 5%
+       fast, which no check of the specification can demand, so it stays
+       a survivor.
      - ``make proof-fifo_ready``, ``make proof-link_rx_squashed``,
-       ``make proof-host_ingress_stall``, record 013
+       ``make proof-host_ingress_stall``, records 013 and 014
    * - I8
      - The two crossings of scheme "other" (register read data into the
        SPI MISO flop, RESET_N into the SPI domain) rested on written reasons
