@@ -73,7 +73,7 @@ Pending rows
 ------------
 
 There are none. The sign-off pending list is empty, and it cannot hold the
-open mutant proofs below, because the mutant check itself passes.
+write stall survivor below, because the mutant check itself passes.
 
 Known limits
 ------------
@@ -101,9 +101,13 @@ Known limits
 - Sign-off's parasitics leave the metal fill out. Measured as grounded
   metal, it costs the functional setup at slow 0.05 ns, and every mode keeps
   positive setup and hold (runs/ record 007).
-- Mutant survivors: the receive queue's squash flag and the transaction
-  time-out event's reset have no finished proof, and the host ingress write
-  stall mutant has neither a test nor a proof (runs/ record 008).
+- Mutant survivors: the transmit FIFO flag, the receive queue's squash
+  flag, the router's match slot and the transaction time-out event's reset
+  are proved to change no output (runs/ records 008 and 013). The host
+  ingress write stall mutant changes only when the crossing is read. At the
+  specified clocks it matches the design at every pin, and it posts frames
+  late only with a host clock about 5% fast, so no test catches it (runs/
+  record 014).
 - The SPI read data assertion runs in ``make bench`` only, since the
   sign-off design check refuses a bind into the design.
 

@@ -170,3 +170,8 @@ Not run
 The probe was not run on the gate netlist, where the hierarchy it reads does not exist, nor
 in the team simulator. Host clocks slower than 20 ns were not tried, since they only spread
 the words further apart.
+
+The bench does not model metastability. On silicon, a crossing pointer that resolves one cycle
+late can show two words in consecutive core cycles even at the nominal clocks. The design then
+stalls its staging write for a cycle, and the mutant would post the frame a cycle later, so
+the difference between them is one of timing only, and no word is lost (record 013).

@@ -69,11 +69,14 @@ as expected (runs/ record 012). The metal fill is measured in the timing beside 
 
 Open:
 
-- Mutant proofs: the transmit FIFO flag (survivor 0) and the router's match slot (93) are
-  proved; the receive queue's squash flag (32) was undecided after about two hours, the
-  transaction time-out event's reset (101) has not been run, and the host ingress write
-  stall (13) has neither a test nor a proof (runs/ record 008). The sign-off pending list
-  cannot hold them, since the mutant check passes.
+- Mutant survivor 13, the host ingress write stall: it changes only when host ingress reads
+  its crossing, and at the specified clocks (HI_CLK 50 MHz, core 100 MHz) it matches the design
+  at every pin in every bench run. It posts frames late only with a host clock about 5% fast,
+  so no check that the specification supports catches it (runs/ record 014). The other four
+  survivors of the sign-off mutant check (0, 32, 93, 101) are proved to change no output
+  (`make proof-NAME`, records 008 and 013); the match slot proof (93) takes the router's own
+  assertions as assumptions. The sign-off pending list cannot hold these, since the mutant
+  check passes.
 - The SPI read data assertion runs in `make bench` only, because the sign-off design check
   refuses a bind into the design.
 - The core has no signal for the monitor yet (integration notes, Known limits).
