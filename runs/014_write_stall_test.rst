@@ -173,5 +173,5 @@ the words further apart.
 
 The bench does not model metastability. On silicon, a crossing pointer that resolves one cycle
 late can show two words in consecutive core cycles even at the nominal clocks. The design then
-stalls its staging write for a cycle, and the mutant would post the frame a cycle later, so
+stalls its staging write for a cycle, and the mutant would post the frame a few cycles later, so
 the difference between them is one of timing only, and no word is lost (record 013).
