@@ -234,7 +234,7 @@ eased. Run records are in ``runs/``.
      - moderate
      - The die area goal (at most 6,708,100 um2) is in the limits, and
        ``make signoff`` was run from a clean clone with an empty build.
-     - runs 6, 12 and 16 (records 009 and 012), sign-off goals
+     - runs 6, 12, 16 and 20 (records 009 and 012), sign-off goals
    * - I2
      - The layout tool read func setup 0.9 ns worse than sign-off, so the
        ECO stage repaired paths that sign-off did not see miss. Its

@@ -22,8 +22,8 @@ check but the record check, which failed because the new bench figures and
 the lower power had not been recorded. Those were recorded by run 14, and
 the whole run with ``--release`` then passed (run 15, SIGNOFF PASS).
 
-The release run is ``make signoff`` on a clean checkout of commit 1c09486,
-run once as one command with an empty build folder (run 16, record 012). It
+The release run is ``make signoff`` on a clean checkout of commit 77108ac,
+run once as one command with an empty build folder (run 20, record 012). It
 rebuilt the same layout from the committed files, gave SIGNOFF PASS with the
 recorded figures, and ran the project's own checks, which all passed:
 the four-state start-up check, the scan shift through all 16 chains, the
@@ -38,7 +38,7 @@ run.
    :widths: 50 50
 
    * - figure
-     - runs 13, 15 and 16
+     - runs 13, 15, 16 and 20
    * - func setup slack, slow
      - +0.908 ns
    * - worst hold slack (fast)

@@ -118,3 +118,41 @@ only a higher metal joins. As a probe beside run 16, the GDS of run 16 was also 
 stricter copy of that deck, which counts a diode only where it is joined at the metal level
 being checked (the kit's deck with its diode terms changed at run time, not committed). It ran
 for 26 minutes in KLayout and wrote no marker. This probe is not part of ``make signoff``.
+
+Run 20, the release run
+-----------------------
+
+Run 20 is ``make signoff THREADS=8`` in a fresh clone of commit 77108ac, with an empty build
+folder and an empty HOME, as one command. It is the release run. A first attempt at commit
+d8961ba was lost with the machine it ran on, and its result is not known. Between 1c09486 and
+77108ac the bench gained the ``+hi_period_ns`` plusarg (20 ns unless given, so no bench run
+changed), and the proofs, documents and run records changed; nothing that the layout reads.
+Run 20 rebuilt the same layout (final DEF sha256 117401af..., as in runs 12, 13 and 16). It
+took 103 minutes, from 18:31 to 20:14, with DRC the last sign-off check to end after 4,789 s;
+a ``make ci`` in another clean clone ran beside it for its first 9 minutes.
+
+::
+
+  PASS  drc          3 of 3 items passed, 4789 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS bindura: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  XCHECK PASS: 10000 samples over 5000 ns after RESET_N rose, 1123 with a change, no control output unknown
+  SCAN PASS: 16 chains, 569 shift cycles, every chain and element in order in each of the last 16 cycles
+  PASS hold buffer area 14288 um2 in 1042 cells named hold*, 1.64% of the standard cell area (limit 8%)
+  PASS core_clk skew 0.237 ns over 6461 flops, latches and SRAMs, target 0.6 ns
+  PASS utilization: 42.4% of 1981864 um2 free in the L (planned 52%, at most 10 points more after repair)
+  PASS pad list: doc/integration.rst matches build/flow/final.def, 96 pads
+  spi-reset-bad: failed as expected: ... SPI request raised 12 SPI_SCLK edges after RESET_N rose
+  spi-read-bad: failed as expected: ... SPI read data changed inside the read phase
+  own-checks-bad: every check failed on its bad input
+  views-check-bad: every read-back failed on its broken view
+
+Every sign-off figure equals run 16's: func setup +0.908 ns at slow, worst hold +0.061 ns at
+fast (shift mode), 38,339 cells without buffers and ties, power 115.24 mW, IR drop 0.73% at
+worst, mutants 27 of 30 and 18 of 20 with survivors 0, 13 and 32 (all) and 93 and 101
+(control). The own checks gave the figures of run 16: core_clk insertion 2.244 / 1.461 /
+1.033 ns and skew 0.237 / 0.149 / 0.110 ns at slow / typical / fast, worst clock transition
+0.384 ns (REFCLK tree at slow), hold buffers 1.64%, utilization 42.4%. The layout tool's
+timing against sign-off's (record 006) and the fill's effect on timing (record 007) were not
+run again.

@@ -216,6 +216,17 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `014 write stall at the pins <014_write_stall_test.rst>`_
+   * - 20
+     - 77108ac
+     - clean checkout, ``make signoff`` as one command: SIGNOFF PASS, every own check passed and
+       every bad input failed as expected; the release run
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - 1 track on 1 gcell edge, with free tracks
+     - 0 counted by sign-off
+     - 871,270
+     - `012 release layout <012_release_layout.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

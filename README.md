@@ -17,16 +17,16 @@ north edge of the west arm, the staging and transaction table SRAMs on the south
 retry buffer under the notch. It is made by `make readme-picture`.
 
 **Sign-off: SIGNOFF PASS** from `make signoff` run once, as one command, on a clean
-checkout of commit 1c09486 with an empty build folder (runs/ run 16): the layout rebuilt, the
-whole sign-off run passed with its recorded figures, every own check passed and every bad
-input failed as expected. The layout is that of commit 196aa0e (final DEF unchanged), on
-which `signoff run --release` also passed with nothing pending (run 15). The RTL is frozen
-(specification, RTL freeze), with two changes after the freeze listed there.
+checkout of commit 77108ac with an empty build folder (runs/ run 20, the release run): the
+layout rebuilt, the whole sign-off run passed with its recorded figures, every own check
+passed and every bad input failed as expected. The layout is that of commit 196aa0e (final DEF
+unchanged), on which `signoff run --release` also passed with nothing pending (run 15). The
+RTL is frozen (specification, RTL freeze), with two changes after the freeze listed there.
 
 ## Targets and results
 
-Figures from run 16 (`make signoff` on a clean checkout of commit 1c09486, layout of commit
-196aa0e), unless a row says otherwise; runs 13 and 15 gave the same sign-off figures. Rows
+Figures from run 20 (`make signoff` on a clean checkout of commit 77108ac, layout of commit
+196aa0e), unless a row says otherwise; runs 13, 15 and 16 gave the same sign-off figures. Rows
 marked "own script" come from the project's checks in the same run (runs/ record 012). The layout tool now reads func setup within 0.1 ns of
 sign-off (runs/ record 006).
 
@@ -63,7 +63,7 @@ own checks run under `make signoff` and each fails on its bad input: start-up X 
 four states, scan shift through all 16 chains, hold buffer area, insertion and skew at each
 corner, clock transitions in every mode and corner, floorplan and utilization, the monitor's
 notch on the final DEF, the pad tables against the final layout, the SPI crossing
-assertions, and the views' read-back. In run 16 all of them passed and every bad input failed
+assertions, and the views' read-back. In run 20 all of them passed and every bad input failed
 as expected (runs/ record 012). The metal fill is measured in the timing beside sign-off
 (runs/ record 007), because sign-off's extraction cannot see it.
 
@@ -96,7 +96,7 @@ sign-off command's early check on the placed DEF. It takes about ten minutes. Ot
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
 without the metal fill), `make views` (LEF, netlist, SDC, SPEF and Liberty), `make views-check`
 (each view read back by the tool that uses it), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
-run and the project's own checks, about an hour at THREADS=8, outside CI).
+run and the project's own checks, one to two hours at THREADS=8 (64 minutes in run 16, 103 in run 20), outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
