@@ -20,7 +20,9 @@ fast_1p32V_m40C, with DRC, LVS, antennas, density, timing, crossings, the
 gate-level simulation, power and IR drop among its checks. It passed every
 check but the record check, which failed because the new bench figures and
 the lower power had not been recorded. Those were recorded by run 14, and
-the whole run with ``--release`` then passed (run 15, SIGNOFF PASS).
+the whole run with ``--release`` then passed (run 15, SIGNOFF PASS). It
+passed again on the release run's rebuilt layout at commit 829bb7f (run 21,
+SIGNOFF PASS, nothing pending).
 
 The release run is ``make signoff`` on a clean checkout of commit 77108ac,
 run once as one command with an empty build folder (run 20, record 012). It

@@ -156,3 +156,15 @@ worst, mutants 27 of 30 and 18 of 20 with survivors 0, 13 and 32 (all) and 93 an
 0.384 ns (REFCLK tree at slow), hold buffers 1.64%, utilization 42.4%. The layout tool's
 timing against sign-off's (record 006) and the fill's effect on timing (record 007) were not
 run again.
+
+Run 21 is ``signoff run signoff/bindura.toml --release -j 8`` in the clone of run 20, on its
+layout and with its own output folder, at commit 829bb7f (run 20's commit with its records).
+It passed in 29 minutes with nothing pending::
+
+  PASS  drc          3 of 3 items passed, 1743 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS bindura: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Under ``--release`` the sign-off command leaves the kit's extra DRC rules out at this size;
+they ran in run 20, whose DRC took 4,789 s and counted nothing.

@@ -227,6 +227,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 counted by sign-off
      - 871,270
      - `012 release layout <012_release_layout.rst>`_
+   * - 21
+     - 829bb7f
+     - ``signoff run --release`` on run 20's layout: SIGNOFF PASS with nothing pending
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - 1 track on 1 gcell edge, with free tracks
+     - 0 counted by sign-off
+     - 871,270
+     - `012 release layout <012_release_layout.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

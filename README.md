@@ -20,7 +20,7 @@ retry buffer under the notch. It is made by `make readme-picture`.
 checkout of commit 77108ac with an empty build folder (runs/ run 20, the release run): the
 layout rebuilt, the whole sign-off run passed with its recorded figures, every own check
 passed and every bad input failed as expected. The layout is that of commit 196aa0e (final DEF
-unchanged), on which `signoff run --release` also passed with nothing pending (run 15). The
+unchanged), on which `signoff run --release` also passed with nothing pending (runs 15 and 21). The
 RTL is frozen (specification, RTL freeze), with two changes after the freeze listed there.
 
 ## Targets and results
