@@ -80,6 +80,9 @@ Open:
 - The SPI read data assertion runs in `make bench` only, because the sign-off design check
   refuses a bind into the design.
 - The core has no signal for the monitor yet (integration notes, Known limits).
+- `tools/unit_sizes.tcl` (the unit size table behind the specification's Sizing section)
+  repeats the library and policy set-up of `tools/synth.tcl` instead of sharing it; folding
+  them would change the synthesis script after the release run, so it was left as written.
 
 ## Using it
 
