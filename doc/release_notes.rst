@@ -109,7 +109,8 @@ Known limits
   ingress write stall mutant changes only when the crossing is read. At the
   specified clocks it matches the design at every pin, and it posts frames
   late only with a host clock about 5% fast, so no test catches it (runs/
-  record 014).
+  record 014). The router's match slot proof takes the router's own
+  assertions as assumptions.
 - The SPI read data assertion runs in ``make bench`` only, since the
   sign-off design check refuses a bind into the design.
 
