@@ -168,3 +168,10 @@ It passed in 29 minutes with nothing pending::
 
 Under ``--release`` the sign-off command leaves the kit's extra DRC rules out at this size;
 they ran in run 20, whose DRC took 4,789 s and counted nothing.
+
+After run 21, the clock arrival procedure that the insertion check and the clock report each
+held was moved into scripts/clock_arrivals.tcl, which both now source. ``make clock-insertion
+clock-insertion-bad clock-report`` with the new scripts, on run 20's layout in its clone, gave
+insertion reports at slow, typical and fast and the placed bad input's report byte for byte
+equal to run 20's, and the same doc/clock_report.txt. The rest of ``make signoff`` was not run
+again for that change.

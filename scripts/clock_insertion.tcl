@@ -54,32 +54,11 @@ dict for {name inst} [find_macros] {
 set sinks [all_registers -clock_pins]
 dict for {name pin} $srams { lappend sinks $pin }
 
-# Arrival of the rising edge at each pin, by clock. A pin reached by the source's falling edge
-# (a falling-edge register behind an inverter) has half a period taken off.
-proc insertions {pin} {
-    get_property $pin arrival_max_rise
-    set found {}
-    foreach vertex [sta::Pin_vertices $pin] {
-        set paths [sta::Vertex_path_iterator $vertex rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {(\S+) ([\^v]) \(clock prop\)} [sta::Path_tag $path] match clock edge]} continue
-            set arrival [expr {[sta::Path_arrival $path] * 1e9}]
-            if {$edge eq "v"} {
-                set arrival [expr {$arrival - [get_property [get_clocks $clock] period] / 2.0}]
-            }
-            if {![dict exists $found $clock] || $arrival > [dict get $found $clock]} {
-                dict set found $clock $arrival
-            }
-        }
-        $paths finish
-    }
-    return $found
-}
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set by_clock [dict create]
 foreach pin $sinks {
-    dict for {clock arrival} [insertions $pin] {
+    dict for {clock arrival} [clock_arrivals $pin] {
         dict lappend by_clock $clock [list $arrival [get_full_name $pin]]
     }
 }
@@ -116,7 +95,7 @@ set low [tcl::mathfunc::min {*}$arrivals]
 set high [tcl::mathfunc::max {*}$arrivals]
 out [format "%-6s %-34s %10s %16s" SRAM "clock pin" "arrival ns" "from earliest ns"]
 dict for {name pin} $srams {
-    set arrival [dict get [insertions $pin] core_clk]
+    set arrival [dict get [clock_arrivals $pin] core_clk]
     out [format "%-6s %-34s %10.3f %16.3f" $name [get_full_name $pin] $arrival [expr {$arrival - $low}]]
 }
 out ""

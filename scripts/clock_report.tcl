@@ -22,24 +22,7 @@ read_spef $::env(SPEF)
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Rising-edge arrival at a pin for each clock that reaches it; a pin reached by the falling edge
-# of its source has half a period taken off, as in the insertion check
-proc arrivals {pin} {
-    get_property $pin arrival_max_rise
-    set found {}
-    foreach vertex [sta::Pin_vertices $pin] {
-        set paths [sta::Vertex_path_iterator $vertex rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {(\S+) ([\^v]) \(clock prop\)} [sta::Path_tag $path] match clock edge]} continue
-            set arrival [expr {[sta::Path_arrival $path] * 1e9}]
-            if {$edge eq "v"} { set arrival [expr {$arrival - [get_property [get_clocks $clock] period] / 2.0}] }
-            if {![dict exists $found $clock] || $arrival > [dict get $found $clock]} { dict set found $clock $arrival }
-        }
-        $paths finish
-    }
-    return $found
-}
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 proc place {pin} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -57,7 +40,7 @@ dict for {name pin} $srams { if {$pin ni $sinks} { lappend sinks $pin } }
 
 set by_clock [dict create]
 foreach pin $sinks {
-    dict for {clock arrival} [arrivals $pin] { dict lappend by_clock $clock [list $arrival $pin] }
+    dict for {clock arrival} [clock_arrivals $pin] { dict lappend by_clock $clock [list $arrival $pin] }
 }
 
 set report [open $::env(REPORT) w]
@@ -85,7 +68,7 @@ if {[dict exists $by_clock core_clk]} {
     set line "  core_clk at the SRAMs:"
     foreach name {rb0 rb1 os0 os1 ib0 ib1 tt rt} {
         if {![dict exists $srams $name]} { error "clock report: no SRAM $name" }
-        set found [arrivals [dict get $srams $name]]
+        set found [clock_arrivals [dict get $srams $name]]
         if {![dict exists $found core_clk]} { error "clock report: core_clk does not reach SRAM $name" }
         append line [format " %s %.3f" $name [dict get $found core_clk]]
     }

@@ -102,7 +102,7 @@ hold-area-bad: $(DPLACE) scripts/hold_buffer_area.tcl tests/cases/hold_buffers_b
 
 # Insertion delay and skew per clock, with each SRAM named
 # At each corner; the typical and fast runs read the wires that the slow run extracted
-clock-insertion: $(TREE_DB) scripts/clock_insertion.tcl $(SDC_READ)
+clock-insertion: $(TREE_DB) scripts/clock_insertion.tcl scripts/clock_arrivals.tcl $(SDC_READ)
 	@mkdir -p $(OWN)/clock
 	@rm -f $(OWN)/clock/insertion*.txt $(OWN)/clock/insertion.spef
 	STAGE_IN=$(TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(TREE_SPEF) REPORT=$(OWN)/clock/insertion.txt CORNER=slow \
@@ -117,7 +117,7 @@ clock-insertion: $(TREE_DB) scripts/clock_insertion.tcl $(SDC_READ)
 	done
 
 # The placed design has no tree yet, so its clocks must fail both core_clk targets
-clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl $(SDC_READ)
+clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl scripts/clock_arrivals.tcl $(SDC_READ)
 	@mkdir -p $(OWN)/clock
 	STAGE_IN=$(PLACED_DEF) STAGE_SDC=$(SDC_FUNC) REPORT=$(OWN)/clock/insertion_placed.txt \
 	    $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion_placed.log 2>&1; status=$$?; \
@@ -174,7 +174,7 @@ clock-slew-bad: $(FINAL) $(VIEW_SPEFS) scripts/clock_slew.tcl $(SDC_MODES_READ)
 
 # Insertion, skew and SRAM arrivals of every clock, every mode and corner, into the committed report
 CLOCK_REPORT = doc/clock_report.txt
-clock-report: $(FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl $(SDC_MODES_READ)
+clock-report: $(FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl scripts/clock_arrivals.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/clock
 	@git diff --quiet HEAD -- flow constraints || { echo "clock-report: flow or constraints differ from the commit"; exit 1; }
 	{ echo "Clock insertion and skew of the final layout, written by scripts/clock_report.tcl (make clock-report)"; \
