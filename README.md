@@ -83,6 +83,9 @@ Open:
 - `tools/unit_sizes.tcl` (the unit size table behind the specification's Sizing section)
   repeats the library and policy set-up of `tools/synth.tcl` instead of sharing it; folding
   them would change the synthesis script after the release run, so it was left as written.
+- The proof harnesses `formal/host_ingress_stall_pair.sv` and `formal/link_rx_squashed_miter.sv`
+  repeat the units' port lists and the core's join of host ingress and the staging pair, so a
+  change to the core's wiring would not reach the proofs by itself (the RTL is frozen).
 
 ## Using it
 
