@@ -11,6 +11,17 @@ define run_synth
 	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
 endef
 
+# The same on other RTL files: output folder, SDC file, files
+define run_synth_files
+	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(TOP) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+endef
+
+# An ECO's netlist change: tools/eco_synth.tcl OUT TOP FILES...
+define run_eco_synth
+	$(SYNTH) tools/eco_synth.tcl $(1) $(2) $(3) > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
+endef
+
 # One layout stage: flow/STAGE.tcl reads STAGE_IN and writes STAGE_OUT (database and DEF)
 define run_stage
 	STAGE_IN=$(2) STAGE_OUT=$(3) STAGE_SDC="$(4)" $(PNR) -exit -no_splash -threads $(THREADS) flow/$(1).tcl \
