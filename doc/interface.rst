@@ -738,7 +738,7 @@ and writes to read-only registers are ignored.
    * - 0x0000
      - ID
      - RO
-     - 0x53520100
+     - 0x53520101 (revision 1.1; 0x53520100 in revision 1.0)
    * - 0x0001
      - STATUS
      - RO
@@ -770,6 +770,16 @@ and writes to read-only registers are ignored.
      - RO
      - [7:0] core soft resets since RESET_N, saturating, kept through a core
        soft reset
+   * - 0x0007
+     - LINK_DOWNS
+     - RW
+     - Revision 1.1 (in revision 1.0 this address reads 0 and ignores
+       writes). [7:0] falls of STATUS bit 0 (link up) since RESET_N or the
+       last core soft reset, saturating at 255; any write clears it, whatever
+       its data. It reads 0 after RESET_N and after a core soft reset: the
+       core reset clears the link up flag and the count together, so the
+       loss that the core reset itself causes is not counted. A fall is
+       counted one CORE_CLK cycle after STATUS bit 0 clears.
    * - 0x0010 to 0x001F
      - error counters
      - RW
@@ -928,6 +938,9 @@ Outcomes of simultaneous requests
      - The request sees it free in the next cycle.
    * - counter clear by SPI and an event of that counter in one cycle
      - The clear comes first and the counter reads 1.
+   * - LINK_DOWNS write and a counted fall of STATUS bit 0 in one CORE_CLK
+       cycle (revision 1.1)
+     - The write clears first and the fall still counts: LINK_DOWNS reads 1.
    * - two events of one counter in one cycle (ACKID_ERRORS from both link
        directions)
      - Counted once.
