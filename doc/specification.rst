@@ -1276,3 +1276,122 @@ and is listed here with it.
        the logic is unchanged (equivalence check of the placed netlist)
      - synthesis folded the multiplexers away and the layout flow inserted
        them again, so the netlist and the layout did not hold the same logic
+   * - revision 1.1
+     - ``eco/rtl.patch`` adds the LINK_DOWNS register (``link_downs``, read at
+       0x0007 in ``reg_file``) and sets ID to 0x53520101. The build applies
+       it, and ``eco/tb.patch`` for the testbench, to copies of ``rtl/`` and
+       ``tb/``
+     - revision 1.1 is an ECO on the released layout, and ``rtl/`` must keep
+       building the 1.0 layout unchanged, so the 1.1 RTL exists only as the
+       patch
+
+ECO
+---
+
+Revision 1.1 adds the LINK_DOWNS register (document Bindura-SRIO interface,
+section Registers) as an engineering change order on the routed database of
+release 1.0, the final database that ``make`` rebuilds for 1.0. Synthesis,
+placement, the clock tree and the routing of every net that the change does
+not reach are kept. The change is written twice: as RTL in
+``eco/rtl.patch``, which the bench, the RTL checks and a full synthesis of
+1.1 read, and as the small module ``eco/link_downs_join.sv``, which states
+how the new counter joins the released netlist. The equivalence check proves
+the patched netlist equal to the full synthesis of the patched RTL.
+
+The join uses what the released netlist holds. In 1.0 address 0x0007 reads
+0, so the count enters the next value of the SPI read data register through
+an OR on its low byte, gated by a read of 0x0007. ID bit 0 goes from 0 to 1
+through the same OR on bit 0, gated by a read of 0x0000. The clear decodes a
+write to 0x0007 from the SPI request registers, as ``reg_file`` does. The
+module is synthesized alone, without clock gates, and gives 57 cells, nine
+of them flops.
+
+The ECO stage (``flow/eco_change.tcl``) takes the fill cells out, adds the
+cells at the centre of the read data register's low byte, and legalizes them
+with every start cell locked. Each new flop takes the nearest core_clk leaf
+of the register file's branch, at most three on one leaf, its reset from the
+register file's core reset, and joins the scan chain just ahead of read data
+bit 0, which grows from 504 to 513 flops (1.0's chains hold 504 to 505). The touched
+nets lose their wires and are routed again. Fill, the GDS and the hand-off
+views follow as for the release.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision 1.1 changes every layer, so it is where spare cells go in for later
+metal-only fixes. A cluster sits on every point of a 220 um grid over the
+rows that is clear of the SRAMs, their halos and the notch by 10 um. Any
+register is then within about 160 um of a cluster, which a gate reaches on
+the lower metals without a buffer (the flow's longest unbuffered wire is
+600 um). The free L area of 1.98 mm^2 holds about 41 such points, and 40 land
+on rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cells of a cluster
+     - count
+     - use
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+     - any small function
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - an enable or a clear on an existing term
+   * - sg13g2_mux2_1
+     - 1
+     - a select
+   * - sg13g2_buf_2
+     - 1
+     - a repeater or a hold fix
+   * - sg13g2_tielo
+     - 1
+     - ties the inputs
+
+The 40 clusters hold 440 cells and 3,701 um^2, 0.46% of the 0.809 mm^2 of
+standard cells at RTL freeze. Their inputs are tied low and their outputs
+are left open. They hold no flop: a flop with its clock tied off is an
+unclocked register, which the constraint checks count as an unconstrained
+endpoint, and on a clock leaf it would change the frozen tree.
+
+Targets
+~~~~~~~
+
+Sign-off of 1.1 uses ``signoff/bindura_eco.toml``, which includes the same
+locked limits as 1.0 and compares the final layout with the 1.0 final
+database. It keeps the ports, pin shapes and order, the outline, the
+placement of every start cell and the clock tree. The nine new flops are the
+only exception, as new sinks of existing leaves. The timing margin is 20 ps,
+about the agreement between the flow's extraction and sign-off's on hold
+paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - target
+     - reason
+   * - cells added
+     - 500 or fewer
+     - 57 for the change and 440 spare cells, rounded up
+   * - cells removed, resized or moved
+     - 0
+     - start cells stay as placed
+   * - nets routed again
+     - 300 or fewer
+     - about 130 whose pins change, 40 spare tie nets, and the neighbours
+       that the router moves aside
+   * - func setup slack, slow
+     - 0.887 ns or more
+     - 1.0's 0.908 ns less 20 ps
+   * - func hold slack, slow
+     - 0.243 ns or more
+     - 1.0's 0.264 ns less 20 ps
+   * - func, shift and capture hold slack, fast
+     - 0.041 ns or more
+     - 1.0's 0.061 ns less 20 ps
+   * - core_clk insertion and skew
+     - 3.5 ns and 0.6 ns
+     - as for 1.0 (Clock distribution and hold)

@@ -1,0 +1,380 @@
+# Functional ECO on the released routed database: the netlist change joins the register file, spare
+# cell clusters go in for later metal-only changes, and only the nets whose pins change are routed again
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
+
+read_corner_views
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_modes $::env(STAGE_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set report [file rootname $::env(STAGE_OUT)]
+
+# The change: patch_cells, from the synthesized patch netlist
+source $::env(PATCH_TCL)
+
+# Spare clusters on a square grid over the rows, inputs tied low, outputs open. They hold no flop:
+# with its clock tied off a flop is an unclocked register, which the constraint checks count as an
+# unconstrained endpoint, and on a clock leaf it would change the frozen tree.
+set spare_cells {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2}
+set spare_tie sg13g2_tielo
+set spare_pitch 220.0
+set spare_keepout 10.0
+
+remove_fillers
+global_route -start_incremental
+
+# Start cells, which stay where they are while the new ones are legalized
+set start_status {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# Names as the database holds them, with the hierarchy separator and brackets escaped
+proc db_name {name} {
+    return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
+proc find_instance {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} { error "eco: no instance $name in the released database" }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "eco: [$inst getName]/$pin is on no net" }
+    return $net
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] [db_name $name]]
+    if {$net eq "NULL"} { error "eco: net $name exists already" }
+    return $net
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets whose pins change lose their wires and are routed again
+set touched {}
+proc touch {net} {
+    dict set ::touched [$net getName] $net
+}
+
+# Where the change joins the released netlist
+set reg_file u_core/u_reg_file
+set read_flops {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend read_flops [find_instance "$reg_file/spi_rdata\[$bit\]\$_DFFE_PN0P_"]
+}
+set joins [dict create \
+    link_up [pin_net [find_instance {u_core/u_link_rx/link_up$_DFF_PN0_}] Q] \
+    toggle_sync [pin_net [find_instance "$reg_file/u_toggle_sync/q\$_DFF_PN0_"] Q] \
+    toggle_seen [pin_net [find_instance "$reg_file/toggle_seen\$_DFFE_PN0P_"] Q] \
+    route_busy [pin_net [find_instance "$reg_file/route_busy\$_DFFE_PN0P_"] Q] \
+    spi_req_write [pin_net [find_instance {u_core/u_spi_target/spi_req_write$_DFFE_PN0P_}] Q]]
+for {set bit 0} {$bit < 15} {incr bit} {
+    dict set joins "spi_req_addr\[$bit\]" [pin_net [find_instance "u_core/u_spi_target/spi_req_addr\[$bit\]\$_DFFE_PN0P_"] Q]
+}
+
+# The read data register's next value passes through the change
+for {set bit 0} {$bit < 8} {incr bit} {
+    set flop [lindex $read_flops $bit]
+    set old [pin_net $flop D]
+    set new [new_net "$reg_file/eco_rdata_next\[$bit\]"]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $new
+    dict set joins "rdata_next\[$bit\]" $old
+    dict set joins "rdata_next_eco\[$bit\]" $new
+    touch $old
+}
+
+# Clock, for placement, from the tree leaf of the low read data bits (each flop takes the nearest
+# leaf once placed), reset from the register file's own reset: the core reset of its control
+# registers, the nearest of their reset nets
+set leaves {}
+foreach flop $read_flops { dict incr leaves [[pin_net $flop CLK] getName] }
+set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+set leaf [$block findNet $leaf_name]
+set leaf_pins [llength [$leaf getITerms]]
+dict set joins clk $leaf
+lassign [center [lindex $read_flops 0]] join_x join_y
+set best ""
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp "^$reg_file/(counter|link_enable|txn_timeout|link_timeout)" $name]} continue
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $join_x) + abs($y - $join_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+}
+set reset [pin_net [lindex $best 1] RESET_B]
+dict set joins rst_n $reset
+puts "eco: reset from [$reset getName] (as [[lindex $best 1] getName])"
+
+# New cells, with flops taken to their scan versions
+set new_cells {}
+set new_flops {}
+foreach cell $patch_cells {
+    lassign $cell name master pins
+    if {[dict exists $scan_flops $master]} {
+        set master [dict get $scan_flops $master]
+        set inst_name "$reg_file/$name"
+    } else {
+        set inst_name "eco_link_downs_[string trim $name _]"
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $inst_name]]
+    if {$inst eq "NULL"} { error "eco: cannot create $inst_name" }
+    foreach {pin net_name} $pins {
+        if {[dict exists $joins $net_name]} {
+            set net [dict get $joins $net_name]
+        } else {
+            set full [expr {[string match _* $net_name] ? "eco_link_downs_n[string trim $net_name _]" : "$reg_file/$net_name"}]
+            set net [$block findNet [db_name $full]]
+            if {$net eq "NULL"} { set net [new_net $full] }
+        }
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+    lappend new_cells $inst
+    if {[string match sg13g2_sdf* $master]} { lappend new_flops $inst }
+}
+puts "eco: [llength $new_cells] cells added, [llength $new_flops] of them flops"
+
+# Scan: the new flops go into the chain just ahead of read data bit 0, with its scan enable
+set chain_next [lindex $read_flops 0]
+set chain_in [pin_net $chain_next SCD]
+set scan_enable [pin_net $chain_next SCE]
+[$chain_next findITerm SCD] disconnect
+touch $chain_in
+touch $scan_enable
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
+    [$flop findITerm SCD] connect $chain_in
+    [$flop findITerm SCE] connect $scan_enable
+    set chain_in [pin_net $flop Q]
+}
+[$chain_next findITerm SCD] connect $chain_in
+touch $chain_in
+
+# The change sits at the centre of the cells that it joins
+set xs {}
+set ys {}
+foreach flop $read_flops {
+    lassign [center $flop] x y
+    lappend xs $x
+    lappend ys $y
+}
+set change_x [expr {round([tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2)}]
+set change_y [expr {round([tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2)}]
+foreach inst $new_cells {
+    $inst setLocation $change_x $change_y
+    $inst setPlacementStatus PLACED
+}
+
+# Spare grid points: on a row, clear of the SRAMs and their halos, and of placement blockages
+proc in_box {x y box margin} {
+    expr {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin}
+}
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend keepouts [list [$inst getBBox] [expr {round(($macro_halo + $spare_keepout) * $micron)}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    lappend keepouts [list [$blockage getBBox] [expr {round($spare_keepout * $micron)}]]
+}
+set core [$block getCoreArea]
+set pitch [expr {round($spare_pitch * $micron)}]
+set spare_points {}
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+        set free 1
+        foreach keepout $keepouts {
+            if {[in_box $x $y {*}$keepout]} { set free 0 }
+        }
+        set on_row 0
+        foreach row [$block getRows] {
+            if {[in_box $x $y [$row getBBox] 0]} { set on_row 1 }
+        }
+        if {$free && $on_row} { lappend spare_points [list $x $y] }
+    }
+}
+
+set spares {}
+set cluster 0
+foreach point $spare_points {
+    lassign $point x y
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] spare_${cluster}_tie]
+    set low [new_net spare_${cluster}_low]
+    [$tie findITerm L_LO] connect $low
+    lappend spares $tie
+    set index 0
+    foreach master $spare_cells {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${cluster}_$index]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $low }
+        }
+        lappend spares $inst
+        incr index
+    }
+    foreach inst [lrange $spares end-[llength $spare_cells] end] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    touch $low
+    incr cluster
+}
+set spare_area 0.0
+foreach inst $spares {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+}
+puts [format "eco: %d spare clusters of %d cells and a tie, %d cells, %.0f um2" $cluster [llength $spare_cells] \
+    [llength $spares] $spare_area]
+
+# Only the new cells move
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
+}
+set moved 0.0
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    set moved [expr {max($moved, (abs($x - $change_x) + abs($y - $change_y)) / double($micron))}]
+}
+puts [format "eco: change placed at (%.1f, %.1f) um, cells up to %.1f um from it" \
+    [expr {$change_x / double($micron)}] [expr {$change_y / double($micron)}] $moved]
+
+# Each new flop takes the nearest leaf of the same clock branch among those that clock the register
+# file, with at most three new sinks on one leaf, so that no leaf's delay moves far from the others
+set leaf_extra 3
+set branch [lindex [clock_source [[lindex $read_flops 0] findITerm CLK]] 0]
+foreach flop $new_flops {
+    [$flop findITerm CLK] disconnect
+}
+set leaf_added {}
+foreach inst [$block getInsts] {
+    if {![string match "$reg_file/*" [string map {\\ {}} [$inst getName]]] || $inst in $new_flops} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {[lindex [clock_source $clock] 0] ne $branch} continue
+    set net [$clock getNet]
+    dict set leaf_added [$net getName] 0
+}
+foreach flop $new_flops {
+    lassign [center $flop] x y
+    set best ""
+    dict for {name added} $leaf_added {
+        if {$added >= $leaf_extra} continue
+        lassign [center [[[$block findNet $name] getFirstOutput] getInst]] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $name] }
+    }
+    if {$best eq ""} { error "eco: no leaf of the register file's clock has room for [$flop getName]" }
+    set net [$block findNet [lindex $best 1]]
+    [$flop findITerm CLK] connect $net
+    dict incr leaf_added [lindex $best 1]
+    touch $net
+    puts [format "eco: %s clocked by %s, %.1f um from its buffer" [$flop getName] [lindex $best 1] \
+        [expr {[lindex $best 0] / double($micron)}]]
+}
+if {[llength [$leaf getITerms]] == $leaf_pins} { dict unset touched [$leaf getName] }
+
+# Wires of the touched nets go; the router lays them again
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: [dict size $touched] nets touched, $rerouted of them routed before"
+global_route -end_incremental
+detailed_route -output_drc $report.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end]
+set antennas [check_antennas -report_file $report.antenna.txt]
+if {$antennas} {
+    repair_antennas
+    detailed_route -output_drc $report.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end]
+    set antennas [check_antennas -report_file $report.antenna.txt]
+}
+puts "eco: $antennas antenna violations after routing"
+connect_supplies
+check_placement -verbose
+
+# Chains as the stitch stage counts them, from each HI_DATA pad to its HO_DATA multiplexer, through
+# the buffers and delay cells that repair put on them
+proc chain_loads {net} {
+    set found {}
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend waiting [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sg13g2_inv} $master]} {
+                lappend waiting [[$inst findITerm Y] getNet]
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+set flop_masters [dict values $scan_flops]
+set lengths {}
+set latches 0
+for {set c 0} {$c < $scan_chains} {incr c} {
+    set net [[[$block findInst u_pad_HI_DATA_$c] findITerm p2c] getNet]
+    set mux [[[[[$block findInst u_pad_HO_DATA_$c] findITerm c2p] getNet] getFirstOutput] getInst]
+    while {[regexp {^sg13g2_(buf|dlygate|inv)} [[$mux getMaster] getName]]} {
+        set mux [[[[$mux findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set flops 0
+    while 1 {
+        set next {}
+        foreach iterm [chain_loads $net] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {($pin eq "SCD" && $master in $flop_masters) || ($pin eq "D" && $master eq $lockup_cell) || ($inst eq $mux && $pin eq "A1")} {
+                lappend next $inst
+            }
+        }
+        if {[llength $next] != 1} { error "eco: chain $c has [llength $next] scan inputs on [$net getName]" }
+        set inst [lindex $next 0]
+        if {$inst eq $mux} break
+        if {[[$inst getMaster] getName] eq $lockup_cell} { incr latches } else { incr flops }
+        set net [[$inst findITerm Q] getNet]
+    }
+    lappend lengths $flops
+}
+puts "scan stitch: [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $latches lockup latches"
+
+write_stage $::env(STAGE_OUT)
+
+# Timing after the change, on wires extracted again
+extract_corners $report
+report_slack $report
+report_core_clk_spread eco
