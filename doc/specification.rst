@@ -1308,10 +1308,13 @@ of them flops.
 
 The ECO stage (``flow/eco_change.tcl``) takes the fill cells out, adds the
 cells at the centre of the read data register's low byte, and legalizes them
-with every start cell locked. Each new flop takes the nearest core_clk leaf
-of the register file's branch, at most three on one leaf, its reset from the
-register file's core reset, and joins the scan chain just ahead of read data
-bit 0, which grows from 504 to 513 flops (1.0's chains hold 504 to 505). The touched
+with every start cell locked. Every core_clk leaf near the register file
+already drives eight sinks, which is sign-off's fanout limit, so the nine new
+flops get two new leaf buffers of the same cell (sg13g2_buf_2), on the
+nearest parent of those leaves that has room (it then drives seven of eight).
+Each reset pin takes the nearest net of the register file's core reset tree
+with fewer than eight loads. The flops join the scan chain just ahead of read
+data bit 0, which grows from 504 to 513 flops (1.0's chains hold 504 to 505). The touched
 nets lose their wires and are routed again. Fill, the GDS and the hand-off
 views follow as for the release.
 
@@ -1361,8 +1364,8 @@ Targets
 Sign-off of 1.1 uses ``signoff/bindura_eco.toml``, which includes the same
 locked limits as 1.0 and compares the final layout with the 1.0 final
 database. It keeps the ports, pin shapes and order, the outline, the
-placement of every start cell and the clock tree. The nine new flops are the
-only exception, as new sinks of existing leaves. The timing margin is 20 ps,
+placement of every start cell and the clock tree. The two new leaf buffers
+and the nine flops that they drive are the only exception. The timing margin is 20 ps,
 about the agreement between the flow's extraction and sign-off's on hold
 paths.
 
@@ -1375,7 +1378,7 @@ paths.
      - reason
    * - cells added
      - 500 or fewer
-     - 57 for the change and 440 spare cells, rounded up
+     - 57 for the change, 2 leaf buffers and 440 spare cells, rounded up
    * - cells removed, resized or moved
      - 0
      - start cells stay as placed

@@ -101,27 +101,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
     touch $old
 }
 
-# Clock, for placement, from the tree leaf of the low read data bits (each flop takes the nearest
-# leaf once placed), reset from the register file's own reset: the core reset of its control
-# registers, the nearest of their reset nets
-set leaves {}
-foreach flop $read_flops { dict incr leaves [[pin_net $flop CLK] getName] }
-set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-set leaf [$block findNet $leaf_name]
-set leaf_pins [llength [$leaf getITerms]]
-dict set joins clk $leaf
-lassign [center [lindex $read_flops 0]] join_x join_y
-set best ""
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp "^$reg_file/(counter|link_enable|txn_timeout|link_timeout)" $name]} continue
-    lassign [center $inst] x y
-    set distance [expr {abs($x - $join_x) + abs($y - $join_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
-}
-set reset [pin_net [lindex $best 1] RESET_B]
-dict set joins rst_n $reset
-puts "eco: reset from [$reset getName] (as [[lindex $best 1] getName])"
+# Clock and reset pins are joined once the cells are placed, each to the nearest net that has room
+set late_pins {}
 
 # New cells, with flops taken to their scan versions
 set new_cells {}
@@ -137,6 +118,10 @@ foreach cell $patch_cells {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $inst_name]]
     if {$inst eq "NULL"} { error "eco: cannot create $inst_name" }
     foreach {pin net_name} $pins {
+        if {$net_name in {clk rst_n}} {
+            lappend late_pins [list [$inst findITerm $pin] $net_name]
+            continue
+        }
         if {[dict exists $joins $net_name]} {
             set net [dict get $joins $net_name]
         } else {
@@ -261,40 +246,118 @@ foreach inst $new_cells {
 puts [format "eco: change placed at (%.1f, %.1f) um, cells up to %.1f um from it" \
     [expr {$change_x / double($micron)}] [expr {$change_y / double($micron)}] $moved]
 
-# Each new flop takes the nearest leaf of the same clock branch among those that clock the register
-# file, with at most three new sinks on one leaf, so that no leaf's delay moves far from the others
-set leaf_extra 3
-set branch [lindex [clock_source [[lindex $read_flops 0] findITerm CLK]] 0]
-foreach flop $new_flops {
-    [$flop findITerm CLK] disconnect
-}
-set leaf_added {}
-foreach inst [$block getInsts] {
-    if {![string match "$reg_file/*" [string map {\\ {}} [$inst getName]]] || $inst in $new_flops} continue
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    if {[lindex [clock_source $clock] 0] ne $branch} continue
-    set net [$clock getNet]
-    dict set leaf_added [$net getName] 0
-}
-foreach flop $new_flops {
-    lassign [center $flop] x y
-    set best ""
-    dict for {name added} $leaf_added {
-        if {$added >= $leaf_extra} continue
-        lassign [center [[[$block findNet $name] getFirstOutput] getInst]] leaf_x leaf_y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $name] }
+# Clock: every core_clk leaf near the register file already drives sign-off's fanout limit of 8, so
+# the new flops get leaf buffers of their own, as many as the limit asks, each like the read data
+# register's leaf and on the nearest parent of those leaves that has room. Reset: each reset pin takes
+# the nearest net of the register file's core reset tree with fewer than 8 loads.
+set max_fanout 8
+
+proc buffer_root {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$best eq ""} { error "eco: no leaf of the register file's clock has room for [$flop getName]" }
-    set net [$block findNet [lindex $best 1]]
-    [$flop findITerm CLK] connect $net
-    dict incr leaf_added [lindex $best 1]
-    touch $net
-    puts [format "eco: %s clocked by %s, %.1f um from its buffer" [$flop getName] [lindex $best 1] \
-        [expr {[lindex $best 0] / double($micron)}]]
+    return $net
 }
-if {[llength [$leaf getITerms]] == $leaf_pins} { dict unset touched [$leaf getName] }
+
+proc loads {net} {
+    expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+proc nearest {x y nets} {
+    set best ""
+    foreach net $nets {
+        if {[loads $net] >= $::max_fanout} continue
+        lassign [center [[$net getFirstOutput] getInst]] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    return $best
+}
+
+set leaf_buffers {}
+set parents {}
+foreach flop $read_flops {
+    set buffer [[[pin_net $flop CLK] getFirstOutput] getInst]
+    if {$buffer ni $leaf_buffers} { lappend leaf_buffers $buffer }
+    set parent [pin_net $buffer A]
+    if {$parent ni $parents} { lappend parents $parent }
+}
+set leaf_master [[lindex $leaf_buffers 0] getMaster]
+
+set clock_pins {}
+foreach item $late_pins {
+    lassign $item iterm port
+    if {$port eq "clk"} {
+        lassign [center [$iterm getInst]] x y
+        lappend clock_pins [list $iterm $x $y]
+    }
+}
+set clock_pins [lsort -integer -index 2 $clock_pins]
+set groups [expr {([llength $clock_pins] + $max_fanout - 1) / $max_fanout}]
+set size [expr {([llength $clock_pins] + $groups - 1) / $groups}]
+set new_leaves {}
+for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $clock_pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set best [nearest $x $y $parents]
+    if {$best eq ""} { error "eco: no parent of the register file's leaves has room for a leaf" }
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_eco_leaf_$group]
+    set net [new_net clknet_eco_leaf_$group]
+    [$buffer findITerm A] connect [lindex $best 1]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    touch [lindex $best 1]
+    touch $net
+    foreach member $members {
+        [lindex $member 0] connect $net
+    }
+    lappend new_leaves $buffer
+    puts [format "eco: leaf %s on %s drives %d new flops" [$buffer getName] [[lindex $best 1] getName] [llength $members]]
+}
+
+# The leaf buffers are legalized with everything else locked
+foreach inst [$block getInsts] {
+    if {$inst ni $new_leaves} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+        $inst setPlacementStatus [dict get $start_status $name]
+    } else {
+        $inst setPlacementStatus PLACED
+    }
+}
+lappend new_cells {*}$new_leaves
+
+set reset_root [buffer_root [pin_net [find_instance "$reg_file/counter\[0\]\[0\]\$_DFFE_PN0P_"] RESET_B]]
+set reset_nets {}
+foreach inst [$block getInsts] {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL" || $inst in $new_cells} continue
+    if {[buffer_root [$reset getNet]] eq $reset_root && [$reset getNet] ni $reset_nets} { lappend reset_nets [$reset getNet] }
+}
+foreach item $late_pins {
+    lassign $item iterm port
+    if {$port ne "rst_n"} continue
+    lassign [center [$iterm getInst]] x y
+    set best [nearest $x $y $reset_nets]
+    if {$best eq ""} { error "eco: no net of the core reset has room for [[$iterm getInst] getName]" }
+    $iterm connect [lindex $best 1]
+    touch [lindex $best 1]
+    puts [format "eco: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [[lindex $best 1] getName] [expr {[lindex $best 0] / double($micron)}]]
+}
 
 # Wires of the touched nets go; the router lays them again
 set rerouted 0

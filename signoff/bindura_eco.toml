@@ -11,8 +11,8 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.u_reg_file.u_link_downs.*"]
-reason = "the nine flops of the new LINK_DOWNS counter are new sinks of core_clk, each on an existing leaf of the register file's clock branch; no tree cell is added, moved or resized"
+except = ["u_core.u_reg_file.u_link_downs.*", "clkbuf_eco_leaf_*"]
+reason = "the nine flops of the new LINK_DOWNS counter are new sinks of core_clk; the register file's leaves already drive the fanout limit of 8, so two new leaf buffers of their cell on an existing parent drive them; no other tree cell is added, moved or resized"
 
 # ECO targets from the specification (ECO): the change and the spare clusters are added, no start cell
 # moves, and timing stays within 20 ps of the release
