@@ -1,6 +1,6 @@
 # Hand-off views of the routed chip, included by the top Makefile after the layout flow
 
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_LEF := $(VIEWS)/$(TOP).lef
 VIEW_NETLIST := $(VIEWS)/$(TOP).v
@@ -8,6 +8,16 @@ VIEW_SDCS := $(addprefix $(VIEWS)/,$(notdir $(SDC_MODES)))
 VIEW_SDC_FUNC := $(VIEWS)/$(notdir $(SDC_FUNC))
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+
+# The routed chip that the views are made from and read back against, and the files they depend on
+# Another layout's views name its files here, and depend on files that no rule of this flow makes.
+VIEW_DB ?= $(FINAL)
+VIEW_DEF ?= $(FINAL_DEF)
+VIEW_GDS ?= $(FINAL_GDS)
+VIEW_GDS_DEPS ?= $(FINAL_GDS)
+VIEW_DEPS ?= $(STAMPS)/final_db.sha $(STAMPS)/views.sha
+VIEW_SDC_DEPS ?= $(STAMPS)/views_sdc.sha
+VIEW_DEF_DEPS ?= $(STAMPS)/final_db.sha
 
 .PHONY: views
 
@@ -17,15 +27,15 @@ $(eval $(call stamp,views_sdc,$(VIEW_SDC_FUNC)))
 views: $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS)
 
 # Abstract, netlist and the constraints of every mode, in one session
-$(VIEW_LEF): $(STAMPS)/final_db.sha $(STAMPS)/views.sha
+$(VIEW_LEF): $(VIEW_DEPS)
 	mkdir -p $(@D)
-	$(call run_stage,views,$(FINAL),$@,$(SDC_MODES))
+	$(call run_stage,views,$(VIEW_DB),$@,$(SDC_MODES))
 
 $(VIEW_NETLIST) $(VIEW_SDCS): $(VIEW_LEF)
 
 # Parasitics and timing model, one session a corner, from the functional constraints written above
-$(VIEWS)/$(TOP)_%.lib: $(STAMPS)/final_db.sha $(STAMPS)/views.sha $(STAMPS)/views_sdc.sha
-	CORNER=$* $(call run_stage,views,$(FINAL),$@,$(VIEW_SDC_FUNC))
+$(VIEWS)/$(TOP)_%.lib: $(VIEW_DEPS) $(VIEW_SDC_DEPS)
+	CORNER=$* $(call run_stage,views,$(VIEW_DB),$@,$(VIEW_SDC_FUNC))
 
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_%.lib ;
 
@@ -39,9 +49,9 @@ TIMER := sta -no_init -no_splash -exit
 
 views-check: views-check-layout views-check-timing views-check-model views-check-gds
 
-$(VIEW_SIGNATURE): $(STAMPS)/final_db.sha scripts/views_layout.tcl $(LAYOUT_COMMON)
+$(VIEW_SIGNATURE): $(VIEW_DEF_DEPS) scripts/views_layout.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(@D)
-	DEF=$(FINAL_DEF) SIGNATURE=$@ $(call run_layout_script,scripts/views_layout.tcl,$(VIEW_CHECK)/def.log) \
+	DEF=$(VIEW_DEF) SIGNATURE=$@ $(call run_layout_script,scripts/views_layout.tcl,$(VIEW_CHECK)/def.log) \
 	    || (tail -20 $(VIEW_CHECK)/def.log; exit 1)
 
 # Abstract and netlist in the layout tool
@@ -73,14 +83,14 @@ views-check-model: $(VIEW_NETLIST) $(VIEW_LIBS) $(SDC_READ) scripts/views_timing
 	done
 
 # The GDS in KLayout
-views-check-gds: $(FINAL_GDS) scripts/views_gds.py
+views-check-gds: $(VIEW_GDS_DEPS) scripts/views_gds.py
 	@mkdir -p $(VIEW_CHECK)
-	$(PYTHON_EXE) scripts/views_gds.py $(FINAL_GDS) $(FINAL_DEF) > $(VIEW_CHECK)/gds.log 2>&1; status=$$?; \
+	$(PYTHON_EXE) scripts/views_gds.py $(VIEW_GDS) $(VIEW_DEF) > $(VIEW_CHECK)/gds.log 2>&1; status=$$?; \
 	cat $(VIEW_CHECK)/gds.log; [ $$status -eq 0 ] && grep -q '^PASS' $(VIEW_CHECK)/gds.log
 
 # Every read-back on a broken copy of its view must fail with the expected line
 VIEW_BAD := $(VIEW_CHECK)/bad
-views-check-bad: $(VIEW_SIGNATURE) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDC_FUNC) $(VIEW_SPEFS) $(VIEW_LIBS) $(FINAL_GDS) \
+views-check-bad: $(VIEW_SIGNATURE) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDC_FUNC) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_GDS_DEPS) \
     scripts/views_layout.tcl scripts/views_timing.tcl scripts/views_gds.py tests/cases/views_break.py
 	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
 	$(PYTHON_EXE) tests/cases/views_break.py lef $(VIEW_LEF) $(VIEW_BAD)/$(TOP).lef
@@ -88,7 +98,7 @@ views-check-bad: $(VIEW_SIGNATURE) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDC_FUNC) 
 	$(PYTHON_EXE) tests/cases/views_break.py sdc $(VIEW_SDC_FUNC) $(VIEW_BAD)/$(notdir $(VIEW_SDC_FUNC))
 	$(PYTHON_EXE) tests/cases/views_break.py spef $(VIEWS)/$(TOP)_slow.spef $(VIEW_BAD)/$(TOP)_slow.spef
 	$(PYTHON_EXE) tests/cases/views_break.py lib $(VIEWS)/$(TOP)_slow.lib $(VIEW_BAD)/$(TOP)_slow.lib
-	$(PYTHON_EXE) tests/cases/views_break.py gds $(FINAL_GDS) $(VIEW_BAD)/$(TOP).gds
+	$(PYTHON_EXE) tests/cases/views_break.py gds $(VIEW_GDS) $(VIEW_BAD)/$(TOP).gds
 	LEF=$(VIEW_BAD)/$(TOP).lef NETLIST=$(VIEW_BAD)/$(TOP).v SIGNATURE=$(VIEW_SIGNATURE) \
 	    $(call run_layout_script,scripts/views_layout.tcl,$(VIEW_BAD)/layout.log); status=$$?; \
 	$(call expected_failure,views-check-layout abstract,$(VIEW_BAD)/layout.log,^FAIL abstract: pin SPI_MISO); \
@@ -100,6 +110,6 @@ views-check-bad: $(VIEW_SIGNATURE) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SDC_FUNC) 
 	CORNER=slow MODEL=$(VIEW_BAD)/$(TOP)_slow.lib SDC=$(SDC_FUNC) NETLIST=$(VIEW_NETLIST) WORK=$(VIEW_BAD) \
 	    $(TIMER) scripts/views_timing.tcl > $(VIEW_BAD)/model.log 2>&1; status=$$?; \
 	$(call expected_failure,views-check-model,$(VIEW_BAD)/model.log,^FAIL model: pin SPI_MIS)
-	$(PYTHON_EXE) scripts/views_gds.py $(VIEW_BAD)/$(TOP).gds $(FINAL_DEF) > $(VIEW_BAD)/gds.log 2>&1; status=$$?; \
+	$(PYTHON_EXE) scripts/views_gds.py $(VIEW_BAD)/$(TOP).gds $(VIEW_DEF) > $(VIEW_BAD)/gds.log 2>&1; status=$$?; \
 	$(call expected_failure,views-check-gds,$(VIEW_BAD)/gds.log,^FAIL gds: top cells)
 	@echo "views-check-bad: every read-back failed on its broken view"

@@ -200,6 +200,39 @@ set west_strip [expr {[lindex [dict get $macro_box ib0] 0] - $core_x0}]
 if {$west_strip < $macro_channel - 0.01} { lappend tight "west of ib0 [format %.1f $west_strip]" }
 rule macro_channels [expr {![llength $tight]}] "channels of at least $macro_channel um [join $tight {, }]"
 
+# Hold repair puts delay cells into the chains of the routed layout, so the chains are followed
+# through delay cells as well as through buffers and inverters
+proc scan_loads {net} {
+    set loads {}
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                set out [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+                if {$out ne "NULL"} { lappend waiting $out }
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+proc scan_driver {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
 # Scan: 16 chains from the HI_DATA pads to the HO_DATA multiplexers
 set flop_masters [dict values $scan_flops]
 set plain_masters [dict keys $scan_flops]
@@ -231,7 +264,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     set last NULL
     while {1} {
         set next {}
-        foreach iterm [net_loads $net] {
+        foreach iterm [scan_loads $net] {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
@@ -249,11 +282,11 @@ for {set c 0} {$c < $scan_chains} {incr c} {
         if {$net eq "NULL"} break
     }
     lappend lengths $length
-    set mux [net_driver [[[$block findInst u_pad_HO_DATA_$c] findITerm c2p] getNet]]
+    set mux [scan_driver [[[$block findInst u_pad_HO_DATA_$c] findITerm c2p] getNet]]
     set reaches 0
     if {$mux ne "NULL" && $net ne "NULL"} {
         foreach iterm [$mux getITerms] {
-            if {[$iterm isInputSignal] && [net_driver [$iterm getNet]] eq $last} { set reaches 1 }
+            if {[$iterm isInputSignal] && [scan_driver [$iterm getNet]] eq $last} { set reaches 1 }
         }
     }
     if {!$reaches} { lappend chain_problems "chain $c does not reach HO_DATA\[$c\]" }
@@ -275,7 +308,7 @@ set after_first_stage 0
 foreach inst $flops {
     set source [[$inst findITerm SCD] getNet]
     if {$source eq "NULL"} continue
-    set driver [net_driver $source]
+    set driver [scan_driver $source]
     if {$driver eq "NULL" || ![dict exists $branches $driver]} continue
     if {[dict get $branches $driver] ne [dict get $branches $inst] && [dict get $edges $driver] == [dict get $edges $inst]} {
         if {[dict get $first_stages $driver]} { incr after_first_stage } else { incr missing }
@@ -284,7 +317,7 @@ foreach inst $flops {
 set lockup_first_stages 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $lockup_cell} continue
-    set driver [net_driver [[$inst findITerm D] getNet]]
+    set driver [scan_driver [[$inst findITerm D] getNet]]
     if {$driver ne "NULL" && [dict exists $first_stages $driver] && [dict get $first_stages $driver]} { incr lockup_first_stages }
 }
 rule scan_lockups [expr {!$missing && !$lockup_first_stages}] \

@@ -1,6 +1,6 @@
 # The project's own sign-off checks, beside the sign-off command, and each check on an input that must fail it
 
-OWN = $(BUILD)/own
+OWN ?= $(BUILD)/own
 OWN_THREADS ?= 4
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 
@@ -9,6 +9,21 @@ TREE_DB ?= $(FLOW)/10_eco.odb
 TREE_DEF = $(basename $(TREE_DB)).def
 TREE_SPEF ?=
 
+# Inputs of the checks, by default this flow's files
+# The checks of another layout name its files here, and its own OWN and VIEWS. Those must be files
+# that no rule of this flow makes, so that no stage of this flow can rebuild or overwrite them.
+CHECK_RTL ?= $(RTL)
+CHECK_DESIGN ?= design.json
+CHECK_STITCH ?= $(SCAN_STITCH)
+CHECK_STITCH_DEF ?= $(basename $(SCAN_STITCH)).def
+CHECK_STITCH_LOG ?= $(basename $(SCAN_STITCH)).log
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_TREE ?= $(TREE_DB)
+CHECK_TREE_DEF ?= $(TREE_DEF)
+CHECK_FINAL ?= $(FINAL)
+CHECK_FINAL_DEF ?= $(FINAL_DEF)
+SCAN_RUN ?= placed
+
 # Kit models for the start-up simulation, as the testbench takes them
 OWN_KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -16,7 +31,6 @@ OWN_KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcel
 
 # The scan simulation takes the standard cells from Liberty, the clock gates from scripts/scan_cells.v,
 # and pads and SRAMs from the kit
-SCAN_STITCHED_DEF = $(basename $(SCAN_STITCH)).def
 SCAN_MODELS = $(OWN)/scan/cells.v scripts/scan_cells.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach size,$(SRAM_SIZES),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
@@ -39,17 +53,17 @@ echo "$(1): failed as expected: $$line"
 endef
 
 # Start-up in four states: no control output unknown after RESET_N
-$(OWN)/xcheck/files.f: design.json scripts/own_checks.mk
+$(OWN)/xcheck/files.f: $(CHECK_DESIGN) scripts/own_checks.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' +define+FUNCTIONAL '--timescale 1ns/1ps' $(OWN_KIT_MODELS) $(RTL) \
+	@printf '%s\n' +define+FUNCTIONAL '--timescale 1ns/1ps' $(OWN_KIT_MODELS) $(CHECK_RTL) \
 	    tests/cases/xcheck_tb.sv tests/cases/xcheck_no_reset_tb.sv > $@
 
-xcheck: $(OWN)/xcheck/files.f $(RTL) tests/cases/xcheck_tb.sv
+xcheck: $(OWN)/xcheck/files.f $(CHECK_RTL) tests/cases/xcheck_tb.sv
 	$(call sim_bench,$<,xcheck_tb,1,) > $(OWN)/xcheck/xcheck_tb.log 2>&1; status=$$?; \
 	grep -E 'XCHECK|ERROR' $(OWN)/xcheck/xcheck_tb.log | head -20; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(OWN)/xcheck/xcheck_tb.log
 
-xcheck-bad: $(OWN)/xcheck/files.f $(RTL) tests/cases/xcheck_tb.sv tests/cases/xcheck_no_reset_tb.sv
+xcheck-bad: $(OWN)/xcheck/files.f $(CHECK_RTL) tests/cases/xcheck_tb.sv tests/cases/xcheck_no_reset_tb.sv
 	$(call sim_bench,$<,xcheck_no_reset_tb,1,) > $(OWN)/xcheck/xcheck_no_reset_tb.log 2>&1; status=$$?; \
 	$(call expected_failure,xcheck,$(OWN)/xcheck/xcheck_no_reset_tb.log,XCHECK FAIL)
 
@@ -59,9 +73,9 @@ $(OWN)/scan/cells.v: $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@" > $(@D)/cells.log 2>&1 \
 	    || (tail -5 $(@D)/cells.log; exit 1)
 
-$(OWN)/scan/scan_shift_tb.sv: $(SCAN_STITCH) scripts/scan_chains.tcl $(LAYOUT_COMMON)
+$(OWN)/scan/scan_shift_tb.sv: $(CHECK_STITCH) scripts/scan_chains.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(@D)
-	STAGE_IN=$(SCAN_STITCHED_DEF) STITCH_LOG=$(basename $(SCAN_STITCH)).log SCAN_TB=$@ \
+	STAGE_IN=$(CHECK_STITCH_DEF) STITCH_LOG=$(CHECK_STITCH_LOG) SCAN_TB=$@ \
 	    $(OPENROAD_RUN) scripts/scan_chains.tcl > $(@D)/chains.log 2>&1 || (grep -E 'SCAN|Error' $(@D)/chains.log; exit 1)
 	grep -E '^chain' $(@D)/chains.log
 
@@ -75,22 +89,22 @@ define scan_shift
 	grep -E '^SCAN' $(OWN)/scan/$(1)/shift.log | head -8
 endef
 
-scan-shift: $(OWN)/scan/scan_shift_tb.sv $(OWN)/scan/cells.v $(PLACED_NETLIST) scripts/scan_cells.v
-	$(call scan_shift,placed,$(PLACED_NETLIST))
-	grep -q '^SCAN PASS' $(OWN)/scan/placed/shift.log
+scan-shift: $(OWN)/scan/scan_shift_tb.sv $(OWN)/scan/cells.v $(CHECK_NETLIST) scripts/scan_cells.v
+	$(call scan_shift,$(SCAN_RUN),$(CHECK_NETLIST))
+	grep -q '^SCAN PASS' $(OWN)/scan/$(SCAN_RUN)/shift.log
 
 scan-shift-bad-drop scan-shift-bad-swap: scan-shift-bad-%: $(OWN)/scan/scan_shift_tb.sv $(OWN)/scan/cells.v \
-    $(PLACED_NETLIST) scripts/scan_cells.v tests/cases/scan_chain_edit.tcl
+    $(CHECK_NETLIST) scripts/scan_cells.v tests/cases/scan_chain_edit.tcl
 	@mkdir -p $(OWN)/scan
-	tclsh tests/cases/scan_chain_edit.tcl $* $(PLACED_NETLIST) $(OWN)/scan/$*.v
+	tclsh tests/cases/scan_chain_edit.tcl $* $(CHECK_NETLIST) $(OWN)/scan/$*.v
 	$(call scan_shift,$*,$(OWN)/scan/$*.v)
 	if grep -q '^SCAN PASS' $(OWN)/scan/$*/shift.log; then status=0; else status=1; fi; \
 	$(call expected_failure,scan-shift $*,$(OWN)/scan/$*/shift.log,$(if $(filter drop,$*),bits at HO_DATA,element [0-9]+ .* holds))
 
 # Hold buffers against the standard cell area
-hold-area: $(TREE_DB) scripts/hold_buffer_area.tcl
+hold-area: $(CHECK_TREE) scripts/hold_buffer_area.tcl
 	@mkdir -p $(OWN)/hold
-	STAGE_IN=$(TREE_DEF) $(OPENROAD_RUN) scripts/hold_buffer_area.tcl > $(OWN)/hold/hold_area.log 2>&1; status=$$?; \
+	STAGE_IN=$(CHECK_TREE_DEF) $(OPENROAD_RUN) scripts/hold_buffer_area.tcl > $(OWN)/hold/hold_area.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Standard|Delay|  sg13g2|Cells)' $(OWN)/hold/hold_area.log; exit $$status
 
 # Hold buffers planted in the placed design
@@ -102,15 +116,15 @@ hold-area-bad: $(DPLACE) scripts/hold_buffer_area.tcl tests/cases/hold_buffers_b
 
 # Insertion delay and skew per clock, with each SRAM named
 # At each corner; the typical and fast runs read the wires that the slow run extracted
-clock-insertion: $(TREE_DB) scripts/clock_insertion.tcl scripts/clock_arrivals.tcl $(SDC_READ)
+clock-insertion: $(CHECK_TREE) scripts/clock_insertion.tcl scripts/clock_arrivals.tcl $(SDC_READ)
 	@mkdir -p $(OWN)/clock
 	@rm -f $(OWN)/clock/insertion*.txt $(OWN)/clock/insertion.spef
-	STAGE_IN=$(TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(TREE_SPEF) REPORT=$(OWN)/clock/insertion.txt CORNER=slow \
+	STAGE_IN=$(CHECK_TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(TREE_SPEF) REPORT=$(OWN)/clock/insertion.txt CORNER=slow \
 	    $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion.log 2>&1; status=$$?; \
 	cat $(OWN)/clock/insertion.txt 2>/dev/null || tail -20 $(OWN)/clock/insertion.log; test $$status -eq 0
 	spef=$(TREE_SPEF); test -n "$$spef" || spef=$(OWN)/clock/insertion.spef; \
 	for corner in typ fast; do \
-	    STAGE_IN=$(TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$$spef REPORT=$(OWN)/clock/insertion_$$corner.txt CORNER=$$corner \
+	    STAGE_IN=$(CHECK_TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$$spef REPORT=$(OWN)/clock/insertion_$$corner.txt CORNER=$$corner \
 	        $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion_$$corner.log 2>&1; status=$$?; \
 	    cat $(OWN)/clock/insertion_$$corner.txt 2>/dev/null || tail -20 $(OWN)/clock/insertion_$$corner.log; \
 	    test $$status -eq 0 || exit 1; \
@@ -125,18 +139,18 @@ clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl scripts/clock_arrival
 	$(call expected_failure,clock-insertion skew,$(OWN)/clock/insertion_placed.log,^FAIL core_clk skew)
 
 # The pad tables of the integration notes against the pad order of the settings and the final DEF
-PAD_LIST = python3 scripts/pad_list.py --def $(FINAL_DEF)
+PAD_LIST = python3 scripts/pad_list.py --def $(CHECK_FINAL_DEF)
 
-pad-list: $(FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integration.rst
+pad-list: $(CHECK_FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integration.rst
 	@mkdir -p $(OWN)/pads
 	$(PAD_LIST) --check doc/integration.rst > $(OWN)/pads/pad_list.log 2>&1; status=$$?; \
 	cat $(OWN)/pads/pad_list.log; exit $$status
 
-pad-list-update: $(FINAL) scripts/pad_list.py $(LAYOUT_COMMON)
+pad-list-update: $(CHECK_FINAL) scripts/pad_list.py $(LAYOUT_COMMON)
 	$(PAD_LIST) --write doc/integration.rst
 
 # Notes whose tables no longer match the layout
-pad-list-bad: $(FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integration.rst tests/cases/pad_list_bad.sed
+pad-list-bad: $(CHECK_FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integration.rst tests/cases/pad_list_bad.sed
 	@mkdir -p $(OWN)/pads
 	sed -f tests/cases/pad_list_bad.sed doc/integration.rst > $(OWN)/pads/integration_bad.rst
 	$(PAD_LIST) --check $(OWN)/pads/integration_bad.rst > $(OWN)/pads/pad_list_bad.log 2>&1; status=$$?; \
@@ -151,11 +165,11 @@ CLOCK_CORNERS = slow typ fast
 
 # $(call clock_slew,mode,corner,name,extra settings): one run, with its report and log under $(OWN)/clock
 define clock_slew
-STAGE_IN=$(FINAL_DEF) STAGE_SDC=constraints/bindura_$(1).sdc SPEF=$(call CORNER_SPEF,$(2)) CORNER=$(2) REPORT=$(OWN)/clock/$(3).txt $(4) \
+STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=constraints/bindura_$(1).sdc SPEF=$(call CORNER_SPEF,$(2)) CORNER=$(2) REPORT=$(OWN)/clock/$(3).txt $(4) \
     $(OPENROAD_RUN) scripts/clock_slew.tcl > $(OWN)/clock/$(3).log 2>&1
 endef
 
-clock-slew: $(FINAL) $(VIEW_SPEFS) scripts/clock_slew.tcl $(SDC_MODES_READ)
+clock-slew: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_slew.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/clock
 	@rm -f $(OWN)/clock/slew_*.txt
 	@failed=0; \
@@ -167,23 +181,28 @@ clock-slew: $(FINAL) $(VIEW_SPEFS) scripts/clock_slew.tcl $(SDC_MODES_READ)
 	test $$failed -eq 0
 
 # A limit far below the real transitions must fail the tree of core_clk
-clock-slew-bad: $(FINAL) $(VIEW_SPEFS) scripts/clock_slew.tcl $(SDC_MODES_READ)
+clock-slew-bad: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_slew.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/clock
 	$(call clock_slew,func,slow,slew_bad,SLEW_LIMIT=0.05); status=$$?; \
 	$(call expected_failure,clock-slew,$(OWN)/clock/slew_bad.txt,^FAIL clock slew core_clk func slow)
 
 # Insertion, skew and SRAM arrivals of every clock, every mode and corner, into the committed report
-CLOCK_REPORT = doc/clock_report.txt
-clock-report: $(FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl scripts/clock_arrivals.tcl $(SDC_MODES_READ)
+# The report names the commit of the sources that made the layout, so these must be committed
+CLOCK_REPORT ?= doc/clock_report.txt
+CLOCK_REPORT_TITLE ?= the final layout
+CLOCK_REPORT_TARGET ?= clock-report
+CLOCK_REPORT_LAYOUT ?= final.def
+CLOCK_REPORT_SOURCES ?= flow constraints
+clock-report: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl scripts/clock_arrivals.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/clock
-	@git diff --quiet HEAD -- flow constraints || { echo "clock-report: flow or constraints differ from the commit"; exit 1; }
-	{ echo "Clock insertion and skew of the final layout, written by scripts/clock_report.tcl (make clock-report)"; \
-	  echo "Layout: final.def, sha256 $$(sha256sum $(FINAL_DEF) | cut -c1-16), from the flow at commit $$(git log -1 --format=%h -- flow constraints)"; \
+	@git diff --quiet HEAD -- $(CLOCK_REPORT_SOURCES) || { echo "clock-report: $(subst $(space), or ,$(strip $(CLOCK_REPORT_SOURCES))) differ from the commit"; exit 1; }
+	{ echo "Clock insertion and skew of $(CLOCK_REPORT_TITLE), written by scripts/clock_report.tcl (make $(CLOCK_REPORT_TARGET))"; \
+	  echo "Layout: $(CLOCK_REPORT_LAYOUT), sha256 $$(sha256sum $(CHECK_FINAL_DEF) | cut -c1-16), from the flow at commit $$(git log -1 --format=%h -- $(CLOCK_REPORT_SOURCES))"; \
 	  echo "Parasitics: the hand-off SPEF of each corner, extracted from the final database"; \
 	  echo "Times in ns from the clock's pad edge, late arrivals with the constraints' derates"; \
 	  echo ""; } > $(OWN)/clock/report.txt
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	    STAGE_IN=$(FINAL_DEF) STAGE_SDC=constraints/bindura_$$mode.sdc SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
+	    STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=constraints/bindura_$$mode.sdc SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
 	        REPORT=$(OWN)/clock/report_$${mode}_$$corner.txt $(OPENROAD_RUN) scripts/clock_report.tcl \
 	        > $(OWN)/clock/report_$${mode}_$$corner.log 2>&1 || { tail -5 $(OWN)/clock/report_$${mode}_$$corner.log; exit 1; }; \
 	    cat $(OWN)/clock/report_$${mode}_$$corner.txt >> $(OWN)/clock/report.txt; \
@@ -193,9 +212,9 @@ clock-report: $(FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl scripts/clock_arri
 
 
 # The monitor's notch on the finished layout: no cell, no signal wire, supplies only on the grid's layers
-check-notch: $(FINAL) scripts/check_notch.tcl
+check-notch: $(CHECK_FINAL) scripts/check_notch.tcl
 	@mkdir -p $(OWN)/notch
-	STAGE_IN=$(FINAL_DEF) $(OPENROAD_RUN) scripts/check_notch.tcl > $(OWN)/notch/notch.log 2>&1; status=$$?; \
+	STAGE_IN=$(CHECK_FINAL_DEF) $(OPENROAD_RUN) scripts/check_notch.tcl > $(OWN)/notch/notch.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|notch|strap|check_notch)' $(OWN)/notch/notch.log || tail -20 $(OWN)/notch/notch.log; exit $$status
 
 # A cell, a signal wire and a Metal4 strap planted in the notch, and its Metal3 blockage taken away
