@@ -110,8 +110,11 @@ readme-picture: $(ROUTED_PICTURE)
 	convert $(ROUTED_PICTURE) -resize 560x560 -colors 64 doc/images/routed.png
 
 # Floorplan and scan targets held against the placed design and the settings
-check-floorplan: $(STAMPS)/dplace_db.sha
-	STAGE_IN=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+# Another layout's check names its DEF and the file to depend on instead, as for the own checks.
+CHECK_PLACED ?= $(STAMPS)/dplace_db.sha
+CHECK_PLACED_DEF ?= $(PLACED_DEF)
+check-floorplan: $(CHECK_PLACED)
+	STAGE_IN=$(CHECK_PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The same check must fail on a layout that breaks the rules
 check-floorplan-bad: $(STAMPS)/dplace_db.sha
@@ -148,9 +151,12 @@ ci-flow: dplace picture
 	$(MAKE) equivalence
 	$(MAKE) early
 
-# The landing checks: lock, design, bench, coverage and mutants by the sign-off command, then the layout
+# The landing checks: lock, design, bench, coverage and mutants by the sign-off command, the lock, design
+# and bench of revision 1.1, then the layout
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) ci-flow
 
 FORCE:
@@ -164,11 +170,29 @@ FORCE:
 # The project's own sign-off checks
 -include scripts/own_checks.mk
 
+# The own checks and hand-off views of revision 1.1
+-include eco/checks.mk
+
 # Proofs of mutants that no bench run can catch
 -include formal/formal.mk
 
-# Sign-off from a clean checkout: the layout to GDS and the views read back, the sign-off command, then the own checks
-signoff: gds views
+# Revision 1.1: the ECO on the released layout, and its testbench
+-include eco/eco.mk
+-include eco/bench.mk
+
+# Sign-off from a clean checkout: both revisions' layouts to GDS with their views, the sign-off command on
+# each, side by side, then the own checks of each layout, and the 1.1 bench with the SPI read data
+# assertion and its bad inputs
+SIGNOFF_THREADS ?= 7
+signoff: gds views eco-gds eco-synth
 	$(MAKE) views-check
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) eco-views
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP).log 2>&1 & release=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_eco.log 2>&1; eco=$$?; \
+	wait $$release; release=$$?; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco.log; \
+	test $$release -eq 0 && test $$eco -eq 0
 	$(MAKE) own-checks own-checks-bad views-check-bad
+	$(MAKE) eco-own-checks eco-own-checks-bad
+	$(MAKE) eco-bench eco-bench-bad

@@ -107,9 +107,13 @@ if {[info exists ::env(MODEL)]} {
     close $input
     set inner {}
     set pad_nets 0
+    set open_outputs 0
     foreach {line driver} $drivers {
         if {[llength [get_ports -quiet $driver]] || [string match u_pad_*/pad $driver]} {
             incr pad_nets
+        } elseif {[get_nets -quiet -of_objects [get_pins -quiet $driver]] in {{} NULL}} {
+            # Spare cells' outputs are on no net, so there is nothing to annotate
+            incr open_outputs
         } else {
             lappend inner $driver
         }
@@ -118,7 +122,7 @@ if {[info exists ::env(MODEL)]} {
         puts "FAIL spef $corner: [llength $inner] nets inside the pad ring without parasitics, such as [lindex $inner 0]"
         incr failures
     }
-    puts "spef $corner: $pad_nets pad nets without parasitics, [llength $inner] others"
+    puts "spef $corner: $pad_nets pad nets without parasitics, $open_outputs outputs on no net, [llength $inner] others"
 }
 
 # Constraints: every line accepted
