@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it to break
 it. Findings R1 to R16 came from the first review and S1 to S5 from a second
 review of the plan. All fixes are in the specification, and no requirement
-was eased. Bench runs are named by their ``+test`` name.
+was eased. E1 to E7 are the hazards of the revision 1.1 ECO, each with
+the test or run that covers it. Bench runs are named by their ``+test`` name.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +357,67 @@ eased. Run records are in ``runs/``.
      - The option is gone. Each of the five proofs was run with its bad
        patch, and each bad patch fails.
      - ``make proof-bad-NAME`` for each proof, record 013
+   * - E1
+     - The new counter's flops could take the hard reset, which would keep
+       the count through a core soft reset, or a reset net from another
+       domain.
+     - serious
+     - Each reset pin takes a net of the register file's own core reset
+       tree (the reset of its control registers), nearest first, below the
+       fanout limit.
+     - sign-off equivalence (resets), bench run reset_core (0 after a core
+       soft reset), ``make eco-bench-bad`` with the counter on the hard
+       reset
+   * - E2
+     - Nine new clock sinks on leaves that already drive eight would break
+       the fanout limit and delay those leaves, which moves skew.
+     - moderate
+     - Two new leaf buffers of the leaves' own cell on the nearest parent
+       with room. The new leaves are the only change to the clock tree.
+     - sign-off electrical and clocks, frozen clock_tree with the two
+       leaves and nine flops excepted, ``make eco-own-checks`` (insertion
+       and skew at each corner, clock transitions)
+   * - E3
+     - The new flops could be left out of the scan chains, or break a chain
+       or its order.
+     - moderate
+     - They go into the chain ahead of read data bit 0, on the same clock
+       branch, with that flop's scan enable.
+     - scan shift simulation of the 1.1 chains and its two bad inputs
+       (``make eco-own-checks``, ``make eco-own-checks-bad``)
+   * - E4
+     - The count enters the read data register through one more gate, on
+       the core_clk path from the SPI request registers, and the SPI side
+       reads that register across the crossing.
+     - moderate
+     - The OR sits on the register's next value only, so the read data
+       stays held from its update to the next request, as the crossing's
+       scheme requires.
+     - sign-off slack in every mode and corner, the goals on setup and
+       hold, crossings, bench run spi with the read data assertion
+       (``make eco-bench``)
+   * - E5
+     - A write to LINK_DOWNS and a counted fall in one core_clk cycle need
+       a stated outcome.
+     - moderate
+     - The write clears first and the fall still counts, so the register
+       reads 1, as the error counters do. The interface states it.
+     - bench collision check, ``make eco-bench-bad`` with a clear that
+       wins
+   * - E6
+     - Spare cells with tied inputs could break the structure or
+       equivalence checks, land in the notch or an SRAM halo, or crowd the
+       routing.
+     - minor
+     - Clusters on a 220 um grid clear of the SRAMs' halos and the notch by
+       10 um, inputs on a tie cell, outputs open, 0.46% of the cell area.
+     - sign-off structure, equivalence, placement, routing and drc,
+       ``make eco-own-checks`` (notch, floorplan)
+   * - E7
+     - The netlist change is written apart from the RTL patch and could
+       differ from it.
+     - serious
+     - The equivalence check compares the patched netlist with a full
+       synthesis of the patched RTL, and the rtl check with the patched RTL
+       itself.
+     - sign-off equiv and rtl on ``signoff/bindura_eco.toml``
