@@ -17,3 +17,21 @@ bindura,setup_slack_ns,0.933003
 bindura,synth_cells,41298
 bindura,timed_endpoints,58427
 bindura,wire_length_um,2.43238e+06
+bindura_eco,bench_in_cycles_per_word,3.2
+bindura_eco,bench_inbound_rate_cycles_per_word,3.1995
+bindura_eco,bench_inbound_rate_host_words_per_cycle,0.3095
+bindura_eco,bench_inbound_rate_retries,0
+bindura_eco,bench_out_cycles_per_word,3.2
+bindura_eco,cell_area_um2,876036
+bindura_eco,core_area_um2,3.53128e+06
+bindura_eco,die_area_um2,6.7081e+06
+bindura_eco,excepted_endpoints,17454
+bindura_eco,exceptions,13
+bindura_eco,hold_slack_ns,0.060957
+bindura_eco,max_delays_ns,30
+bindura_eco,period_ns,10
+bindura_eco,power_mw,115.018
+bindura_eco,setup_slack_ns,0.907601
+bindura_eco,synth_cells,41384
+bindura_eco,timed_endpoints,58508
+bindura_eco,wire_length_um,2.42605e+06
