@@ -237,6 +237,49 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 counted by sign-off
      - 871,270
      - `012 release layout <012_release_layout.rst>`_
+   * - 22
+     - 49ff0f3
+     - revision 1.1 ECO on the 1.0 final database, sign-off without function and DRC: electrical
+       failed on fanout (a reset net at 18, four clock leaves at 9 to 11, limit 8)
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - not judged (ECO)
+     - 0 router violations
+     - 876,018
+     - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
+   * - 23
+     - 835497d
+     - the same with two new leaf buffers and reset nets below the limit: electrical, slack,
+       equivalence pass; frozen only on the two leaves, then excepted
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - not judged (ECO)
+     - 0 router violations
+     - 876,036
+     - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
+   * - 24
+     - b1198df
+     - own checks on the 1.1 layout and their bad inputs; the first run failed the views'
+       parasitics read-back on the spare cells' open outputs, the second passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
+   * - 25
+     - 7556fee
+     - whole sign-off of 1.1 but DRC with ``--record``: 29 checks passed; record written
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - not judged (ECO)
+     - 
+     - 876,036
+     - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

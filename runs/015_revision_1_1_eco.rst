@@ -1,0 +1,119 @@
+015 Revision 1.1: the LINK_DOWNS ECO on the released layout
+===========================================================
+
+Revision 1.1 adds the LINK_DOWNS register as an ECO on the release 1.0 final database
+(specification, ECO). The netlist change is ``eco/link_downs_join.sv`` synthesized alone, 57
+cells with nine flops. ``flow/eco_change.tcl`` takes the fill out, adds the cells beside the
+read data register with every start cell locked, joins the scan chain ahead of read data bit 0,
+puts in 40 spare clusters, and routes the touched nets again. The stage takes about two minutes
+at eight threads. Routing it ended with no violation in every run below.
+
+Run 22: the first layout
+------------------------
+
+The first ECO stage (commit 49ff0f3) put the new flops on the register file's own core_clk
+leaves, at most three a leaf, and all reset pins on the reset net of the nearest control
+register. ``signoff run --only logic,timing,layout,lvs,goals`` on it passed structure,
+equivalence, placement, slack and clocks, and failed two checks:
+
+::
+
+  FAIL  electrical   19 of 28 items passed
+        fail fanout/func/slow_1p08V_125C: 5 pins over; worst rebuffer6807/X 18 (at most 8),
+             clkbuf_leaf_390_clock_trunk_net_8/X 11 (at most 8)
+  FAIL  frozen       ...
+        fail clock_tree: 9 changes: u_core.u_reg_file.u_link_downs.count[0]$_DFFE_PN0P_ (added), ...
+
+Every core_clk leaf near the register file already drives eight sinks, and the reset tree's
+nets eight loads, which is sign-off's fanout limit. The stage now gives the nine flops two new
+leaf buffers of the leaves' own cell (sg13g2_buf_2) on the nearest parent with room, which
+then drives seven loads, and puts each reset pin on the nearest net of the register file's
+core reset tree with fewer than eight loads (commit 835497d). The new flops are listed under
+the frozen check's exceptions with that reason.
+
+Run 23: leaf buffers of their own
+---------------------------------
+
+On the layout of commit 835497d, the same run passed electrical, slack, clocks, equivalence,
+structure, placement and routing. The frozen check failed only on the two new leaf buffers
+(``clock_tree: 2 changes: clkbuf_eco_leaf_0 (added), clkbuf_eco_leaf_1 (added)``), which
+joined the exceptions in the same commit. The ECO stage's own timing reads func setup +0.907 ns
+at slow and hold +0.051 ns at fast, as for 1.0, and a core_clk spread of 0.254 ns (1.0: 0.254).
+
+Run 24: own checks on the 1.1 layout
+------------------------------------
+
+``make eco-own-checks eco-own-checks-bad`` runs the project's checks on the 1.1 layout. The
+first run failed the parasitics read-back of the views
+(``FAIL spef slow: 400 nets inside the pad ring without parasitics, such as spare_0_0/Y``):
+the spare cells' outputs are on no net, and the timer lists each as an unannotated driver.
+The read-back now counts outputs on no net apart (commit b1198df). In the second run every
+check passed and the scan shift and view read-back bad inputs failed as expected:
+
+::
+
+  XCHECK PASS: 10000 samples over 5000 ns after RESET_N rose, 1123 with a change, no control output unknown
+  SCAN PASS: 16 chains, 577 shift cycles, every chain and element in order in each of the last 16 cycles
+  PASS hold buffer area 14288 um2 in 1042 cells named hold*, 1.63% of the standard cell area (limit 8%)
+  PASS core_clk insertion 2.245 ns, target 3.5 ns
+  PASS core_clk skew 0.237 ns over 6470 flops, latches and SRAMs, target 0.6 ns
+  PASS utilization: 44.2% of 1981864 um2 free in the L (planned 52%, at most 10 points more after repair)
+  scan-shift drop: failed as expected: SCAN MISMATCH: chain 0, 40 of 73 bits at HO_DATA[0] differ ...
+  views-check-bad: every read-back failed on its broken view
+
+Run 25: the whole sign-off of 1.1 for the record
+------------------------------------------------
+
+``signoff run signoff/bindura_eco.toml --record`` with every check but DRC (commit 7556fee,
+layout of 835497d) passed all 29 checks it ran and wrote the 18 main figures of
+``bindura_eco`` into runs/signoff.csv. Mutants: 28 of 30 caught over all modules and 18 of 20
+in control logic, with the same survivors as 1.0 (0, 13, 93 and 101) and one new mutant in
+``link_downs`` caught by reset_lanes. DRC ran apart on the same layout.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (run 20)
+     - 1.1 (run 25)
+   * - func setup slack, slow / fast
+     - +0.908 / +1.110 ns
+     - +0.908 / +1.110 ns
+   * - func hold slack, slow / fast
+     - +0.264 / +0.061 ns
+     - +0.264 / +0.061 ns
+   * - placed cells (with buffers, ties and spares)
+     - 49,050
+     - 49,549
+   * - standard cell area
+     - 871,268 um2
+     - 876,036 um2
+   * - power, typical, bench workload
+     - 115.2 mW
+     - 115.0 mW
+   * - static IR drop VDD / VSS
+     - 0.73% / 0.59%
+     - 0.73% / 0.59%
+   * - core_clk insertion and skew, slow (own check)
+     - 2.244 / 0.237 ns
+     - 2.245 / 0.237 ns
+   * - cells added, removed, resized, moved
+     - 
+     - 499, 0, 0, 0
+   * - nets routed again
+     - 
+     - 231
+   * - mutants caught, all / control
+     - 27 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+The 499 added cells are the 57 of the change, the two leaf buffers and 440 spare cells. The
+1.1 workload run also reads ID and LINK_DOWNS, so the two power figures rest on slightly
+different activity, and both are estimates at the typical corner. The size check counts 38,480 cells against 38,339, because it reads the synthesis
+of the whole 1.1 RTL, which is the reference of the equivalence check, not the ECO netlist.
+
+Not run here: DRC of 1.1 belongs to run 26, the release run, and to run 27. The shift and
+capture modes were not simulated beyond the scan shift, as for 1.0.
