@@ -1245,6 +1245,13 @@ floorplan check, an equivalence check of the placed netlist against the RTL,
 and the early sign-off check. ``make signoff`` rebuilds everything from a
 clean checkout and runs the rest.
 
+Revision 1.1 is signed off with ``signoff/bindura_eco.toml`` on its own
+layout, RTL and bench (section ECO), beside 1.0 in the same ``make
+signoff``. The project's checks run on the 1.1 layout too, the 1.1 bench
+runs with the SPI read data assertion, and each new check of the bench fails
+on the 1.0 RTL or on a bad counter (``make eco-bench-bad``). CI adds the
+lock, design and bench checks of 1.1.
+
 RTL freeze
 ----------
 
