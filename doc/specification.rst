@@ -1363,7 +1363,10 @@ The 40 clusters hold 440 cells and 3,701 um^2, 0.46% of the 0.809 mm^2 of
 standard cells at RTL freeze. Their inputs are tied low and their outputs
 are left open. They hold no flop: a flop with its clock tied off is an
 unclocked register, which the constraint checks count as an unconstrained
-endpoint, and on a clock leaf it would change the frozen tree.
+endpoint, and on a clock leaf it would change the frozen tree. The structure
+check finds nothing in them, since an output on no net drives nothing, and
+it fails an allowance that matches no finding, so the sign-off
+configuration names them in a comment rather than in an allowance.
 
 Targets
 ~~~~~~~

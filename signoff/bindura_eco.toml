@@ -55,3 +55,7 @@ min = 0.041
 [[goal]]
 figure = "hold_slack_capture_fast_1p32V_m40C_ns"
 min = 0.041
+
+# Spare cells (spare_*, 40 clusters) hold no allowance: their inputs are tied low and their outputs are on
+# no net, so the structure check finds nothing in them, and it fails an allowance that matches no finding
+# ("listed: 1 [[allow]] names that match no finding", tried with constant_output)
