@@ -68,7 +68,17 @@ Run 25: the whole sign-off of 1.1 for the record
 layout of 835497d) passed all 29 checks it ran and wrote the 18 main figures of
 ``bindura_eco`` into runs/signoff.csv. Mutants: 28 of 30 caught over all modules and 18 of 20
 in control logic, with the same survivors as 1.0 (0, 13, 93 and 101) and one new mutant in
-``link_downs`` caught by reset_lanes. DRC ran apart on the same layout.
+``link_downs`` caught by reset_lanes. DRC ran apart on the same layout, with the kit's extra
+rules, and passed in 72 minutes at four threads:
+
+::
+
+  PASS  drc          3 of 3 items passed, 4308 s
+        note: not counted: 997 markers inside black boxes, where a bond pad meets its I/O cell (...)
+
+The same 997 pad markers are left out for 1.0. The DRC run was started with ``--record`` too,
+and its record check stopped with ``error run: the checks that ran gave no figure``, since DRC
+records none, so runs/signoff.csv holds the figures of the other run only.
 
 Before and after
 ----------------
@@ -115,5 +125,5 @@ The 499 added cells are the 57 of the change, the two leaf buffers and 440 spare
 different activity, and both are estimates at the typical corner. The size check counts 38,480 cells against 38,339, because it reads the synthesis
 of the whole 1.1 RTL, which is the reference of the equivalence check, not the ECO netlist.
 
-Not run here: DRC of 1.1 belongs to run 26, the release run, and to run 27. The shift and
-capture modes were not simulated beyond the scan shift, as for 1.0.
+Not run here: the shift and capture modes were not simulated beyond the scan shift, as for
+1.0.
