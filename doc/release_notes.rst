@@ -1,5 +1,5 @@
-Bindura-SRIO release 1.0
-========================
+Bindura-SRIO release notes
+==========================
 
 Bindura-SRIO is a Serial RapidIO endpoint bridge built as one IHP SG13G2
 chip. A host talks to it over two 16-bit double-data-rate streams, and the
@@ -10,8 +10,112 @@ to host tags and has an SPI register port. The core runs at 100 MHz at the
 slow corner (1.08 V, 125 C) with eight SRAMs and 96 pads on a die 2590 um
 square, and it is signed off flat as the level ``bindura``.
 
+Revision 1.1
+------------
+
+Revision 1.1 adds the LINK_DOWNS register at SPI address 0x0007, which
+counts falls of STATUS bit 0 (link up) since RESET_N or the last core soft
+reset, saturating at 255, and is cleared by any write. A write in the core
+cycle of a counted fall leaves 1. ID reads 0x53520101. The interface states
+both, marked as revision 1.1.
+
+It is an engineering change order on the routed database of release 1.0,
+not a new layout. The RTL and testbench changes are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, which the build applies to copies,
+so ``rtl/`` and ``tb/`` still build release 1.0 unchanged. The netlist
+change is 57 cells with nine flops, synthesized alone from
+``eco/link_downs_join.sv`` and proved equal to a full synthesis of the
+patched RTL by the equivalence check. Two new leaf buffers clock the new
+flops, which join the scan chain ahead of read data bit 0, and 40 clusters
+of spare cells (440 cells, 0.46% of the cell area) are in place for later
+metal-only changes (specification, ECO).
+
 Sign-off
---------
+~~~~~~~~
+
+Revision 1.1 is the layout that the ECO stage makes from the 1.0 final
+database (final DEF sha256 51ae10d6...). The release run is ``make
+signoff`` on a clean checkout of commit 18bc14f, run once as one command
+with an empty build folder and an empty HOME (runs/ run 26). It rebuilt
+1.0 unchanged (final DEF sha256 117401af...), made 1.1 from it, and gave
+SIGNOFF PASS for both configurations, ``signoff/bindura.toml`` and
+``signoff/bindura_eco.toml``. For 1.1 that covers the same checks as for
+1.0 on the patched RTL and bench, the frozen check against the 1.0 database
+(ports, pins, pin order, outline, placement and clock tree, with the two
+new leaf buffers and their nine flops excepted) and the ECO goals. The
+project's own checks then passed on both layouts, and every bad input
+failed as expected, among them the scan shift on the 1.1 chains and each
+new bench check on the 1.0 RTL or a bad counter. ``signoff run --release``
+on the 1.1 configuration passed with nothing pending on the same layout
+(run 27, commit 634edcb). The runs are recorded in runs/ record 015.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - func setup slack, slow
+     - +0.908 ns
+     - +0.908 ns
+   * - worst hold slack (fast)
+     - +0.061 ns
+     - +0.061 ns
+   * - standard cell area without fill
+     - 871,268 um^2
+     - 876,036 um^2
+   * - cells added, removed, resized, moved against 1.0
+     - 
+     - 499, 0, 0, 0
+   * - nets routed again
+     - 
+     - 231
+   * - core_clk insertion and skew, slow (own check)
+     - 2.244 and 0.237 ns
+     - 2.245 and 0.237 ns
+   * - power, typical corner, bench workload
+     - 115.2 mW
+     - 115.0 mW
+   * - static IR drop, VDD and VSS
+     - 0.73% and 0.59%
+     - 0.73% and 0.59%
+   * - mutants caught, all / control
+     - 27 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+The power figures rest on the typical corner and on the bench workload,
+which in 1.1 also reads ID and LINK_DOWNS, so both are estimates.
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+- The known limits of release 1.0 below hold for 1.1, apart from the scan
+  chain lengths (504 to 513 flops).
+- The bench checks the write-and-loss collision from the pins, by timing
+  reads and writes against a slip of the partner's code groups. It takes a
+  read and a write whose request edges fall at the same point to be served
+  in the same core cycle, so a design that delayed its writes by one cycle
+  and let the clear win would look the same at the pins.
+- That a fall is counted one core cycle after STATUS bit 0 clears is not
+  checked on its own, since the pins show neither edge to the cycle.
+- The loss of the link in reset_min's test-mode reset cannot be read before
+  RESET_N clears the count, so it is not checked.
+- The bench's model of partner transactions is stricter than the
+  specification around a core reset: a response that the bridge matched
+  just before the reset, whose acknowledgement never reached the partner,
+  is still counted as live. Reads of LINK_DOWNS placed before the combined
+  reset in reset_min moved the timing enough to show it, so they are placed
+  inside the run's existing waits.
+- The spare cells hold no flop, because a flop with its clock tied off is
+  an unclocked register for the constraint checks.
+- The 1.1 bench was not run in the four-state simulator (``make bench-sim``).
+
+Release 1.0
+-----------
+
+Sign-off
+~~~~~~~~
 
 Release 1.0 is the layout of commit 196aa0e. The whole run of the sign-off
 command with ``--release`` on it (runs/ run 13) covers the modes func, shift
@@ -62,7 +166,7 @@ The power figure rests on the typical corner and one bench workload only,
 so it is an estimate for any other use.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The release hands over the GDS with seal ring and fill, the LEF abstract,
 the flat netlist, the constraints of each mode, and the parasitics and a
@@ -72,13 +176,13 @@ command runs. The integration notes (section Hand-off views) say what each
 read-back checks and how the timing models are to be used.
 
 Pending rows
-------------
+~~~~~~~~~~~~
 
 There are none. The sign-off pending list is empty, and it cannot hold the
 write stall survivor below, because the mutant check itself passes.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Line rate holds for packets of 128 bytes and more. With
   DESCRIPTORS = 16 the descriptors in flight cover the acknowledgement round
@@ -115,7 +219,7 @@ Known limits
   sign-off design check refuses a bind into the design.
 
 Not run
--------
+~~~~~~~
 
 - Capture mode is timed by sign-off but not simulated, and the project has
   generated no scan test patterns. The scan simulation covers shift only.

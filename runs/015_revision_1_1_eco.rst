@@ -80,6 +80,40 @@ The same 997 pad markers are left out for 1.0. The DRC run was started with ``--
 and its record check stopped with ``error run: the checks that ran gave no figure``, since DRC
 records none, so runs/signoff.csv holds the figures of the other run only.
 
+Run 26: the release run
+------------------------
+
+``make signoff THREADS=8`` on a clean checkout of commit 18bc14f, with an empty build folder and
+an empty HOME, ran once as one command from 01:06 to 03:32 (146 minutes, the two sign-off runs
+side by side for 85 minutes of it). It rebuilt 1.0 with the same final DEF as runs 12, 13, 16
+and 20 (sha256 117401af...) and 1.1 with the same final DEF as runs 23 to 25 (sha256
+51ae10d6...), and ended with exit status 0:
+
+::
+
+  SIGNOFF PASS bindura: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS bindura_eco: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 5082 s     (1.0, with the kit's extra rules)
+  PASS  drc          3 of 3 items passed, 5121 s     (1.1)
+  PASS  frozen       7 of 7 items passed, 537 s      (1.1)
+  PASS  goals        13 of 13 items passed, 0 s      (1.1)
+  own-checks-bad: every check failed on its bad input
+  eco-own-checks-bad: every check failed on its bad input
+  eco-bench-bad revision_1_0 spi: failed as expected: ... register 00000000 reads 53520100, expected 53520101
+  eco-bench-bad link_downs_clear_wins reset_lanes: failed as expected: ... LINK_DOWNS write in the
+      core cycle of a counted link loss reads 0, expected 1
+
+Every own check passed on both layouts, the twelve 1.1 bench runs passed with the SPI read data
+assertion bound in, and each of the seven bad bench cases failed with its expected message. The
+sign-off figures of both revisions equal those of runs 20 and 25.
+
+Run 27: release bars on 1.1
+---------------------------
+
+``signoff run signoff/bindura_eco.toml --release`` at commit 634edcb, on the 1.1 layout with the
+same final DEF, passed with nothing pending (``SIGNOFF PASS bindura_eco: 31 passed``). Under
+``--release`` the kit's extra DRC rules are left out at this size; they ran in runs 25 and 26.
+
 Before and after
 ----------------
 

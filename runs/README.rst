@@ -280,6 +280,29 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 876,036
      - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
+   * - 26
+     - 18bc14f
+     - clean checkout, ``make signoff`` as one command: SIGNOFF PASS for 1.0 (layout unchanged)
+       and 1.1, every own check passed on both layouts and every bad input failed as expected;
+       the release run of 1.1
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - not judged (ECO)
+     - 0 counted by sign-off
+     - 876,036 (1.1)
+     - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
+   * - 27
+     - 634edcb
+     - ``signoff run --release`` on the 1.1 configuration, same layout: SIGNOFF PASS with
+       nothing pending
+     - +0.908 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - not judged (ECO)
+     - 0 counted by sign-off
+     - 876,036
+     - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -9,52 +9,66 @@ responses to host tags, and has an SPI register port. The core runs at 100 MHz a
 corner (1.08 V, 125 C) with eight SRAMs and 96 pads, and is signed off flat as the level
 `bindura`.
 
-![Routed chip](doc/images/routed.png)
+Revision 1.1 adds the LINK_DOWNS register (link losses since reset, at SPI address 0x0007)
+as an ECO on the routed release 1.0 database, with 40 clusters of spare cells for later
+metal-only changes (specification, ECO).
 
-The picture shows the routed chip with its signal wires: the pad ring in the inherited order,
-the L-shaped core with the monitor's notch at the north-east, the inbound buffer SRAMs on the
-north edge of the west arm, the staging and transaction table SRAMs on the south edge, and the
-retry buffer under the notch. It is made by `make readme-picture`.
+![Routed chip, release 1.0](doc/images/routed.png) ![Revision 1.1 change and spare cells](doc/images/eco_1v1.png)
 
-**Sign-off: SIGNOFF PASS** from `make signoff` run once, as one command, on a clean
-checkout of commit 77108ac with an empty build folder (runs/ run 20, the release run): the
-layout rebuilt, the whole sign-off run passed with its recorded figures, every own check
-passed and every bad input failed as expected. The layout is that of commit 196aa0e (final DEF
-unchanged), on which `signoff run --release` also passed with nothing pending (runs 15 and 21). The
-RTL is frozen (specification, RTL freeze), with two changes after the freeze listed there.
+The first picture shows the routed release 1.0 with its signal wires: the pad ring in the
+inherited order, the L-shaped core with the monitor's notch at the north-east, the inbound
+buffer SRAMs on the north edge of the west arm, the staging and transaction table SRAMs on the
+south edge, and the retry buffer under the notch (`make readme-picture`). The second shows
+revision 1.1's cells: the change beside the register file in green and the spare clusters in
+yellow (`make eco-readme-picture`).
+
+**Sign-off: SIGNOFF PASS for release 1.0 and revision 1.1** from `make signoff` run once, as one
+command, on a clean checkout of commit 18bc14f with an empty build folder and an empty HOME
+(runs/ run 26, the release run). It rebuilt the 1.0 layout unchanged (final DEF sha256
+117401af..., as in runs 12, 13, 16 and 20), made the 1.1 layout from it by the ECO stage
+(final DEF sha256 51ae10d6...), passed the whole sign-off run of each configuration
+(`signoff/bindura.toml`, `signoff/bindura_eco.toml`) with their recorded figures, the 1.1
+frozen check against the 1.0 database and its ECO goals, and then every own check on both
+layouts, with every bad input failing as expected. `signoff run --release` passed on the 1.1
+configuration with nothing pending on the same 1.1 layout (run 27, commit 634edcb), and on 1.0
+earlier (runs 15 and 21). The RTL is frozen (specification, RTL freeze); revision 1.1 changes it
+only through `eco/rtl.patch`.
 
 ## Targets and results
 
-Figures from run 20 (`make signoff` on a clean checkout of commit 77108ac, layout of commit
-196aa0e), unless a row says otherwise; runs 13, 15 and 16 gave the same sign-off figures. Rows
-marked "own script" come from the project's checks in the same run (runs/ record 012). The layout tool now reads func setup within 0.1 ns of
-sign-off (runs/ record 006).
+Figures from run 26 (`make signoff` on a clean checkout of commit 18bc14f), unless a row says
+otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
+from the project's checks in the same run (runs/ records 012 and 015). The layout tool reads func
+setup within 0.1 ns of sign-off (runs/ record 006).
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock | 100 MHz at slow | sign-off slack passes in every mode at every corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | met |
-| test modes | scan shift 25 MHz, capture | sign-off slack passes in shift and capture at every corner | met |
-| size | 38,205 logic cells at DESCRIPTORS = 16 (the plan's 32,000, corrected in the specification's Sizing section) | 38,339 cells without buffers and ties by the sign-off size check, under its 64,000 ceiling | met against the corrected plan |
-| throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | met |
-| throughput in | 3.2 core cycles per word or less | 3.2000 (bench run workload); 3.1995 with back-to-back priority-0 requests into one host queue and no retry (bench run inbound_rate) | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | met |
-| clock transition | 0.5 ns on every clock path (specification, Clock transitions) | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | met |
-| port register skew | sign-off's clocks check | passes for every clock at every corner | met |
-| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | met |
-| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc checks pass; SPI inputs now on the falling SPI_SCLK edge | met |
-| outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | met |
-| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | met |
-| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | met |
-| power | reported | 115.2 mW at the typical corner on the bench workload (sign-off power) | reported |
-| DRC, LVS | clean, no waiver | DRC finds nothing it counts (997 bond pad edge markers inside the kit's pad cells are not counted); density passes with the notch fill cell in place; LVS passes | met |
-| mutants | sign-off's bars | 27 of 30 caught over all modules, 18 of 20 in control logic | met |
+| target | specification | 1.0 | 1.1 | state |
+|---|---|---|---|---|
+| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | met |
+| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | met |
+| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | met against the corrected plan |
+| ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | met |
+| ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | met |
+| throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | met |
+| throughput in | 3.2 core cycles per word or less | 3.2000 (workload); 3.1995 back-to-back priority-0 into one queue, no retry (inbound_rate) | the same | met |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | met |
+| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | met |
+| port register skew | sign-off's clocks check | passes for every clock at every corner | the same | met |
+| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | met |
+| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | met |
+| outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | met |
+| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | met |
+| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | met |
+| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | reported |
+| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | met |
+| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes (pad list generated from the layout,
-constraints hand-over, clock report, the monitor's notch), design review (findings I1 to I14
-on the implementation), release notes for 1.0, two Murphi models of the link rules, the RTL at
+constraints hand-over, clock reports of 1.0 and 1.1, the monitor's notch, revision 1.1),
+design review (findings I1 to I14 on the implementation, E1 to E7 on the 1.1 ECO), release
+notes for 1.0 and 1.1, two Murphi models of the link rules, the RTL at
 full size, the self-checking testbench (twelve runs, coverage 98.6% of lines and 97.9% of
 branches), constraints for the three modes with a clock transition limit, the crossing list
 with bench assertions behind its two written reasons, and the layout flow to a routed, filled
@@ -63,8 +77,15 @@ own checks run under `make signoff` and each fails on its bad input: start-up X 
 four states, scan shift through all 16 chains, hold buffer area, insertion and skew at each
 corner, clock transitions in every mode and corner, floorplan and utilization, the monitor's
 notch on the final DEF, the pad tables against the final layout, the SPI crossing
-assertions, and the views' read-back. In run 20 all of them passed and every bad input failed
-as expected (runs/ record 012). The metal fill is measured in the timing beside sign-off
+assertions, and the views' read-back. In run 26 all of them passed on both layouts and every
+bad input failed as expected (runs/ records 012 and 015).
+
+Closed for revision 1.1: the RTL and testbench patches (`eco/`), the ECO stage on the 1.0 final
+database (`flow/eco_change.tcl`: the change, two leaf buffers, the scan chain, 40 spare
+clusters, incremental routing), fill, GDS and views of 1.1, the 1.1 sign-off configuration with
+its frozen check and ECO goals, the bench checks of LINK_DOWNS, each seen to fail on the 1.0 RTL
+or on a bad counter (`make eco-bench-bad`), and the ECO sections of the specification, the
+interface, the integration notes and the release notes. The metal fill is measured in the timing beside sign-off
 (runs/ record 007), because sign-off's extraction cannot see it.
 
 Open:
@@ -76,7 +97,16 @@ Open:
   survivors of the sign-off mutant check (0, 32, 93, 101) are proved to change no output
   (`make proof-NAME`, records 008 and 013); the match slot proof (93) takes the router's own
   assertions as assumptions. The sign-off pending list cannot hold these, since the mutant
-  check passes.
+  check passes. The 1.1 mutant draw leaves the same survivors but 32 (0, 13, 93, 101).
+- 1.1 bench: the write-and-loss collision is checked from the pins, assuming a read and a
+  write whose request edges meet are served in the same core cycle; the one-cycle delay of the
+  count after STATUS bit 0 clears is not checked on its own; the loss in reset_min's test-mode
+  reset is not read; and the bench's transaction model is stricter than the specification
+  around a core reset, so the new reads in reset_min sit inside existing waits (release
+  notes, Revision 1.1).
+- The spare cells hold no flop (specification, Spare cells), and they stand in the sign-off
+  configuration as a comment, since the structure check fails an allowance that matches no
+  finding.
 - The SPI read data assertion runs in `make bench` only, because the sign-off design check
   refuses a bind into the design.
 - The core has no signal for the monitor yet (integration notes, Known limits).
@@ -94,15 +124,20 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the bench, coverage and the
-mutants, then synthesis and the layout through detailed placement, the floorplan check (and
+mutants, then applies the 1.1 patches and runs the lock, design and bench checks of the 1.1
+configuration, then synthesis and the layout through detailed placement, the floorplan check (and
 its planted failure), the equivalence proof of the placed netlist against the RTL, and the
-sign-off command's early check on the placed DEF. It takes about ten minutes. Other targets:
+sign-off command's early check on the placed DEF. It takes about ten minutes (9.5 on a clean
+clone of 7556fee). Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
 without the metal fill), `make views` (LEF, netlist, SDC, SPEF and Liberty), `make views-check`
-(each view read back by the tool that uses it), `make picture`, and `make signoff` (everything to GDS and views, the whole sign-off
-run and the project's own checks, one to two hours at THREADS=8 (64 minutes in run 16, 103 in run 20), outside CI).
+(each view read back by the tool that uses it), `make picture`, `make eco-gds` and `make eco-views`
+(revision 1.1's layout and views), `make eco-bench` and `make eco-bench-bad` (the 1.1 bench and
+its bad inputs), `make eco-own-checks`, `make eco-clock-report`, and `make signoff` (both
+revisions to GDS and views, the whole sign-off run of each, side by side, and the project's own
+checks on both layouts, 146 minutes at THREADS=8 in run 26, outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
@@ -119,6 +154,7 @@ Yosys, OpenROAD, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | constraints/ | one SDC per mode |
 | flow/ | the layout stages, one Tcl script each, the GDS step and the hand-off views |
 | tools/ | everything that names the team's tools |
+| eco/ | revision 1.1: the RTL and testbench patches, the netlist change, and its make includes |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, the crossing list, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review, protocol models |
