@@ -3,6 +3,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan_trace.tcl
 
 read_corner_views
 read_db $::env(STAGE_IN)
@@ -383,41 +384,17 @@ puts "eco: $antennas antenna violations after routing"
 connect_supplies
 check_placement -verbose
 
-# Chains as the stitch stage counts them, from each HI_DATA pad to its HO_DATA multiplexer, through
-# the buffers and delay cells that repair put on them
-proc chain_loads {net} {
-    set found {}
-    set waiting [list $net]
-    while {[llength $waiting]} {
-        set waiting [lassign $waiting net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-                lappend waiting [[$inst findITerm X] getNet]
-            } elseif {[regexp {^sg13g2_inv} $master]} {
-                lappend waiting [[$inst findITerm Y] getNet]
-            } else {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
+# Chains as the stitch stage counts them, from each HI_DATA pad to its HO_DATA multiplexer
 set flop_masters [dict values $scan_flops]
 set lengths {}
 set latches 0
 for {set c 0} {$c < $scan_chains} {incr c} {
     set net [[[$block findInst u_pad_HI_DATA_$c] findITerm p2c] getNet]
-    set mux [[[[[$block findInst u_pad_HO_DATA_$c] findITerm c2p] getNet] getFirstOutput] getInst]
-    while {[regexp {^sg13g2_(buf|dlygate|inv)} [[$mux getMaster] getName]]} {
-        set mux [[[[$mux findITerm A] getNet] getFirstOutput] getInst]
-    }
+    set mux [scan_driver [[[$block findInst u_pad_HO_DATA_$c] findITerm c2p] getNet]]
     set flops 0
     while 1 {
         set next {}
-        foreach iterm [chain_loads $net] {
+        foreach iterm [scan_loads $net] {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]

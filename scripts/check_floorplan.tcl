@@ -5,6 +5,7 @@
 set flow [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow/settings.tcl
 source $flow/common.tcl
+source $flow/scan_trace.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -199,39 +200,6 @@ foreach a $names {
 set west_strip [expr {[lindex [dict get $macro_box ib0] 0] - $core_x0}]
 if {$west_strip < $macro_channel - 0.01} { lappend tight "west of ib0 [format %.1f $west_strip]" }
 rule macro_channels [expr {![llength $tight]}] "channels of at least $macro_channel um [join $tight {, }]"
-
-# Hold repair puts delay cells into the chains of the routed layout, so the chains are followed
-# through delay cells as well as through buffers and inverters
-proc scan_loads {net} {
-    set loads {}
-    set waiting [list $net]
-    while {[llength $waiting]} {
-        set waiting [lassign $waiting net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
-                set out [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
-                if {$out ne "NULL"} { lappend waiting $out }
-            } else {
-                lappend loads $iterm
-            }
-        }
-    }
-    return $loads
-}
-
-proc scan_driver {net} {
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return NULL }
-        set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} { return $inst }
-        set net [[$inst findITerm A] getNet]
-    }
-    return NULL
-}
 
 # Scan: 16 chains from the HI_DATA pads to the HO_DATA multiplexers
 set flop_masters [dict values $scan_flops]

@@ -73,7 +73,7 @@ $(OWN)/scan/cells.v: $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
 	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@" > $(@D)/cells.log 2>&1 \
 	    || (tail -5 $(@D)/cells.log; exit 1)
 
-$(OWN)/scan/scan_shift_tb.sv: $(CHECK_STITCH) scripts/scan_chains.tcl $(LAYOUT_COMMON)
+$(OWN)/scan/scan_shift_tb.sv: $(CHECK_STITCH) scripts/scan_chains.tcl flow/scan_trace.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(@D)
 	STAGE_IN=$(CHECK_STITCH_DEF) STITCH_LOG=$(CHECK_STITCH_LOG) SCAN_TB=$@ \
 	    $(OPENROAD_RUN) scripts/scan_chains.tcl > $(@D)/chains.log 2>&1 || (grep -E 'SCAN|Error' $(@D)/chains.log; exit 1)

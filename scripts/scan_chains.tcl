@@ -3,6 +3,7 @@
 set flow [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow/settings.tcl
 source $flow/common.tcl
+source $flow/scan_trace.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -34,19 +35,6 @@ proc chain_loads {net} {
         }
     }
     return $found
-}
-
-# The cell that drives a net, seen through buffers, delay cells and inverters, such as the scan
-# multiplexer behind the hold repair's delay cells on an HO_DATA output
-proc chain_driver {net} {
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return NULL }
-        set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} { return $inst }
-        set net [[$inst findITerm A] getNet]
-    }
-    return NULL
 }
 
 # Time model of one shift cycle, in periods of the scan clock: rising edges at whole numbers, falling edges
@@ -87,7 +75,7 @@ set chains {}
 set problems {}
 for {set c 0} {$c < $scan_chains} {incr c} {
     set net [[[$block findInst u_pad_HI_DATA_$c] findITerm p2c] getNet]
-    set mux [chain_driver [[[$block findInst u_pad_HO_DATA_$c] findITerm c2p] getNet]]
+    set mux [scan_driver [[[$block findInst u_pad_HO_DATA_$c] findITerm c2p] getNet]]
     set elements {}
     set inverted 0
     set ended 0
