@@ -8,41 +8,16 @@
 ECO_BENCH_DIR ?= $(BUILD)/eco_bench
 ECO_BENCH_INPUTS := eco/apply.py design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 
-# Build the bench from an applied copy: copy folder, output folder. The RTL list comes from the
-# copy's design.json when the recipe runs.
-define eco_bench_build
-	@mkdir -p $(2)
-	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(2)/obj $(BENCH_MODELS) \
-	    $$(python3 -c "import json; print(' '.join(json.load(open('$(1)/design.json'))['files']))") \
-	    $(addprefix $(1)/,$(BENCH_FILES)) > $(2)/build.log 2>&1 \
-	    || (grep -E '%Error' $(2)/build.log | head -20; exit 1)
-endef
+# The bench of tb/bench.mk, built and run on an applied copy: the RTL list comes from the copy's
+# design.json when the recipe runs
+eco_bench_make = $(MAKE) $(1) BENCH_DIR=$(2) BENCH_FILES="$(addprefix $(3)/,$(BENCH_FILES))" \
+    BENCH_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('$(3)/design.json'))['files']))")"
 
 .PHONY: eco-bench eco-bench-bad
 
-$(ECO_BENCH_DIR)/good/obj/V$(BENCH_TOP): $(ECO_DESIGN)
-	$(call eco_bench_build,$(ECO_SRC),$(ECO_BENCH_DIR)/good)
-
-# Every run, as tb/bench.mk's bench: pass when the last line apart from the simulator's own report
-# is BENCH PASS and no BENCH FAIL came before
-eco-bench: $(ECO_BENCH_DIR)/good/obj/V$(BENCH_TOP)
-	@rm -f $(ECO_BENCH_DIR)/good/failed
-	@for run in $(BENCH_RUNS); do \
-	    args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
-	    start=$$(date +%s%N); \
-	    $< $$args +period_ns=$(BENCH_PERIOD_NS) > $(ECO_BENCH_DIR)/good/$$run.log 2>&1; \
-	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	    last=$$(grep -v '^- ' $(ECO_BENCH_DIR)/good/$$run.log | tail -n 1); \
-	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(ECO_BENCH_DIR)/good/$$run.log; then \
-	        printf '%-28s pass  %6d ms\n' $$run $$milliseconds; \
-	    else \
-	        printf '%-28s FAIL  %6d ms  %s\n' $$run $$milliseconds \
-	            "$$(grep -m1 -E 'BENCH (ERROR|FAIL)|%Error|Assertion' $(ECO_BENCH_DIR)/good/$$run.log)"; \
-	        echo $$run >> $(ECO_BENCH_DIR)/good/failed; \
-	    fi; \
-	    grep '^FIGURE' $(ECO_BENCH_DIR)/good/$$run.log || true; \
-	done
-	@test ! -f $(ECO_BENCH_DIR)/good/failed
+# Every run on the 1.1 RTL, as make bench runs them on 1.0's
+eco-bench: $(ECO_DESIGN)
+	$(call eco_bench_make,bench,$(ECO_BENCH_DIR)/good,$(ECO_SRC))
 
 # Bad inputs: the patches applied to the copies of revision 1.0, then RUN:LINE pairs separated by
 # '|', each run to end in BENCH FAIL with a BENCH ERROR line that matches LINE (an extended regular
@@ -65,18 +40,19 @@ ECO_BAD_EXPECT_link_downs_reset_value := spi:LINK_DOWNS reads [1-9][0-9]* after 
 eco_bad_patches = $(or $(ECO_BAD_PATCHES_$(1)),eco/rtl.patch tests/cases/$(1).patch eco/tb.patch)
 
 define eco_bad_case
-$(ECO_BENCH_DIR)/bad/$(1)/obj/V$(BENCH_TOP): $(call eco_bad_patches,$(1)) $(ECO_BENCH_INPUTS)
+$(ECO_BENCH_DIR)/bad/$(1)/src/design.json: $(call eco_bad_patches,$(1)) $(ECO_BENCH_INPUTS)
 	python3 eco/apply.py $(ECO_BENCH_DIR)/bad/$(1)/src $(call eco_bad_patches,$(1))
-	$$(call eco_bench_build,$(ECO_BENCH_DIR)/bad/$(1)/src,$(ECO_BENCH_DIR)/bad/$(1))
 
+# The binary is built by tb/bench.mk's own rule, which knows it by its path
 .PHONY: eco-bench-bad-$(1)
-eco-bench-bad-$(1): $(ECO_BENCH_DIR)/bad/$(1)/obj/V$(BENCH_TOP)
+eco-bench-bad-$(1): $(ECO_BENCH_DIR)/bad/$(1)/src/design.json
+	$$(call eco_bench_make,bench-build,$(ECO_BENCH_DIR)/bad/$(1),$(ECO_BENCH_DIR)/bad/$(1)/src)
 	@rm -f $(ECO_BENCH_DIR)/bad/$(1)/missed
 	@echo '$(ECO_BAD_EXPECT_$(1))' | tr '|' '\n' | sed 's/^ *//; s/ *$$$$//' | while IFS=: read -r run line; do \
 	    log=$(ECO_BENCH_DIR)/bad/$(1)/$$$$run.log; \
 	    args=$$$$(for entry in $(BENCH_RUNS); do case $$$$entry in test=$$$$run|test=$$$$run$(eco_comma)*) echo $$$$entry;; esac; done \
 	        | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
-	    $$< $$$$args +period_ns=$(BENCH_PERIOD_NS) > $$$$log 2>&1; \
+	    $(ECO_BENCH_DIR)/bad/$(1)/obj/V$(BENCH_TOP) $$$$args +period_ns=$(BENCH_PERIOD_NS) > $$$$log 2>&1; \
 	    found=$$$$(grep -m1 -E "BENCH ERROR $$$$run: $$$$line" $$$$log); \
 	    if [ "$$$$(grep -v '^- ' $$$$log | tail -n 1)" = "BENCH PASS" ]; then \
 	        echo "eco-bench-bad $(1) $$$$run: the bad input passed"; echo $$$$run >> $(ECO_BENCH_DIR)/bad/$(1)/missed; \
