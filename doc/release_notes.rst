@@ -47,7 +47,10 @@ project's own checks then passed on both layouts, and every bad input
 failed as expected, among them the scan shift on the 1.1 chains and each
 new bench check on the 1.0 RTL or a bad counter. ``signoff run --release``
 on the 1.1 configuration passed with nothing pending on the same layout
-(run 27, commit 634edcb). The runs are recorded in runs/ record 015.
+(run 27, commit 634edcb). Later commits change documents and records, and
+write the scan chain tracing and the 1.1 bench's build once; the ECO stage
+then rebuilt the same final DEF, and the own checks and the bench gave the
+same results (run 29). The runs are recorded in runs/ record 015.
 
 .. list-table::
    :header-rows: 1

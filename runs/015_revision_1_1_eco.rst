@@ -80,6 +80,20 @@ The same 997 pad markers are left out for 1.0. The DRC run was started with ``--
 and its record check stopped with ``error run: the checks that ran gave no figure``, since DRC
 records none, so runs/signoff.csv holds the figures of the other run only.
 
+Run 28: an allowance for the spare cells
+----------------------------------------
+
+Before the release run, ``signoff run --only structure`` tried an allowance
+``what = "constant_output"``, ``names = ["spare_*"]`` in the 1.1 configuration:
+
+::
+
+  FAIL  structure    6 of 7 items passed, 28 s
+        fail listed: 1 [[allow]] names that match no finding: constant_output spare_*
+
+The structure check finds nothing in the spare cells, whose outputs are on no net, so the
+allowance was taken out again and the configuration names them in a comment (commit 634edcb).
+
 Run 26: the release run
 ------------------------
 
@@ -113,6 +127,18 @@ Run 27: release bars on 1.1
 ``signoff run signoff/bindura_eco.toml --release`` at commit 634edcb, on the 1.1 layout with the
 same final DEF, passed with nothing pending (``SIGNOFF PASS bindura_eco: 31 passed``). Under
 ``--release`` the kit's extra DRC rules are left out at this size; they ran in runs 25 and 26.
+
+Run 29: tracing and bench written once
+--------------------------------------
+
+After the release run, the chain tracing that the ECO stage, the floorplan check and the scan
+shift check each held moved into ``flow/scan_trace.tcl`` (commit 9bf5808), and the 1.1 bench
+uses tb/bench.mk's build and runs instead of a copy of them. In the working tree the ECO stage
+then rebuilt the same 1.1 final DEF (sha256 51ae10d6...), both scan shift testbenches were
+byte-identical to the release run's, ``make check-floorplan check-floorplan-bad scan-shift``
+(1.0), ``make eco-own-checks eco-own-checks-bad`` and ``make eco-bench`` passed, and
+``make eco-bench-bad`` failed each bad case with its expected message. The sign-off command was
+not run again on these commits.
 
 Before and after
 ----------------

@@ -303,6 +303,28 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 counted by sign-off
      - 876,036
      - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
+   * - 28
+     - 7a0c422
+     - structure check with an allowance for the spare cells: failed, since the allowance
+       matches no finding; taken out (run before run 26)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
+   * - 29
+     - 9bf5808
+     - chain tracing and the 1.1 bench written once: the same 1.1 final DEF, own checks, bench
+       and bad inputs as in run 26 (sign-off not rerun)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -31,8 +31,11 @@ command, on a clean checkout of commit 18bc14f with an empty build folder and an
 frozen check against the 1.0 database and its ECO goals, and then every own check on both
 layouts, with every bad input failing as expected. `signoff run --release` passed on the 1.1
 configuration with nothing pending on the same 1.1 layout (run 27, commit 634edcb), and on 1.0
-earlier (runs 15 and 21). The RTL is frozen (specification, RTL freeze); revision 1.1 changes it
-only through `eco/rtl.patch`.
+earlier (runs 15 and 21). Commits after 18bc14f change documents and run records, and write the
+scan chain tracing and the 1.1 bench's build once instead of twice; on those the ECO stage
+rebuilt the same 1.1 final DEF and the own checks, the 1.1 bench and its bad inputs gave the
+same results (run 29), and the sign-off command was not run again. The RTL is frozen
+(specification, RTL freeze); revision 1.1 changes it only through `eco/rtl.patch`.
 
 ## Targets and results
 
