@@ -6,7 +6,8 @@ requirements and the plan, and who worked concrete cases through it to break
 it. Findings R1 to R16 came from the first review and S1 to S5 from a second
 review of the plan. All fixes are in the specification, and no requirement
 was eased. E1 to E7 are the hazards of the revision 1.1 ECO, each with
-the test or run that covers it. Bench runs are named by their ``+test`` name.
+the test or run that covers it, and release 1.2 has a section of its own.
+Bench runs are named by their ``+test`` name.
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +422,148 @@ eased. Run records are in ``runs/``.
        synthesis of the patched RTL, and the rtl check with the patched RTL
        itself.
      - sign-off equiv and rtl on ``signoff/bindura_eco.toml``
+
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (specification, Clock gating and Release 1.2) was
+read by one reviewer who had only the specification and the plan. C1 to C5
+are the review cases that the release had to answer, and G1 to G11 what that
+reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Judged over the whole workload run, the bring-up and the closing SPI
+       reads (about a quarter of the run, with the link idle) let the power
+       target pass while line rate misses it.
+     - serious
+     - Core power is judged on the busy window, 73,462 to 373,462 ns of the
+       workload run, for 1.1 and 1.2 alike; the whole-run figure is reported
+       beside it.
+     - the [power] window of ``signoff/bindura_1v2.toml`` and its goal; the
+       power-only run of 1.1 on the same window
+       (``signoff/bindura_1v1_window.toml``)
+   * - C2
+     - A reset tree, spare placement or gating setting that reaches a stage
+       that 1.0 runs changes the 1.0 database, and the 1.1 ECO then joins its
+       reset pins elsewhere or stops.
+     - serious
+     - 1.2 runs the 1.0 stages in a make of its own, with its settings on the
+       command line and its two stages in files of their own. The released
+       netlists and DEFs are compared with ``signoff/released.sha256``.
+     - ``make release-hashes`` in ``make signoff``, ``make release-hashes-
+       placed`` in CI, seen to fail on a changed stage
+   * - C3
+     - An enable registered a cycle early moves a load by a cycle, which the
+       locked bench does not see; on the replay path the 8-cycle bound has no
+       cycle to spare.
+     - serious
+     - Every enable is the 1.1 load condition itself, and 1.2 is proved equal
+       to 1.1 register by register with the gates taken as enables.
+     - ``make r12-proof`` in CI and in ``make signoff``, and ``make
+       r12-proof-bad`` (a late load, a changed reset value, a missed clear)
+   * - C4
+     - HO_DATA holds unless loaded, so a blind rule would gate it and move it
+       off the HO_CLK branch, against about 0.2 ns of hold at slow.
+     - moderate
+     - HO_DATA, HO_FRAME and the HO_CLK toggle flop are never gated.
+     - the 1.2 clock report (one branch), sign-off hold on HO_DATA and
+       HO_FRAME at slow and fast
+   * - C5
+     - The kit's latch gate is simulated by the RTL bench for the first time,
+       and its model could fail in one of the simulators.
+     - moderate
+     - One gated register group (the crossing FIFOs' storage words) was run
+       first in all three simulators.
+     - the first trial (runs/ record 016): every run of ``make bench`` and
+       sign-off's bench passed; the four-state simulator passed 11 of 12
+       runs, and reset_lanes failed there on 1.1 as well
+   * - G1
+     - A lookahead enable needs a register that 1.1 lacks, which a register-
+       by-register proof cannot pair, and a wrong enable could then pass as a
+       free input.
+     - serious
+     - No lookahead: each enable is exactly 1.1's load condition. The proof's
+       bad inputs include a changed reset value and a missed synchronous
+       clear besides the late load.
+     - ``make r12-proof`` and ``make r12-proof-bad``
+   * - G2
+     - 30% of 41.6 mW needs about 3,600 held flops; the plan gave neither the
+       table of groups nor per-domain coverage figures.
+     - serious
+     - The analysis table with enable rates on the window, the expected
+       saving and the coverage figures that the own check enforces.
+     - specification (Release 1.2, The gated groups), ``make r12-enable-
+       rates``, the coverage check
+   * - G3
+     - A reset tree built by place could merge two reset nets, and later
+       repair could buffer them again, with no check of the logic.
+     - moderate
+     - One tree per reset net, rooted at its synchronizer's bypass
+       multiplexer, kept from repair. The routed netlist is proved against
+       the RTL in sign-off.
+     - sign-off equiv and rtl on 1.2, recovery and removal slack
+   * - G4
+     - Gated refclk branches balanced against the TX_DATA launch flops would
+       delay them and eat the transmit window.
+     - moderate
+     - The refclk domain is not gated, and refclk to the launch flops is held
+       to 0.90 ns at slow.
+     - sign-off slack on TX_DATA, the 1.2 clock report
+   * - G5
+     - The 0.5 ns hi_clk limit applies to the falling-edge capture clock
+       only, not to the whole hi_clk tree, which holds the host crossing's
+       storage.
+     - low
+     - The target is restated for the capture flops, and likewise the rx_clk
+       limit for the RX_DATA capture flops.
+     - the 1.2 clock report, sign-off hold on HI_DATA and RX_DATA
+   * - G6
+     - Final DEFs alone miss the netlists, the digests were truncated, and a
+       setting of the 1.2 include could leak into 1.0's recipes.
+     - low
+     - Full digests of netlists and DEFs in a file, the placed 1.0 DEF and
+       netlist checked in CI, 1.2 settings only on the command line of its
+       own make.
+     - ``make release-hashes``, ``make release-hashes-placed``
+   * - G7
+     - Group, gate fan-out, the fate of the enable multiplexer and the
+       confinement of inference were undefined.
+     - low
+     - Defined in the specification (Clock gating), and the 1.2 synthesis
+       must report 1.0's 32 inferred gates.
+     - the inferred-gate check of ``make r12-synth``
+   * - G8
+     - Spare flops were ruled out for 1.1's frozen tree, which 1.2 does not
+       have, and the clusters need protection from the placer.
+     - low
+     - The clusters are fixed and kept from removal. No spare flops, for the
+       reasons now given in the specification.
+     - sign-off placement, the floorplan and notch checks on 1.2
+   * - G9
+     - ID cannot tell 1.2 from 1.1.
+     - low
+     - None: the ID names the register interface, which 1.2 keeps, and
+       software has nothing to tell apart. The interface document says so.
+     - doc/interface.rst
+   * - G10
+     - Not borne out: an early gate edge of up to 0.4 ns fits in the 0.9 ns
+       of func setup slack.
+     - none
+     - The specification states the allowance.
+     - sign-off slack, the enable path report
+   * - G11
+     - Not borne out: the host output bus, the crossings, scan and the power
+       window hold as planned.
+     - none
+     - None.
+     - as C1, C4

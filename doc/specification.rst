@@ -1032,6 +1032,65 @@ give up. The main customers of hold buffers are the 354 SRAM inputs (about
 all domains run on core_clk through trees of different insertion. The
 insertion and skew report per domain names each SRAM.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 and revision 1.1 have 32 clock gates, all inferred by synthesis
+on the read data registers of the eight SRAM wrappers (6 x 32 + 48 + 16
+bits), so 256 of the 8,071 flops are gated. Release 1.2 gates the rest of the
+core. Every register group of 8 bits or more that holds its value while its
+enable is false gets a test-enabled latch gate (sg13g2_slgcp_1) through the
+``clock_gate`` wrapper, so the gate is written in the RTL next to the
+registers that it clocks. A group is the set of flops that one process loads
+under one load condition, such as a FIFO storage word or one field of a
+descriptor entry. Its gate's enable is exactly that load condition, and the
+register's own enable multiplexer goes, since the gated clock only ticks when
+the register loads. A group of more than eight flops has one gate, and the
+tree builder puts buffers behind it (the cells' fanout limit is 8). Release 1.2 (below) gives the reason synthesis can't
+do this itself, and the analysis behind the choice of groups.
+
+Some registers are never gated, because their clock arrival is part of a
+port budget or a crossing rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - registers
+     - reason
+   * - RX_DATA capture, TX_DATA launch, the HI lane's falling-edge half,
+       SPI_MISO
+     - port registers of the pad-clocked lanes, timed against the pad
+       (Interface timing)
+   * - HO_DATA, HO_FRAME and the HO_CLK toggle flop
+     - they share one clock branch, which holds their 0.2 ns hold margin
+       against the forwarded HO_CLK
+   * - synchronizers and reset synchronizers
+     - the crossing rules count their stages from an ungated clock
+   * - scan lockup latches
+     - they are added by the layout and clock on the chain's own edge
+   * - registers in the refclk domain
+     - the transmit lane's launch flops hold the TX_DATA budget with the
+       1.0 refclk insertion, and the rest of the domain is under 100 flops
+
+A gate is placed with the flops that it drives and is a node of the clock
+tree. The tree builder balances every gated branch against the ungated sinks
+and the eight SRAM clock pins, and insertion and skew are measured over all of
+them, gated or not, with the targets above. The gate's latch must take its
+enable before the clock edge at the gate, and that edge comes earlier than
+at the flops by the gated branch's own insertion, typically 0.2 to 0.4 ns.
+Enables therefore come from registers or from short logic after them, and the
+worst enable paths are reported at slow and fast in every mode. At slow the
+1.0 paths leave 0.9 ns, so a gate may sit up to 0.4 ns ahead of its flops and
+still leave 0.5 ns for the latch's setup. Release 1.2 computes no enable a
+cycle ahead: a lookahead needs a register that 1.1 does not have, which the
+register-by-register proof against 1.1 could not pair.
+
+In scan shift every gate is opened by the scan enable on its SCE pin, and in
+capture it follows its functional enable, as the 1.0 gates do. Every flop
+behind a gate stays on its chain. A gate never stands in a reset path: every
+gated flop takes its asynchronous reset directly, without a clock.
+
 Clock transitions
 ~~~~~~~~~~~~~~~~~
 
@@ -1408,3 +1467,166 @@ paths.
    * - core_clk insertion and skew
      - 3.5 ns and 0.6 ns
      - as for 1.0 (Clock distribution and hold)
+
+Release 1.2
+-----------
+
+Release 1.2 recovers the core's clock power by clock gating (Clock
+distribution and hold, Clock gating). It is a new layout, not an ECO, with the
+function and register interface of revision 1.1, so ID still reads
+0x53520101: the ID names the register interface, and 1.2 changes none of it.
+The die, pad ring and pad order, pins, the L and its notch, the macro places
+and orientations, the power grid and the routing layers are those of 1.0, so
+1.2 is pin- and footprint-compatible with 1.0 and 1.1.
+
+Sources and rebuild
+~~~~~~~~~~~~~~~~~~~
+
+The 1.2 RTL is 1.1's (``rtl/`` with ``eco/rtl.patch``) with
+``gating/rtl.patch`` applied after it, to a copy, as the build already does
+for 1.1. The testbench is 1.1's (``tb/`` with ``eco/tb.patch``) with the same
+twelve runs, and stays unchanged for 1.2. The RTL patch adds the
+``clock_gate`` instances, the scan enable port of each gated unit, and
+nothing else: an enable is the condition under which 1.1 loads the register,
+or a lookahead of it that gives the same register values in every cycle.
+
+Every stage and setting that 1.0 runs stays as it is. What 1.2 changes is
+selected by the release's make include (``gating/gating.mk``), which runs the
+same stages in a build folder of its own, adds the stages that only 1.2 has
+(spare cells, reset tree) and passes the 1.2 synthesis settings.
+``make signoff`` rebuilds 1.0, 1.1 and 1.2, and fails if the 1.0 final DEF
+differs from sha256 117401af... or the 1.1 final DEF from 51ae10d6.... A
+change that reached a 1.0 stage would move the 1.0 database, and the 1.1 ECO,
+which starts from it, would then join its reset pins elsewhere or stop.
+
+Because the locked bench does not check every cycle of every register, the
+1.2 design is proved equal to 1.1 register by register, with the clock gates
+taken as enables, by the equivalence checker. The proof runs on the two
+synthesized netlists, in CI and in ``make signoff``. It must fail on three
+bad 1.2 RTL patches (``tests/cases``): one register group that loads a cycle
+late, one with another reset value, and one whose gate misses a synchronous
+clear of the group. The 1.2 netlists are proved equal to the 1.2 RTL as for
+1.0, placed in CI and routed in sign-off, which also covers the reset tree.
+
+The comparison of the released layouts uses the full sha256 digests of the
+1.0 and 1.1 synthesized netlists and final DEFs, kept in
+``signoff/released.sha256``. CI compares the 1.0 netlist and placed DEF,
+which it builds anyway, and ``make signoff`` all of them. The GDS and the
+hand-off views are made from the final DEF by the same scripts, which 1.2
+does not change. The 1.2 flow runs as a separate make call with its own
+build folder and variables on its command line, so no 1.2 setting reaches a
+1.0 recipe.
+
+Why synthesis gated so little
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 synthesis settings already ask for test-enabled gates on groups of 8
+bits and more. Synthesis reports 256 bits gated, 1,097 bits with a late or
+untimed enable, and no other candidates. Trials on the crossing FIFO alone
+and on small test modules (runs/, record 016) show where inference stops. An
+enable that is one register or one input is gated, as are the SRAM wrappers'
+read data registers, whose enable is the registered read strobe. An enable
+that is logic of registers reset from a top-level input is gated too. An
+enable that reads a register whose asynchronous reset comes from inside the
+design, or a register without a reset, is left as a multiplexer. In this
+design every unit is reset through a reset synchronizer, in ``clock_reset``
+or in a crossing FIFO, so nearly every enable is of that kind. The FIFO
+storage word (``if (wr_push) memory[wr_bin] <= wr_data``) has the enable
+``wr_push`` and the decode of ``wr_bin``, whose reset comes from the FIFO's
+own clear synchronizer, and stays ungated. No gating, reset or unknown-value
+setting that the trials tried changes this, so the 1.2 gates are written in
+the RTL through the ``clock_gate`` wrapper. The 1.0 setting stays for the SRAM
+wrappers, where inference serves. The 1.2 synthesis must report the same 32
+inferred gates on 256 bits as 1.0, so that no register gets a second gate in
+series with a written one, and the 1.2 build fails otherwise.
+
+The gated groups
+~~~~~~~~~~~~~~~~
+
+The analysis starts from the 1.1 sign-off power run (run 26), in which the
+core's 41.6 mW at the typical corner split into sequential 28.4 mW, clock
+network 9.7 mW, combinational 2.4 mW and SRAMs 1.2 mW. A held flop still
+takes about 3.5 uW at 100 MHz in its clock pin, so the saving comes from
+flops that are clocked but do not load. For each unit and domain the table
+gives the flops, those in groups of 8 bits or more that hold under an enable,
+the enable's rate on the workload's busy window (the fraction of clock
+cycles in which it is true, from the bench's activity on the 1.2 RTL), and
+the saving expected from it (the flops' sequential power in run 26 times one
+less the rate, less the gates' own power).
+
+Targets
+~~~~~~~
+
+Every target of the specification holds as for 1.0. The 1.2 targets add core
+power, judged on the busy window of the workload run. The bench prints no
+times of its own, so the window is fixed from the run: the workload's
+throughput window of 30,000 core cycles, which the run reports as ending at
+373,462 ns, so it runs from 73,462 ns to 373,462 ns. Packets flow in both
+directions throughout it, and the bring-up and the closing register reads,
+about a quarter of the run with the link idle, lie outside it. Judged over
+the whole run, the idle part would let the target pass while line rate
+misses it. The whole-run figure is reported beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - target
+     - reason
+   * - core power (power_mw less pad_power_mw), typical corner, busy window
+     - at least 30% below 1.1's on the same window
+     - the release's purpose; 1.1's figure comes from a power-only sign-off
+       run of the 1.1 layout with the same window
+   * - gating coverage (flops behind a gate over all flops) per domain
+     - as the analysis derives
+     - the project's own script reports it and fails below
+   * - core_clk insertion and skew over every flop, gated or not, and the
+       eight SRAM clock pins
+     - 3.5 ns and 0.6 ns at every corner
+     - as for 1.0
+   * - rx_clk to the RX_DATA capture flops, hi_clk to the falling-edge
+       capture flops
+     - 1.8 ns and 0.5 ns after the pad, slow corner
+     - as for 1.0 (port budgets); the gated branches of these domains may
+       be longer
+   * - refclk to the TX_DATA launch flops
+     - 0.90 ns after the pad, slow corner
+     - the transmit window's budget; the refclk domain is not gated
+   * - reset recovery and removal on the core and refclk reset trees
+     - 0 ns or more, every mode and corner
+     - the trees replace 1.0's repair chains
+   * - clock transitions, gates included
+     - 0.5 ns
+     - as for 1.0
+   * - hold buffers
+     - under 8% of cell area
+     - as for 1.0
+
+Layout
+~~~~~~
+
+The 1.2 layout runs the 1.0 stages on the 1.2 netlist, with two additions.
+The 40 spare cell clusters of revision 1.1 (ECO, Spare cells) are placed on
+the same grid after global placement and before detailed placement, clear of
+the notch and the SRAM halos. They are fixed in place and kept from removal,
+and hold no flops, as in 1.1. A spare flop behind a gate tied shut would be
+clocked and constrained, but it would need a scan chain place and equivalence
+entries, and 1.2 has no metal-only change that asks for one. The core and
+refclk reset nets get a designed buffer tree after global placement and
+before the design repair of detailed placement, one tree per net, rooted at the output of that net's reset synchronizer and its
+test bypass multiplexer. Each net's loads are clustered by place, eight at
+most to a buffer (sign-off's fanout limit), and the buffers are clustered
+again up to the root, so that no reset reaches its flops through a chain of
+repair buffers (1.0 has chains of up to six sg13g2_buf_1). The trees are
+kept from later repair, and two reset nets never share a buffer. Recovery and removal slack on these nets is reported at slow
+and fast. The clock tree is built as for 1.0, with the gates as nodes of the
+core_clk tree.
+
+Sign-off of 1.2 uses ``signoff/bindura_1v2.toml``. It includes the locked
+limits, the crossing list and the chip settings, keeps the ports, pins, pin
+order and outline of the 1.0 final database ([frozen]), sets the busy window
+for power, and holds the targets above as goals. Every own check runs on the
+1.2 layout too (scan shift, X check, hold buffer area, insertion and skew,
+clock transitions, floorplan and utilization, notch, pad list, views
+read-back), with the gating coverage check beside them.
