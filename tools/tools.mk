@@ -69,3 +69,23 @@ endef
 
 # A layout script outside the stages, with its log: script, log
 run_layout_script = $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# The synthesis of a clock-gated release must infer exactly 1.0's gates (the SRAM read data registers)
+define check_inferred_gates
+	grep 'SEQ-011' $(1)/synth.log
+	grep -q 'SEQ-011.*: 32 clock gates for 256 bits,' $(1)/synth.log \
+	    || (echo "synthesis inferred other clock gates than 1.0's 32 on 256 bits"; exit 1)
+endef
+
+# One release's netlist against another's, register by register, with clock gates taken as the enables
+# of the flops behind them: output folder, golden netlist, candidate netlist, and the exit status that
+# passes (0 for a proof, 1 for a bad input whose difference must be found)
+define run_release_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
+	    -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_CLOCKS)))|' tools/eqcheck_releases.yaml > $(1)/job.yaml
+	cd $(1) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -E 'Verdict' eqcheck.log; \
+	    echo "release proof $(notdir $(1)): exit $$status, expected $(4)"; test $$status -eq $(4)
+endef
