@@ -13,6 +13,11 @@ SDC_MODES := $(SDC_FUNC) constraints/bindura_shift.sdc constraints/bindura_captu
 SDC_MODES_READ := $(SDC_MODES) constraints/bindura_common.sdc constraints/bindura_test.sdc
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
 
+# Synthesis constraints, which a release may replace (gating/gating.mk)
+SYNTH_SDC ?= $(SDC_FUNC)
+SYNTH_READ ?= $(SDC_READ)
+SIGNOFF_TOML ?= signoff/$(TOP).toml
+
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_SIZES := 1024x32 512x32 256x48 256x16
 
@@ -32,6 +37,15 @@ PLACED_NETLIST := $(FLOW)/6_dplace.v
 PICTURE := $(FLOW)/placed.png
 ROUTED_PICTURE := $(FLOW)/routed.png
 
+# Detailed placement reads the stitched design, or in release 1.2 the design after its own two stages
+# (spare cells and reset trees, gating/gating.mk)
+DPLACE_IN := $(SCAN_STITCH)
+DPLACE_IN_STAMP := scan_stitch_db
+ifeq ($(RELEASE),1v2)
+DPLACE_IN := $(FLOW)/5_2_reset_tree.odb
+DPLACE_IN_STAMP := reset_tree_db
+endif
+
 .PHONY: signoff readme-picture unit-sizes all synth floorplan grid place scan dplace picture check-floorplan check-floorplan-bad early equivalence ci-flow ci FORCE
 .DELETE_ON_ERROR:
 
@@ -46,7 +60,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(SDC_READ)))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(SYNTH_READ)))
 $(eval $(call stamp,netlist,$(NETLIST)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,floorplan_db,$(FLOORPLAN)))
@@ -66,7 +80,7 @@ $(eval $(call stamp,dplace_db,$(DPLACE)))
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(@D)
-	$(call run_synth,$(@D),$(SDC_FUNC))
+	$(call run_synth,$(@D),$(SYNTH_SDC))
 
 # Layout stages, each reading the database of the one before
 floorplan: $(FLOORPLAN)
@@ -91,8 +105,8 @@ $(SCAN_STITCH): $(STAMPS)/place_db.sha $(STAMPS)/scan_stitch.sha
 	grep '^scan' $(basename $@).log
 
 dplace: $(DPLACE)
-$(DPLACE): $(STAMPS)/scan_stitch_db.sha $(STAMPS)/dplace.sha
-	$(call run_stage,dplace,$(SCAN_STITCH),$@,$(SDC_FUNC))
+$(DPLACE): $(STAMPS)/$(DPLACE_IN_STAMP).sha $(STAMPS)/dplace.sha
+	$(call run_stage,dplace,$(DPLACE_IN),$@,$(SDC_FUNC))
 	cat $(basename $@).timing.txt
 
 $(PLACED_DEF): $(DPLACE)
@@ -129,7 +143,7 @@ check-floorplan-bad: $(STAMPS)/dplace_db.sha
 
 # Constraints and taps on the placed design, in every mode and corner
 early: $(STAMPS)/dplace_db.sha
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_TOML) --early $(PLACED_DEF)
 
 # The flow's last netlist against the RTL
 $(PLACED_NETLIST): $(DPLACE)
@@ -179,6 +193,9 @@ FORCE:
 # Revision 1.1: the ECO on the released layout, and its testbench
 -include eco/eco.mk
 -include eco/bench.mk
+
+# Release 1.2: clock gating, a new layout with revision 1.1's function
+-include gating/gating.mk
 
 # Sign-off from a clean checkout: both revisions' layouts to GDS with their views, the sign-off command on
 # each, side by side, then the own checks of each layout, and the 1.1 bench with the SPI read data
