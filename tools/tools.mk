@@ -89,3 +89,17 @@ define run_release_proof
 	cd $(1) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -E 'Verdict' eqcheck.log; \
 	    echo "release proof $(notdir $(1)): exit $$status, expected $(4)"; test $$status -eq $(4)
 endef
+
+# Clock gate inference trial: the crossing FIFO alone, and a register file of the same form alone
+GATING_INFERENCE_FIFO := rtl/bindura_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/async_fifo.sv
+.PHONY: gating-inference
+gating-inference: tests/cases/gating_inference.sv tests/cases/gating_inference.sdc tests/cases/gating_inference_fifo.sdc \
+    tools/gating_inference.tcl $(GATING_INFERENCE_FIFO)
+	@mkdir -p $(BUILD)/gating_inference
+	@$(SYNTH) tools/gating_inference.tcl $(BUILD)/gating_inference async_fifo tests/cases/gating_inference_fifo.sdc \
+	    $(GATING_INFERENCE_FIFO) > $(BUILD)/gating_inference/async_fifo.log 2>&1 \
+	    || { tail -5 $(BUILD)/gating_inference/async_fifo.log; exit 1; }
+	@$(SYNTH) tools/gating_inference.tcl $(BUILD)/gating_inference enable_internal_reset tests/cases/gating_inference.sdc \
+	    tests/cases/gating_inference.sv > $(BUILD)/gating_inference/enable_internal_reset.log 2>&1 \
+	    || { tail -5 $(BUILD)/gating_inference/enable_internal_reset.log; exit 1; }
+	@grep -h -o 'SEQ-011.*' $(BUILD)/gating_inference/async_fifo.log $(BUILD)/gating_inference/enable_internal_reset.log
