@@ -1522,23 +1522,31 @@ Why synthesis gated so little
 
 The 1.0 synthesis settings already ask for test-enabled gates on groups of 8
 bits and more. Synthesis reports 256 bits gated, 1,097 bits with a late or
-untimed enable, and no other candidates. Trials on the crossing FIFO alone
-and on small test modules (runs/, record 016) show where inference stops. An
-enable that is one register or one input is gated, as are the SRAM wrappers'
-read data registers, whose enable is the registered read strobe. An enable
-that is logic of registers reset from a top-level input is gated too. An
-enable that reads a register whose asynchronous reset comes from inside the
-design, or a register without a reset, is left as a multiplexer. In this
-design every unit is reset through a reset synchronizer, in ``clock_reset``
-or in a crossing FIFO, so nearly every enable is of that kind. The FIFO
-storage word (``if (wr_push) memory[wr_bin] <= wr_data``) has the enable
-``wr_push`` and the decode of ``wr_bin``, whose reset comes from the FIFO's
-own clear synchronizer, and stays ungated. No gating, reset or unknown-value
-setting that the trials tried changes this, so the 1.2 gates are written in
-the RTL through the ``clock_gate`` wrapper. The 1.0 setting stays for the SRAM
-wrappers, where inference serves. The 1.2 synthesis must report the same 32
+untimed enable, and no other candidates, so it does not take the other
+holds as enables at all. ``make gating-inference`` shows the difference on
+the crossing FIFO. Synthesized alone with its two clocks, ``async_fifo``
+gets no gate, and its 544 storage bits are reported as small sets. A
+register file of the same form, written at a pointer under a push that a
+full flag stops, with the pointer reset through a synchronizer
+(``tests/cases/gating_inference.sv``), gets a gate on each of its 16 words.
+Further trials on copies of the FIFO (runs/, record 016) gated its words
+only when the write address or the read address came from a port instead
+of a pointer, and then kept the enable multiplexer beside each gate. So
+inference depends on the logic around an enable, in ways that its settings
+do not reach: no gating, reset, unknown-value or power setting that the
+trials tried gave the FIFO its gates. The 1.2 gates are therefore written in
+the RTL through the ``clock_gate`` wrapper, and inference stays on for the
+SRAM wrappers, where it serves. The 1.2 synthesis must report the same 32
 inferred gates on 256 bits as 1.0, so that no register gets a second gate in
 series with a written one, and the 1.2 build fails otherwise.
+
+With written gates in the design, synthesis timed the 10 ns bound on
+RESET_N and HO_READY from the wrong clock edge, which left 0.7 ns for it,
+took the clock for out of reach and built slow logic everywhere (a 256-bit
+search as a chain, 8.3 ns late). The 1.2 synthesis constraints
+(``constraints/bindura_synth_1v2.sdc``) therefore leave these two inputs
+untimed for synthesis only. Their paths are short, and the layout and
+sign-off hold them to the bound of the functional constraints.
 
 The gated groups
 ~~~~~~~~~~~~~~~~
