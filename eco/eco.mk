@@ -22,7 +22,7 @@ ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_
 $(eval $(call stamp,eco_sources,$(RTL) $(wildcard tb/*.sv) design.json $(ECO_PATCHES) eco/apply.py))
 $(eval $(call stamp,eco_rtl,$(RTL) design.json eco/rtl.patch eco/apply.py))
 $(eval $(call stamp,eco_patch,eco/link_downs_join.sv tools/eco_synth.tcl flow/eco_patch.py $(STAMPS)/eco_rtl.sha))
-$(eval $(call stamp,eco_change,flow/eco_change.tcl flow/scan_trace.tcl $(LAYOUT_COMMON) $(SDC_MODES_READ)))
+$(eval $(call stamp,eco_change,flow/eco_change.tcl flow/spare_cells.tcl flow/scan_trace.tcl $(LAYOUT_COMMON) $(SDC_MODES_READ)))
 $(eval $(call stamp,eco_change_db,$(ECO_CHANGE)))
 $(eval $(call stamp,eco_final_db,$(ECO_FINAL)))
 

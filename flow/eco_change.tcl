@@ -4,6 +4,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scan_trace.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 read_corner_views
 read_db $::env(STAGE_IN)
@@ -21,15 +22,6 @@ set report [file rootname $::env(STAGE_OUT)]
 
 # The change: patch_cells, from the synthesized patch netlist
 source $::env(PATCH_TCL)
-
-# Spare clusters on a square grid over the rows, inputs tied low, outputs open. They hold no flop:
-# with its clock tied off a flop is an unclocked register, which the constraint checks count as an
-# unconstrained endpoint, and on a clock leaf it would change the frozen tree.
-set spare_cells {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
-    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2}
-set spare_tie sg13g2_tielo
-set spare_pitch 220.0
-set spare_keepout 10.0
 
 remove_fillers
 global_route -start_incremental
@@ -168,67 +160,11 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Spare grid points: on a row, clear of the SRAMs and their halos, and of placement blockages
-proc in_box {x y box margin} {
-    expr {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin}
-}
-set keepouts {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend keepouts [list [$inst getBBox] [expr {round(($macro_halo + $spare_keepout) * $micron)}]]
-    }
-}
-foreach blockage [$block getBlockages] {
-    lappend keepouts [list [$blockage getBBox] [expr {round($spare_keepout * $micron)}]]
-}
-set core [$block getCoreArea]
-set pitch [expr {round($spare_pitch * $micron)}]
-set spare_points {}
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-        set free 1
-        foreach keepout $keepouts {
-            if {[in_box $x $y {*}$keepout]} { set free 0 }
-        }
-        set on_row 0
-        foreach row [$block getRows] {
-            if {[in_box $x $y [$row getBBox] 0]} { set on_row 1 }
-        }
-        if {$free && $on_row} { lappend spare_points [list $x $y] }
-    }
-}
-
-set spares {}
-set cluster 0
-foreach point $spare_points {
-    lassign $point x y
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] spare_${cluster}_tie]
-    set low [new_net spare_${cluster}_low]
-    [$tie findITerm L_LO] connect $low
-    lappend spares $tie
-    set index 0
-    foreach master $spare_cells {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${cluster}_$index]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} { $iterm connect $low }
-        }
-        lappend spares $inst
-        incr index
-    }
-    foreach inst [lrange $spares end-[llength $spare_cells] end] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-    touch $low
-    incr cluster
-}
-set spare_area 0.0
+# Spare clusters, whose tie nets are routed with the change
+set spares [place_spare_cells eco]
 foreach inst $spares {
-    set master [$inst getMaster]
-    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+    if {[[$inst getMaster] getName] eq $spare_tie} { touch [[$inst findITerm L_LO] getNet] }
 }
-puts [format "eco: %d spare clusters of %d cells and a tie, %d cells, %.0f um2" $cluster [llength $spare_cells] \
-    [llength $spares] $spare_area]
 
 # Only the new cells move
 foreach inst [$block getInsts] {
