@@ -166,12 +166,17 @@ ci-flow: dplace picture
 	$(MAKE) early
 
 # The landing checks: lock, design, bench, coverage and mutants by the sign-off command, the lock, design
-# and bench of revision 1.1, then the layout
+# and bench of revisions 1.1 and 1.2, then the layout of 1.0 with its digests, and release 1.2 through
+# placement with its proofs
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) eco-sources
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco
+	$(MAKE) r12-sources
+	signoff run signoff/$(TOP)_1v2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_1v2
 	$(MAKE) ci-flow
+	$(MAKE) release-hashes-placed
+	$(MAKE) r12-ci-flow
 
 FORCE:
 
@@ -197,19 +202,24 @@ FORCE:
 # Release 1.2: clock gating, a new layout with revision 1.1's function
 -include gating/gating.mk
 
-# Sign-off from a clean checkout: both revisions' layouts to GDS with their views, the sign-off command on
-# each, side by side, then the own checks of each layout, and the 1.1 bench with the SPI read data
-# assertion and its bad inputs
-SIGNOFF_THREADS ?= 7
-signoff: gds views eco-gds eco-synth
+# Sign-off from a clean checkout: the three releases' layouts to GDS with their views, the released
+# digests of 1.0 and 1.1, the sign-off command on each release, side by side, then the own checks of each
+# layout, the 1.1 bench with the SPI read data assertion and its bad inputs, and the proof of 1.2 against 1.1
+SIGNOFF_THREADS ?= 5
+signoff: gds views eco-gds eco-synth r12-views
+	$(MAKE) release-hashes
 	$(MAKE) views-check
 	$(MAKE) eco-views
+	$(r12_make) views-check
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP).log 2>&1 & release=$$!; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_eco.log 2>&1; eco=$$?; \
-	wait $$release; release=$$?; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco.log; \
-	test $$release -eq 0 && test $$eco -eq 0
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/$(TOP)_1v2.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_1v2.log 2>&1; gating=$$?; \
+	wait $$release; release=$$?; wait $$eco; eco=$$?; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco.log $(BUILD)/signoff/$(TOP)_1v2.log; \
+	test $$release -eq 0 && test $$eco -eq 0 && test $$gating -eq 0
 	$(MAKE) own-checks own-checks-bad views-check-bad
 	$(MAKE) eco-own-checks eco-own-checks-bad
-	$(MAKE) eco-bench eco-bench-bad
+	$(MAKE) r12-own-checks r12-own-checks-bad
+	$(MAKE) eco-bench eco-bench-bad r12-bench
+	$(MAKE) r12-proof r12-proof-bad

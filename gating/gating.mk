@@ -99,3 +99,8 @@ release-hashes-placed: synth dplace
 
 release-hashes: gds eco-gds
 	sha256sum --check signoff/released.sha256
+
+# Every bench run on the 1.2 RTL with the SPI read data assertion, as make bench runs them on 1.0's
+.PHONY: r12-bench
+r12-bench: $(R12_DESIGN)
+	$(call eco_bench_make,bench,$(R12_BUILD)/bench,$(R12_SRC))
