@@ -738,7 +738,8 @@ and writes to read-only registers are ignored.
    * - 0x0000
      - ID
      - RO
-     - 0x53520101 (revision 1.1; 0x53520100 in revision 1.0)
+     - 0x53520101 (register interface of revision 1.1, which release 1.2
+       keeps; 0x53520100 in revision 1.0)
    * - 0x0001
      - STATUS
      - RO

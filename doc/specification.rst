@@ -1068,7 +1068,9 @@ port budget or a crossing rule:
    * - synchronizers and reset synchronizers
      - the crossing rules count their stages from an ungated clock
    * - scan lockup latches
-     - they are added by the layout and clock on the chain's own edge
+     - they are no register group; the layout adds them on the clock of
+       the flop before them, which may be a gated branch, and every gate is
+       open in shift
    * - registers in the refclk domain
      - the transmit lane's launch flops hold the TX_DATA budget with the
        1.0 refclk insertion, and the rest of the domain is under 100 flops

@@ -104,3 +104,65 @@ release-hashes: gds eco-gds
 .PHONY: r12-bench
 r12-bench: $(R12_DESIGN)
 	$(call eco_bench_make,bench,$(R12_BUILD)/bench,$(R12_SRC))
+
+# Any target of the 1.0 rules on release 1.2, for work on its layout (make r12-stage-groute)
+r12-stage-%: r12-synth
+	$(r12_make) $*
+
+# Enable rates, expected saving and gating coverage of release 1.2
+
+# Enable rates of the written gates on the workload run. The locked bench is built on the 1.2 copies as
+# tb/bench.mk builds it, with gating/enable_rates.sv bound into every clock_gate.
+GATING_DIR ?= $(R12_BUILD)/gating
+GATING_BINARY := $(GATING_DIR)/obj/V$(BENCH_TOP)
+GATING_ENABLES := $(GATING_DIR)/enables.txt
+
+.PHONY: r12-enable-rates r12-gating-analysis gating-coverage gating-coverage-bad
+
+$(GATING_BINARY): $(R12_DESIGN) gating/enable_rates.sv tb/bench.mk
+	@mkdir -p $(GATING_DIR)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(GATING_DIR)/obj \
+	    $(BENCH_MODELS) $(R12_RTL) $(addprefix $(R12_SRC)/,$(BENCH_FILES)) gating/enable_rates.sv \
+	    > $(GATING_DIR)/build.log 2>&1 || (grep -E '%Error' $(GATING_DIR)/build.log | head -20; exit 1)
+
+# The counters print from their final blocks, after BENCH PASS, so the pass test skips their lines
+r12-enable-rates: $(GATING_ENABLES)
+$(GATING_ENABLES): $(GATING_BINARY)
+	$(GATING_BINARY) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(GATING_DIR)/workload.log 2>&1; \
+	last=$$(grep -v -E '^(- |ENABLE )' $(GATING_DIR)/workload.log | tail -n 1); \
+	if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(GATING_DIR)/workload.log; then \
+	    grep -m3 -E 'BENCH (ERROR|FAIL)|%Error|Assertion' $(GATING_DIR)/workload.log; exit 1; fi
+	grep '^ENABLE ' $(GATING_DIR)/workload.log > $@
+	@echo "r12-enable-rates: BENCH PASS, $$(wc -l < $@) gates"
+
+# Power of the 1.1 layout on the busy window, the baseline of the saving
+GATING_POWER_RUN ?= $(BUILD)/signoff/window_1v1
+GATING_POWER ?= $(GATING_POWER_RUN)/power/instances.tsv
+
+$(GATING_POWER):
+	$(MAKE) eco-gds
+	signoff run signoff/$(TOP)_1v1_window.toml --only power --out $(GATING_POWER_RUN)
+
+# Flops, rates and expected saving by unit and domain, with the coverage per domain
+r12-gating-analysis: $(GATING_ENABLES) $(GATING_POWER) gating/analysis.py r12-synth
+	python3 gating/analysis.py $(GATING_ENABLES) $(R12_NETLIST) $(GATING_POWER) > $(GATING_DIR)/analysis.rst; \
+	status=$$?; cat $(GATING_DIR)/analysis.rst; exit $$status
+
+# Gating coverage per domain on the layout. These two rules serve the make that r12_make starts, as own-checks
+# does. A bar is the analysis table's coverage rounded down. These are the trial's (the crossing FIFOs'
+# storage words alone), to be raised to the full patch's figures.
+GATING_COVERAGE ?= core_clk 12 rx_clk 67 hi_clk 84
+
+gating-coverage: $(CHECK_FINAL) scripts/gating_coverage.tcl
+	@mkdir -p $(OWN)/gating
+	STAGE_IN=$(CHECK_FINAL_DEF) GATING_COVERAGE="$(GATING_COVERAGE)" $(OPENROAD_RUN) scripts/gating_coverage.tcl \
+	    > $(OWN)/gating/coverage.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|gating coverage|latches)' $(OWN)/gating/coverage.log || tail -20 $(OWN)/gating/coverage.log; \
+	exit $$status
+
+# A third of the gates bypassed in the placed layout must take a domain below its bar
+gating-coverage-bad: $(CHECK_PLACED) scripts/gating_coverage.tcl tests/cases/gating_coverage_bad.tcl
+	@mkdir -p $(OWN)/gating
+	STAGE_IN=$(CHECK_PLACED_DEF) STAGE_EDIT=tests/cases/gating_coverage_bad.tcl GATING_COVERAGE="$(GATING_COVERAGE)" \
+	    $(OPENROAD_RUN) scripts/gating_coverage.tcl > $(OWN)/gating/coverage_bad.log 2>&1; status=$$?; \
+	$(call expected_failure,gating-coverage,$(OWN)/gating/coverage_bad.log,^FAIL gating_coverage [a-z_]+: [0-9.]+% of the flops)
