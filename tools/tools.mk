@@ -78,8 +78,9 @@ define check_inferred_gates
 endef
 
 # One release's netlist against another's, register by register, with clock gates taken as the enables
-# of the flops behind them: output folder, golden netlist, candidate netlist, and the exit status that
-# passes (0 for a proof, 1 for a bad input whose difference must be found)
+# of the flops behind them: output folder, golden netlist, candidate netlist, and what passes: a proof,
+# or for a bad input a difference found (exit 1) or a register without a partner in the golden (exit 2
+# with unmatched registers), which the register-by-register proof cannot accept
 define run_release_proof
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/golden.v
@@ -87,7 +88,9 @@ define run_release_proof
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
 	    -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_CLOCKS)))|' tools/eqcheck_releases.yaml > $(1)/job.yaml
 	cd $(1) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -E 'Verdict' eqcheck.log; \
-	    echo "release proof $(notdir $(1)): exit $$status, expected $(4)"; test $$status -eq $(4)
+	    echo "release proof $(notdir $(1)): exit $$status, expected $(4)"; \
+	    if [ "$(4)" = proof ]; then test $$status -eq 0; \
+	    else test $$status -eq 1 || { test $$status -eq 2 && grep -q 'unmatched-registers' eqcheck.log; }; fi
 endef
 
 # Clock gate inference trial: the crossing FIFO alone, and a register file of the same form alone
