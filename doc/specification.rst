@@ -1553,16 +1553,273 @@ sign-off hold them to the bound of the functional constraints.
 The gated groups
 ~~~~~~~~~~~~~~~~
 
-The analysis starts from the 1.1 sign-off power run (run 26), in which the
-core's 41.6 mW at the typical corner split into sequential 28.4 mW, clock
-network 9.7 mW, combinational 2.4 mW and SRAMs 1.2 mW. A held flop still
-takes about 3.5 uW at 100 MHz in its clock pin, so the saving comes from
-flops that are clocked but do not load. For each unit and domain the table
-gives the flops, those in groups of 8 bits or more that hold under an enable,
-the enable's rate on the workload's busy window (the fraction of clock
-cycles in which it is true, from the bench's activity on the 1.2 RTL), and
-the saving expected from it (the flops' sequential power in run 26 times one
-less the rate, less the gates' own power).
+The analysis starts from the power of the 1.1 layout on the busy window of
+the workload run (runs/, record 016), 43.70 mW in the core at the typical
+corner: sequential 28.68 mW, clock network 9.68, combinational 3.04, SRAMs
+2.30. A flop whose clock runs while it holds still takes about 3.5 uW at
+100 MHz, mostly in its clock pin, so the saving comes from flops that are
+clocked but do not load. ``make r12-gating-analysis`` measures each written
+gate's enable on the workload run of the 1.2 RTL (the share of its clock
+cycles in which the enable is high, in the window and over the run),
+counts the flops behind it in the 1.2 netlist, and takes their power from
+the 1.1 window run. The expected saving of a group is that power times one
+less its rate, less the gate's own power (2.49 uW at 100 MHz, the mean of the
+32 inferred gates in 1.1). The table sums the groups by unit and domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 10 8 10 12 12
+
+   * - unit
+     - domain
+     - flops
+     - gated (1.1 / 1.2)
+     - gates added
+     - window rate
+     - power of newly gated flops (mW)
+     - saving (mW)
+   * - SRAM wrappers (8)
+     - core_clk
+     - 618
+     - 256 / 586
+     - 16
+     - 0.130
+     - 1.28
+     - 1.07
+   * - clocks and resets
+     - core_clk
+     - 38
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - clocks and resets
+     - rx_clk
+     - 2
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - clocks and resets
+     - hi_clk
+     - 2
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - clocks and resets
+     - refclk
+     - 2
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - copy engine
+     - core_clk
+     - 363
+     - 0 / 318
+     - 11
+     - 0.046
+     - 1.11
+     - 1.03
+   * - hi fifo
+     - core_clk
+     - 26
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - hi fifo
+     - hi_clk
+     - 570
+     - 0 / 544
+     - 16
+     - 0.034
+     - 0.94
+     - 0.88
+   * - hi lane
+     - hi_clk
+     - 75
+     - 0 / 32
+     - 1
+     - 0.549
+     - 0.07
+     - 0.03
+   * - host egress
+     - core_clk
+     - 214
+     - 0 / 148
+     - 5
+     - 0.290
+     - 0.64
+     - 0.43
+   * - host ingress
+     - core_clk
+     - 254
+     - 0 / 119
+     - 4
+     - 0.175
+     - 0.47
+     - 0.38
+   * - SRAM pair arbiters (3)
+     - core_clk
+     - 146
+     - 0 / 128
+     - 3
+     - 0.030
+     - 0.44
+     - 0.42
+   * - inbound buffer
+     - core_clk
+     - 561
+     - 0 / 225
+     - 7
+     - 0.273
+     - 1.00
+     - 0.69
+   * - inbound router
+     - core_clk
+     - 524
+     - 0 / 420
+     - 23
+     - 0.178
+     - 1.77
+     - 1.38
+   * - link rx
+     - core_clk
+     - 317
+     - 0 / 257
+     - 12
+     - 0.218
+     - 1.06
+     - 0.80
+   * - link tx
+     - core_clk
+     - 556
+     - 0 / 319
+     - 11
+     - 0.062
+     - 1.12
+     - 1.02
+   * - outbound queue
+     - core_clk
+     - 1,171
+     - 0 / 856
+     - 17
+     - 0.001
+     - 3.50
+     - 3.45
+   * - reg file
+     - core_clk
+     - 361
+     - 0 / 316
+     - 20
+     - 0.000
+     - 1.34
+     - 1.29
+   * - rx fifo
+     - core_clk
+     - 26
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - rx fifo
+     - rx_clk
+     - 570
+     - 0 / 544
+     - 16
+     - 0.031
+     - 1.18
+     - 1.11
+   * - rx lane
+     - rx_clk
+     - 231
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - spi target
+     - spi_sclk
+     - 71
+     - 0 / 49
+     - 3
+     - 0.013 (run)
+     - 0.00
+     - 0.00
+   * - tx fifo
+     - core_clk
+     - 570
+     - 0 / 544
+     - 16
+     - 0.020
+     - 1.84
+     - 1.77
+   * - tx fifo
+     - refclk
+     - 26
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - tx lane
+     - refclk
+     - 90
+     - 0 / 0
+     - 0
+     - 
+     - 
+     - 
+   * - txn table
+     - core_clk
+     - 696
+     - 0 / 643
+     - 73
+     - 0.013
+     - 2.71
+     - 2.48
+   * - total
+     - 
+     - 8,080
+     - 256 / 6,048
+     - 254
+     - 0.071
+     - 20.46
+     - 18.23
+
+Most of the saving is in state that changes rarely at line rate: the
+outbound queue's descriptor entries (rate 0.001), the transaction table's
+fields and bitmap slices (0.013), the register file's counters and
+configuration (below 0.001), and the storage words of the three crossing
+FIFOs (0.02 to 0.03). The estimate is high by the output switching of the
+gated flops, which gating does not remove, and leaves out the clock buffers
+behind each gate, which stop with it. The SRAM read data registers were
+already gated in 1.1 and save nothing more. The rest stays clocked:
+
+- registers loaded in every cycle (pick and pipeline registers, timers,
+  the receive lane's capture and alignment, the SPI shift register);
+- groups under 8 bits, and bitmaps whose bits load alone (written one bit
+  at a time) other than the transaction table's, whose two 256-bit bitmaps
+  are gated in slices of 8 bits;
+- the refclk domain, the synchronizers, the reset synchronizers and the
+  forwarded host output registers (Clock gating);
+- four groups with a non-zero reset value: the inbound buffer's eight ring
+  read and write pointers (176 flops), the outbound queue's slot free map
+  (31), and the transaction and link time-outs of the register file (32).
+  The locked bench starts every flop and the core reset at 0, so the reset
+  never falls in simulation and these flops would take their reset value
+  only from a clock edge, which a closed gate holds back. Gated, they kept 0
+  (the ring pointers failed eight of the twelve runs, the time-outs three). Silicon's reset is level-sensitive
+  and is not affected, but we keep the bench's check of these units and
+  leave the 239 flops clocked.
 
 Targets
 ~~~~~~~
@@ -1585,12 +1842,13 @@ misses it. The whole-run figure is reported beside it.
      - target
      - reason
    * - core power (power_mw less pad_power_mw), typical corner, busy window
-     - at least 30% below 1.1's on the same window
-     - the release's purpose; 1.1's figure comes from a power-only sign-off
-       run of the 1.1 layout with the same window
+     - 30.59 mW or less, 30% below 1.1's 43.70 mW on the same window
+     - the release's purpose; the analysis expects about 18 mW of saving
+       (42%), so the 30% of the request stands
    * - gating coverage (flops behind a gate over all flops) per domain
-     - as the analysis derives
-     - the project's own script reports it and fails below
+     - core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69%
+     - the analysis (6,048 of 8,080 flops in all); the project's own script
+       reports it on the layout and fails below
    * - core_clk insertion and skew over every flop, gated or not, and the
        eight SRAM clock pins
      - 3.5 ns and 0.6 ns at every corner

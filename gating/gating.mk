@@ -72,10 +72,10 @@ R12_PROOF = $(realpath $(BUILD))/r12/proof
 
 .PHONY: r12-proof r12-proof-bad
 r12-proof: eco-synth r12-synth
-	$(call run_release_proof,$(R12_PROOF)/good,$(ECO_NETLIST),$(R12_NETLIST),0)
+	$(call run_release_proof,$(R12_PROOF)/good,$(ECO_NETLIST),$(R12_NETLIST),proof)
 
-# Bad inputs: the 1.2 sources with one fault each on top, where the proof must find a difference (exit 1,
-# not 2 for no answer)
+# Bad inputs: the 1.2 sources with one fault each on top, which the proof must not pass: it finds the
+# difference, or for a load made late by a new register, the register that 1.1 lacks
 R12_BAD_CASES := gating_late_load gating_reset_value gating_missed_clear
 r12_bad_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(R12_BUILD)/bad/$(1)/src/design.json'))['files']))")
 
@@ -87,7 +87,7 @@ $(addprefix r12-proof-bad-,$(R12_BAD_CASES)): r12-proof-bad-%: eco-synth
 
 $(addprefix r12-bad-synth-,$(R12_BAD_CASES)): r12-bad-synth-%:
 	$(call run_synth_files,$(R12_BUILD)/bad/$*/synth,$(R12_SYNTH_SDC),$(call r12_bad_rtl,$*))
-	$(call run_release_proof,$(R12_PROOF)/bad_$*,$(ECO_NETLIST),$(R12_BUILD)/bad/$*/synth/$(TOP).v,1)
+	$(call run_release_proof,$(R12_PROOF)/bad_$*,$(ECO_NETLIST),$(R12_BUILD)/bad/$*/synth/$(TOP).v,difference)
 
 r12-proof-bad: $(addprefix r12-proof-bad-,$(R12_BAD_CASES))
 
@@ -149,9 +149,8 @@ r12-gating-analysis: $(GATING_ENABLES) $(GATING_POWER) gating/analysis.py r12-sy
 	status=$$?; cat $(GATING_DIR)/analysis.rst; exit $$status
 
 # Gating coverage per domain on the layout. These two rules serve the make that r12_make starts, as own-checks
-# does. A bar is the analysis table's coverage rounded down. These are the trial's (the crossing FIFOs'
-# storage words alone), to be raised to the full patch's figures.
-GATING_COVERAGE ?= core_clk 12 rx_clk 67 hi_clk 84
+# does. A bar is the coverage of the analysis (specification, Release 1.2, The gated groups) rounded down.
+GATING_COVERAGE ?= core_clk 75 rx_clk 67 hi_clk 89 spi_sclk 69
 
 gating-coverage: $(CHECK_FINAL) scripts/gating_coverage.tcl
 	@mkdir -p $(OWN)/gating

@@ -19,3 +19,10 @@ reason = "release 1.2 is a new layout that must stay pin- and footprint-compatib
 [power]
 from_ns = 73462
 to_ns = 373462
+
+# Targets from the specification (Release 1.2, Targets): core power on the busy window at least 30% below
+# revision 1.1's 43.70 mW on the same window (runs/, run 32)
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 30.59
