@@ -16,9 +16,11 @@ R12_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(R12_
 # Every 1.2 target is a make of the 1.0 rules with the release's folder and settings on its command
 # line, so that none of them reaches a recipe of 1.0
 r12_make = $(MAKE) RELEASE=1v2 BUILD=$(R12_BUILD) SIGNOFF_TOML=signoff/$(TOP)_1v2.toml \
-    RTL="$(R12_RTL)" SYNTH_SDC=$(R12_SYNTH_SDC) SYNTH_READ="$(R12_SYNTH_SDC) $(SDC_READ)"
+    RTL="$(R12_RTL)" SYNTH_SDC=$(R12_SYNTH_SDC) SYNTH_READ="$(R12_SYNTH_SDC) $(SDC_READ)" \
+    BENCH_DIR=$(R12_BUILD)/bench BENCH_FILES="$(addprefix $(R12_SRC)/,$(BENCH_FILES))"
 
-.PHONY: r12-sources r12-synth r12-dplace r12-gds r12-views r12-ci-flow r12-own-checks r12-own-checks-bad
+.PHONY: r12-sources r12-synth r12-dplace r12-gds r12-views r12-ci-flow r12-own-checks r12-own-checks-bad \
+    r12-clock-report
 
 $(eval $(call stamp,r12_sources,$(RTL) $(wildcard tb/*.sv) design.json $(R12_PATCHES) eco/apply.py))
 
@@ -66,6 +68,11 @@ r12-own-checks: r12-views
 
 r12-own-checks-bad:
 	$(r12_make) own-checks-bad gating-coverage-bad
+
+# The clock report of the 1.2 layout, committed beside those of 1.0 and 1.1
+r12-clock-report: r12-views
+	$(r12_make) clock-report CLOCK_REPORT=doc/clock_report_1v2.txt CLOCK_REPORT_TITLE="the release 1.2 layout" \
+	    CLOCK_REPORT_TARGET=r12-clock-report CLOCK_REPORT_SOURCES="flow constraints gating eco/rtl.patch"
 
 # Release 1.2 against revision 1.1, register by register, with the clock gates taken as enables
 R12_PROOF = $(realpath $(BUILD))/r12/proof
@@ -165,3 +172,10 @@ gating-coverage-bad: $(CHECK_PLACED) scripts/gating_coverage.tcl tests/cases/gat
 	STAGE_IN=$(CHECK_PLACED_DEF) STAGE_EDIT=tests/cases/gating_coverage_bad.tcl GATING_COVERAGE="$(GATING_COVERAGE)" \
 	    $(OPENROAD_RUN) scripts/gating_coverage.tcl > $(OWN)/gating/coverage_bad.log 2>&1; status=$$?; \
 	$(call expected_failure,gating-coverage,$(OWN)/gating/coverage_bad.log,^FAIL gating_coverage [a-z_]+: [0-9.]+% of the flops)
+
+# The small picture of the routed 1.2 layout in the README
+.PHONY: r12-readme-picture
+r12-readme-picture: r12-gds
+	$(r12_make) $(R12_FLOW)/routed.png
+	mkdir -p doc/images
+	convert $(R12_FLOW)/routed.png -resize 560x560 -colors 64 doc/images/routed_1v2.png
