@@ -73,6 +73,30 @@ if {[dict exists $by_clock core_clk]} {
         append line [format " %s %.3f" $name [dict get $found core_clk]]
     }
     puts $report $line
+
+    # The registers that launch the forwarded host output bus hold their hold margin against HO_CLK
+    # only on one branch of the tree: their leaf nets and the nets that feed those leaves
+    set leaves [dict create]
+    set parents [dict create]
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^u_core/u_host_egress/(ho_data|ho_frame|ho_clk)(\[|\$)} $name]} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        dict incr leaves [$leaf getName]
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set input [[$iterm getInst] findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} { dict incr parents [[$input getNet] getName] }
+        }
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+        lappend arrivals [dict get [clock_arrivals $pin] core_clk]
+    }
+    if {![llength $arrivals]} { error "clock report: no host output registers found" }
+    set arrivals [lsort -real $arrivals]
+    puts $report [format "  host output registers (HO_DATA, HO_FRAME, HO_CLK): %d flops on %d leaf nets fed by %d net(s) %s, core_clk %.3f to %.3f" \
+        [llength $arrivals] [dict size $leaves] [dict size $parents] [join [dict keys $parents] ", "] \
+        [lindex $arrivals 0] [lindex $arrivals end]]
 }
 puts $report ""
 close $report
