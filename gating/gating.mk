@@ -179,3 +179,13 @@ r12-readme-picture: r12-gds
 	$(r12_make) $(R12_FLOW)/routed.png
 	mkdir -p doc/images
 	convert $(R12_FLOW)/routed.png -resize 560x560 -colors 64 doc/images/routed_1v2.png
+
+# The routed 1.2 netlist against the 1.2 RTL, which stands in for the sign-off rtl check (signoff/pending).
+# final-equivalence serves the make that r12_make starts.
+.PHONY: r12-final-equivalence final-equivalence
+r12-final-equivalence: r12-gds
+	$(r12_make) final-equivalence
+
+final-equivalence: $(FINAL)
+	$(call write_netlist,$(FINAL),$(FLOW)/final.v)
+	$(call run_equivalence,$(realpath $(BUILD))/final_equivalence,$(realpath $(FLOW)/final.v),$(realpath $(FLOW)/synth/hints))
