@@ -186,6 +186,8 @@ r12-readme-picture: r12-gds
 r12-final-equivalence: r12-gds
 	$(r12_make) final-equivalence
 
-final-equivalence: $(FINAL)
-	$(call write_netlist,$(FINAL),$(FLOW)/final.v)
+$(FLOW)/final.v: $(STAMPS)/final_db.sha
+	$(call write_netlist,$(FINAL),$@)
+
+final-equivalence: $(FLOW)/final.v
 	$(call run_equivalence,$(realpath $(BUILD))/final_equivalence,$(realpath $(FLOW)/final.v),$(realpath $(FLOW)/synth/hints))
