@@ -10,6 +10,100 @@ to host tags and has an SPI register port. The core runs at 100 MHz at the
 slow corner (1.08 V, 125 C) with eight SRAMs and 96 pads on a die 2590 um
 square, and it is signed off flat as the level ``bindura``.
 
+Release 1.2
+-----------
+
+Release 1.2 gates the core's clocks to save power. It has the function and
+register interface of revision 1.1, so ID still reads 0x53520101, and it is a
+new layout on the 1.0 floorplan: the die, pads, pin shapes and order, the L
+and its notch, the SRAM places and the power grid are those of 1.0. The RTL
+is 1.1's with ``gating/rtl.patch`` on top, which writes 254 test-enabled
+latch gates (sg13g2_slgcp_1) through the ``clock_gate`` wrapper, one on each
+register group of 8 bits or more that holds under its load condition; the
+32 gates that synthesis infers on the SRAM read data registers stay. 6,048
+of the 8,080 flops are behind a gate. Synthesis could not infer the new
+gates itself (specification, Why synthesis gated so little). The testbench
+is 1.1's, unchanged, and 1.2 is proved equal to 1.1 register by register with
+the gates taken as enables. The flow runs the 1.0 stages in a build folder of
+its own, with two stages before detailed placement: the 40 spare clusters of
+1.1, and a designed buffer tree on each core and refclk reset net in place
+of 1.0's repair chains.
+
+Sign-off
+~~~~~~~~
+
+The 1.2 layout of commit 57e98e6 (final DEF sha256 f9eff3ea...) was signed
+off check by check before the release run (runs/ record 016). The sign-off
+command passed every check on it but two (run 36): DRC ran apart (run 38),
+and the rtl check cannot read the 1.2 RTL, whose per-word gated storage
+arrays its RTL reader keeps as memories it cannot map. That check stands in
+``signoff/pending`` with a tool reason, and the proof of the routed netlist
+against the 1.2 RTL stands in for it. The project's own checks all passed on
+the layout and failed on their bad inputs (run 37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - core power, typical, busy window (73,462 to 373,462 ns)
+     - 43.70 mW (run 32)
+     - 21.70 mW (run 36), 50.3% lower
+   * - of which sequential, clock network, combinational, SRAMs
+     - 28.68, 9.68, 3.04, 2.30 mW
+     - 11.96, 5.44, 2.00, 2.30 mW
+   * - whole-chip power, busy window
+     - 126.7 mW
+     - 104.7 mW
+   * - gating coverage (own check)
+     - 3.2% (SRAM read data registers)
+     - core_clk 75.7%, rx_clk 67.7%, hi_clk 89.0%, spi_sclk 69.0%,
+       refclk none
+   * - cells (synthesis), standard cell area
+     - 41,384, 876,036 um^2
+     - 30,681, 811,131 um^2
+   * - func setup slack, slow; worst hold slack (fast)
+     - +0.908 ns; +0.061 ns
+     - +0.955 ns; +0.109 ns
+   * - core_clk insertion and skew, slow (own check)
+     - 2.245 and 0.237 ns
+     - 2.399 and 0.311 ns
+   * - hold buffers (own check)
+     - 1.63%
+     - 2.38%
+   * - static IR drop, worst rail
+     - 0.73%
+     - 0.40%
+   * - mutants caught, all / control
+     - 28 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20
+
+The power figures rest on the typical corner and on the bench workload, so
+they are estimates.
+
+Open and not run
+~~~~~~~~~~~~~~~~
+
+- The sign-off rtl check is pending with a tool reason (above).
+- The registers that launch the forwarded host output bus are not on one
+  clock branch: the tree builder put them on six leaves of three parents,
+  0.225 ns apart at slow (1.0: 0.061 ns). A stage that moved them onto one
+  branch made them late against the rest of the core and broke the skew
+  target, so it was dropped (record 016). Sign-off hold on HO_DATA and
+  HO_FRAME passes at every corner.
+- Four register groups with a non-zero reset value stay ungated (239 flops),
+  because the bench starts the core reset low and they would keep 0 behind a
+  closed gate (specification, The gated groups).
+- In the four-state simulator the 1.1 bench's reset_lanes run fails its
+  LINK_DOWNS collision sweep on 1.1 and 1.2 alike, and ``make bench-sim``
+  counts every run as failed because the simulator's closing warning count
+  is the last line of its log (the bench is locked for this release).
+- The 1.2 mutant draw leaves survivors 0, 1, 2, 6, 94 and 102; they were not
+  tried for equivalence, since the prover cannot model the storage arrays.
+- The spare clusters hold no flops, as in 1.1.
+
 Revision 1.1
 ------------
 

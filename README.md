@@ -11,16 +11,20 @@ corner (1.08 V, 125 C) with eight SRAMs and 96 pads, and is signed off flat as t
 
 Revision 1.1 adds the LINK_DOWNS register (link losses since reset, at SPI address 0x0007)
 as an ECO on the routed release 1.0 database, with 40 clusters of spare cells for later
-metal-only changes (specification, ECO).
+metal-only changes (specification, ECO). Release 1.2 gates the core's clocks for power: a new
+layout with 1.1's function and register interface on 1.0's floorplan and pins, 254 clock
+gates written in the RTL beside the 32 that synthesis infers, and half the core power of 1.1
+on the workload's busy window (specification, Release 1.2).
 
-![Routed chip, release 1.0](doc/images/routed.png) ![Revision 1.1 change and spare cells](doc/images/eco_1v1.png)
+![Routed chip, release 1.0](doc/images/routed.png) ![Revision 1.1 change and spare cells](doc/images/eco_1v1.png) ![Routed chip, release 1.2](doc/images/routed_1v2.png)
 
 The first picture shows the routed release 1.0 with its signal wires: the pad ring in the
 inherited order, the L-shaped core with the monitor's notch at the north-east, the inbound
 buffer SRAMs on the north edge of the west arm, the staging and transaction table SRAMs on the
 south edge, and the retry buffer under the notch (`make readme-picture`). The second shows
 revision 1.1's cells: the change beside the register file in green and the spare clusters in
-yellow (`make eco-readme-picture`).
+yellow (`make eco-readme-picture`). The third shows the routed release 1.2, with the same pads,
+SRAMs and notch and a smaller core of logic (`make r12-readme-picture`).
 
 **Sign-off: SIGNOFF PASS for release 1.0 and revision 1.1** from `make signoff` run once, as one
 command, on a clean checkout of commit 18bc14f with an empty build folder and an empty HOME
@@ -37,34 +41,47 @@ rebuilt the same 1.1 final DEF and the own checks, the 1.1 bench and its bad inp
 same results (run 29), and the sign-off command was not run again. The RTL is frozen
 (specification, RTL freeze); revision 1.1 changes it only through `eco/rtl.patch`.
 
+**Release 1.2: not signed off yet.** Its layout (commit 57e98e6, final DEF sha256 f9eff3ea...)
+passed every check of the sign-off command but two in run 36: DRC, run apart (run 38), and the
+rtl check, which cannot read the 1.2 RTL's per-word gated storage arrays and stands in
+`signoff/pending` with a tool reason, with the proof of the routed netlist against the 1.2 RTL in
+its place. Every own check passed on the 1.2 layout and failed on its bad input (run 37), the
+1.2 netlist is proved equal to 1.1 register by register with the gates taken as enables, and
+core power on the busy window is 21.70 mW against 1.1's 43.70 mW (50.3% lower, goal 30.59 mW).
+The release run, `make signoff` on a clean checkout, has not been run for 1.2 (runs/ record
+016).
+
 ## Targets and results
 
-Figures from run 26 (`make signoff` on a clean checkout of commit 18bc14f), unless a row says
-otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
+Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit 18bc14f), and
+of 1.2 from runs 36 and 37 on the layout of commit 57e98e6, unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
 from the project's checks in the same run (runs/ records 012 and 015). The layout tool reads func
 setup within 0.1 ns of sign-off (runs/ record 006).
 
-| target | specification | 1.0 | 1.1 | state |
-|---|---|---|---|---|
-| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | met |
-| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | met |
-| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | met against the corrected plan |
-| ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | met |
-| ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | met |
-| throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | met |
-| throughput in | 3.2 core cycles per word or less | 3.2000 (workload); 3.1995 back-to-back priority-0 into one queue, no retry (inbound_rate) | the same | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | met |
-| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | met |
-| port register skew | sign-off's clocks check | passes for every clock at every corner | the same | met |
-| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | met |
-| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | met |
-| outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | met |
-| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | met |
-| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | met |
-| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | reported |
-| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | met |
-| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | met |
+| target | specification | 1.0 | 1.1 | 1.2 | state |
+|---|---|---|---|---|---|
+| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.955 ns, worst hold +0.109 ns (fast) (run 36) | met |
+| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | the same (run 36) | met |
+| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 29,214 logic cells (sign-off size check), 30,681 synthesized: the gates replace 1.1's enable multiplexers | met against the corrected plan |
+| ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | - (new layout) | met |
+| ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | met |
+| throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | met |
+| throughput in | 3.2 core cycles per word or less | 3.2000 (workload); 3.1995 back-to-back priority-0 into one queue, no retry (inbound_rate) | the same | the same | met |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | 2.399 / 1.576 / 1.100 ns (own script, run 37) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | 0.311 / 0.218 / 0.147 ns over 6,470 pins, gated or not (own script) | met |
+| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.426 ns at slow (REFCLK tree), gates included (own script) | met |
+| port register skew | sign-off's clocks check | passes for every clock at every corner | the same | passes for every clock at every corner | met |
+| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.38% (1,557 cells, own script) | met |
+| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | sign-off slack and sdc pass | met |
+| outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | sign-off electrical passes | met |
+| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
+| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.40% on the worst rail (sign-off ir) | met |
+| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 104.7 mW on the busy window (estimate) | reported |
+| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | LVS passes; DRC in run 38 | met |
+| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 26 of 30 all, 18 of 20 control | met |
+| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 21.70 mW, 50.3% lower (sign-off goal, run 36; estimate) | met |
+| gating coverage (specification, Release 1.2) | core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 75.7%, 67.7%, 89.0%, 69.0% (own script, run 37) | met |
+| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow | the same | 6 leaves of 3 parents, 0.225 ns apart; sign-off hold on HO_DATA and HO_FRAME passes | open |
 
 ## What is closed and what is open
 
@@ -91,8 +108,26 @@ or on a bad counter (`make eco-bench-bad`), and the ECO sections of the specific
 interface, the integration notes and the release notes. The metal fill is measured in the timing beside sign-off
 (runs/ record 007), because sign-off's extraction cannot see it.
 
+Closed for release 1.2: the plan and its review (specification, Clock gating and Release 1.2;
+design review C1 to C5 and G1 to G11), the inference trial (`make gating-inference`), the RTL
+patch (`gating/rtl.patch`) and its proof against 1.1 with three bad inputs (`make r12-proof`,
+`make r12-proof-bad`), the enable-rate analysis (`make r12-gating-analysis`), the 1.2 flow with
+its spare and reset tree stages (`gating/gating.mk`, `flow/spares.tcl`, `flow/reset_tree.tcl`),
+its layout, views and clock report (`doc/clock_report_1v2.txt`), the gating coverage check and
+every own check on it, the released digests of 1.0 and 1.1 (`signoff/released.sha256`, seen to
+fail on a changed stage), and the 1.2 sections of the integration and release notes.
+
 Open:
 
+- Release 1.2 has no release run yet, and the sign-off rtl check is pending on it with a tool
+  reason (see above). The registers that launch the forwarded host output bus are not on one
+  clock branch in 1.2 (six leaves of three parents, 0.225 ns apart at slow); a stage that moved
+  them onto one branch broke the skew target and was dropped. Four groups with a non-zero reset
+  value (239 flops) stay ungated because the bench starts the core reset low. The 1.2 mutant
+  survivors (0, 1, 2, 6, 94, 102) were not tried for equivalence; survivor 1, one gate's scan
+  enable stuck at 0, changes only scan shift, which the bench does not run. In the four-state
+  simulator the 1.1 bench's reset_lanes run fails on 1.1 and 1.2 alike (release notes,
+  Release 1.2).
 - Mutant survivor 13, the host ingress write stall: it changes only when host ingress reads
   its crossing, and at the specified clocks (HI_CLK 50 MHz, core 100 MHz) it matches the design
   at every pin in every bench run. It posts frames late only with a host clock about 5% fast,
@@ -127,20 +162,23 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the bench, coverage and the
-mutants, then applies the 1.1 patches and runs the lock, design and bench checks of the 1.1
-configuration, then synthesis and the layout through detailed placement, the floorplan check (and
-its planted failure), the equivalence proof of the placed netlist against the RTL, and the
-sign-off command's early check on the placed DEF. It takes about ten minutes (9.5 on a clean
-clone of 7556fee). Other targets:
+mutants, then applies the 1.1 and 1.2 patches and runs the lock, design and bench checks of both
+configurations, then synthesis and the layout through detailed placement, the floorplan check (and
+its planted failure), the equivalence proof of the placed netlist against the RTL, the sign-off
+command's early check on the placed DEF and the released 1.0 digests; then the same for release
+1.2, with its proof against 1.1 and that proof's three bad inputs. It took 18 minutes on a clean
+clone of da762fd, on a machine busy with other runs. Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
 without the metal fill), `make views` (LEF, netlist, SDC, SPEF and Liberty), `make views-check`
 (each view read back by the tool that uses it), `make picture`, `make eco-gds` and `make eco-views`
 (revision 1.1's layout and views), `make eco-bench` and `make eco-bench-bad` (the 1.1 bench and
-its bad inputs), `make eco-own-checks`, `make eco-clock-report`, and `make signoff` (both
-revisions to GDS and views, the whole sign-off run of each, side by side, and the project's own
-checks on both layouts, 146 minutes at THREADS=8 in run 26, outside CI).
+its bad inputs), `make eco-own-checks`, `make eco-clock-report`, `make r12-gds`, `make r12-views`,
+`make r12-bench`, `make r12-proof`, `make r12-own-checks`, `make r12-clock-report`,
+`make r12-stage-TARGET` (any 1.0 target on release 1.2), and `make signoff` (all three releases to
+GDS and views, their digests, the whole sign-off run of each, side by side, with the project's
+own checks on the three layouts meanwhile; outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
@@ -158,6 +196,7 @@ Yosys, OpenROAD, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | flow/ | the layout stages, one Tcl script each, the GDS step and the hand-off views |
 | tools/ | everything that names the team's tools |
 | eco/ | revision 1.1: the RTL and testbench patches, the netlist change, and its make includes |
+| gating/ | release 1.2: the RTL patch, its make include, the enable-rate counters and the analysis |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, the crossing list, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review, protocol models |
