@@ -17,6 +17,25 @@ bindura,setup_slack_ns,0.933003
 bindura,synth_cells,41298
 bindura,timed_endpoints,58427
 bindura,wire_length_um,2.43238e+06
+bindura_1v2,bench_in_cycles_per_word,3.2
+bindura_1v2,bench_inbound_rate_cycles_per_word,3.1995
+bindura_1v2,bench_inbound_rate_host_words_per_cycle,0.3095
+bindura_1v2,bench_inbound_rate_retries,0
+bindura_1v2,bench_out_cycles_per_word,3.2
+bindura_1v2,cell_area_um2,811131
+bindura_1v2,core_area_um2,3.53128e+06
+bindura_1v2,core_power_mw,21.6958
+bindura_1v2,die_area_um2,6.7081e+06
+bindura_1v2,excepted_endpoints,17470
+bindura_1v2,exceptions,13
+bindura_1v2,hold_slack_ns,0.109154
+bindura_1v2,max_delays_ns,30
+bindura_1v2,period_ns,10
+bindura_1v2,power_mw,104.741
+bindura_1v2,setup_slack_ns,0.955353
+bindura_1v2,synth_cells,30681
+bindura_1v2,timed_endpoints,59132
+bindura_1v2,wire_length_um,2.18298e+06
 bindura_eco,bench_in_cycles_per_word,3.2
 bindura_eco,bench_inbound_rate_cycles_per_word,3.1995
 bindura_eco,bench_inbound_rate_host_words_per_cycle,0.3095
