@@ -476,17 +476,19 @@ reading found.
        off the HO_CLK branch, against about 0.2 ns of hold at slow.
      - moderate
      - HO_DATA, HO_FRAME and the HO_CLK toggle flop are never gated.
-     - the 1.2 clock report (one branch), sign-off hold on HO_DATA and
-       HO_FRAME at slow and fast
+     - the 1.2 clock report, which shows them on six leaves of three parents,
+       0.225 ns apart at slow, so one branch is still open (record 016, run
+       40); sign-off hold on HO_DATA and HO_FRAME passes at slow and fast
+       (run 36)
    * - C5
      - The kit's latch gate is simulated by the RTL bench for the first time,
        and its model could fail in one of the simulators.
      - moderate
      - One gated register group (the crossing FIFOs' storage words) was run
        first in all three simulators.
-     - the first trial (runs/ record 016): every run of ``make bench`` and
-       sign-off's bench passed; the four-state simulator passed 11 of 12
-       runs, and reset_lanes failed there on 1.1 as well
+     - the first trial (runs/ record 016, run 31): every run of ``make
+       bench`` and sign-off's bench passed; the four-state simulator passed
+       11 of 12 runs, and reset_lanes failed there on 1.1 as well
    * - G1
      - A lookahead enable needs a register that 1.1 lacks, which a register-
        by-register proof cannot pair, and a wrong enable could then pass as a
@@ -511,7 +513,9 @@ reading found.
      - One tree per reset net, rooted at its synchronizer's bypass
        multiplexer, kept from repair. The routed netlist is proved against
        the RTL in sign-off.
-     - sign-off equiv and rtl on 1.2, recovery and removal slack
+     - ``make r12-final-equivalence`` (the routed netlist against the 1.2
+       RTL, standing in for the sign-off rtl check, which is pending with a
+       tool reason), recovery and removal slack in sign-off (run 36)
    * - G4
      - Gated refclk branches balanced against the TX_DATA launch flops would
        delay them and eat the transmit window.

@@ -57,6 +57,9 @@ the layout and failed on their bad inputs (run 37).
    * - whole-chip power, busy window
      - 126.7 mW
      - 104.7 mW
+   * - core power, typical, whole workload run
+     - 41.6 mW (run 26)
+     - 18.70 mW (run 39), 55.0% lower
    * - gating coverage (own check)
      - 3.2% (SRAM read data registers)
      - core_clk 75.7%, rx_clk 67.7%, hi_clk 89.0%, spi_sclk 69.0%,

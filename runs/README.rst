@@ -325,6 +325,136 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `015 revision 1.1 ECO <015_revision_1_1_eco.rst>`_
+   * - 30
+     - 608b992
+     - clock gate inference trials on the crossing FIFO and a register file of its form (make gating-inference): the FIFO gets no gate with any setting
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 31
+     - f464766
+     - first trial, the FIFO storage words gated: make bench 12 of 12, sign-off bench 19 of 19, four-state simulator 11 of 12 (reset_lanes fails on 1.1 too)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 32
+     - f464766
+     - power only, revision 1.1 layout on the busy window: core 43.70 mW (baseline)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 33
+     - f464766
+     - synthesis with written gates: RESET_N bound mistimed, clock out of reach (8.3 ns); untimed for synthesis only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 34
+     - f464766
+     - released digests on a scratch clone with a changed detailed placement stage: the placed DEF fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 35
+     - 57e98e6
+     - 1.2 RTL: proof against 1.1 register by register, bench 12 of 12, three bad inputs fail the proof, enable-rate analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 36
+     - 57e98e6
+     - 1.2 layout routed and signed off but drc and record: 28 checks pass, rtl cannot read the RTL (tool, pending)
+     - +0.955
+     - 0
+     - +0.109 (fast)
+     - 3 gcell edges, all with free tracks
+     - run 38
+     - 811,131
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 37
+     - 0e3cf76
+     - own checks on the 1.2 layout and their bad inputs: all pass, all bad inputs fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 38
+     - 57e98e6
+     - DRC of the 1.2 layout with the kit's extra rules
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 39
+     - 4a691a4
+     - power only, 1.2 layout over the whole workload run: core 18.70 mW (1.1: 41.6 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 40
+     - not committed
+     - a stage putting the host output registers on one clock branch, three forms: core_clk spread 0.58 and 0.62 ns, dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 41
+     - b500d9c
+     - sign-off record of 1.2 (--record): 19 figures written
+     - +0.955
+     - 0
+     - +0.109 (fast)
+     - 
+     - 
+     - 811,131
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 42
+     - da762fd
+     - CI (.ci/run) on a clean clone with an empty HOME: passed in 18 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

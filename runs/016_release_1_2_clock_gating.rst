@@ -1,0 +1,223 @@
+016 Release 1.2: clock gating for core power
+============================================
+
+Release 1.2 gates the core's clocks (specification, Clock gating and Release 1.2). It is a new
+layout of the 1.1 function on the 1.0 floorplan, built by ``gating/gating.mk`` in its own
+folder. The runs below decided the way the gates are made, the targets and the layout.
+
+Run 30: why synthesis gated so little
+-------------------------------------
+
+The 1.0 synthesis reports ``32 clock gates for 256 bits ... 1097 with a late or untimed
+enable`` and names no other candidates. ``make gating-inference`` (commit 608b992) synthesizes
+the crossing FIFO alone and a register file of the same form alone, with the release settings:
+
+::
+
+  SEQ-011] module async_fifo: 0 clock gates for 0 bits, ... no gate for 554 bits in small sets
+  SEQ-011] module enable_internal_reset: 80 clock gates for 544 bits, of which 0 keep a multiplexer
+
+Copies of the FIFO were gated only with a write or read address from a port, and then kept the
+enable multiplexer beside each gate. On the whole chip and on the FIFO none of these changed
+the count: -min_bits and -max_bits from 2 to 64, -free_trees, -not_by_async_resets,
+-shut_in_reset, set_reset_inputs on RESET_N, -power 1 and 10, -goal power, -unknowns ignore,
+the register policy free and no set_keep_registers. Release 1.2 therefore writes its gates in
+the RTL through ``clock_gate``.
+
+Run 31: one gated group in three simulators
+-------------------------------------------
+
+The first trial gated the storage words of the three crossing FIFOs (48 gates,
+``tests/cases/gating_trial.patch`` on the 1.1 sources, commit f464766). All twelve runs of
+``make bench`` passed with the figures of 1.1 (3.2000 cycles per word out and in, 3.1995 on
+inbound_rate), and sign-off's bench passed (``PASS bench 19 of 19 items passed, 51 s``). In the
+four-state simulator eleven runs ended in BENCH PASS and reset_lanes failed its LINK_DOWNS
+collision sweep (``slip at 151189.150 ns and request edge at 151191.020 ns, planned 151189.020``).
+The same run fails the same way on the 1.1 RTL without gates, so it is a weakness of the 1.1
+bench's timing in that simulator, not of the gate model; it is listed in the release notes.
+``make bench-sim`` reports every run as failed there, because the simulator's closing warning
+count is the last line of each log; the bench file is locked for this release, so that stays.
+
+Run 32: the 1.1 baseline on the busy window
+-------------------------------------------
+
+``signoff run signoff/bindura_1v1_window.toml --only power`` on the 1.1 layout (final DEF
+51ae10d6) with the window of 73,462 to 373,462 ns:
+
+::
+
+  note: activity is counted from 73462 to 373462 ns of the run's 504142
+  figures: power_mw=126.69  pad_power_mw=83.00  sequential 28.68  clock 9.68  combinational 3.04  macro 2.30
+
+The core takes 43.70 mW in the window (41.6 mW over the whole run), so the 1.2 goal is 30.59 mW.
+
+Run 33: synthesis with written gates
+------------------------------------
+
+The trial's first synthesis missed the clock by 8.31 ns and built a 256-bit search of the
+transaction table as a chain (``FLOW-042 the clock is out of reach``). Each FIFO's gates alone
+gave the same, with the worst path from RESET_N timed against 0.7 ns instead of its 10 ns
+bound (``starts at 89.602, ... is needed at 90.292``). With RESET_N and HO_READY untimed for
+synthesis (``constraints/bindura_synth_1v2.sdc``) the netlist came out as for 1.1, missing only
+the port paths that the layout closes (``the clock of 16.00 ns is missed by 4.13 ns, at
+tx_clk``).
+
+Run 34: the released digests on a changed stage
+-----------------------------------------------
+
+On a scratch clone with the 1.0 build, ``flow/dplace.tcl`` without its improve_placement step,
+``make release-hashes-placed`` rebuilt the placement and failed:
+
+::
+
+  build/flow/synth/bindura.v: OK
+  build/flow/6_dplace.def: FAILED
+  sha256sum: WARNING: 1 computed checksum did NOT match
+
+Run 35: the 1.2 RTL and its proofs
+----------------------------------
+
+``gating/rtl.patch`` (commit 57e98e6) writes 254 gates on 1.1's register groups. Its
+synthesis keeps 1.0's inferred gates (``32 clock gates for 256 bits``) and gives 30,697 cells
+against 1.1's 41,400, mostly the enable multiplexers that the gates replace. The netlist is
+equal to 1.1's register by register (``Verdict: EQUIVALENT ... mode strict, register by
+register ... clock_gates: as_enables``), all twelve bench runs pass with the figures of 1.1,
+and the proof fails on each bad input (``make r12-proof-bad``): the late load and the changed
+reset value and the missed clear each end without a proof, the first on the register that 1.1
+lacks (``unmatched-registers``) and the other two naming the LINK_DOWNS count's data as
+different. The enable rates of the 254 gates on the workload (``make r12-gating-analysis``)
+give the table of the specification: 6,048 of 8,080 flops behind a gate, an expected saving of
+18.2 mW on the window. Four groups with a non-zero reset value stayed ungated, because the
+bench starts its reset low and they kept 0 behind a closed gate (specification, The gated
+groups).
+
+Run 36: the first 1.2 layout and its sign-off
+---------------------------------------------
+
+``make r12-views`` at eight threads built the layout (final DEF f9eff3ea...) in about ten
+minutes: 16 chains of 505 flops with 33 lockup latches, 362 reset tree buffers in place of 394
+repair buffers on the core reset, core_clk spread 0.335 ns at slow after routing, and no
+setup or hold miss on the routed wires. ``signoff run signoff/bindura_1v2.toml`` with every
+check but drc and record passed 28 checks and failed one:
+
+::
+
+  PASS  slack        63 of 63 items passed
+  PASS  power        7 of 7 items passed
+        note: activity is counted from 73462 to 373462 ns of the run's 504142
+  PASS  goals        4 of 4 items passed
+  PASS  mutants      2 of 2 items passed
+  ERROR rtl          0 of 1 items passed
+        error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+  figures: power_mw=104.74 ... setup_slack_ns=0.95535 hold_slack_ns=0.10915 core_power_mw=21.696
+
+The rtl check reads the RTL with Yosys, whose memory mapping keeps an array as a memory cell
+when its words are written under different clocks. Eighteen storage arrays of the 1.2 RTL are
+written so, one gated clock a word (the FIFO storage, descriptor fields, queue entries). The
+synthesis, both simulators and the equivalence checker read them, so the check stands in
+signoff/pending with a tool reason, and the proof of the routed netlist against the 1.2 RTL
+(``make r12-final-equivalence``) stands in for it. Core power on the window is 21.70 mW
+against 1.1's 43.70 mW, 50.3% lower, more than the analysis expected, since the clock
+buffers behind each gate stop with it.
+
+Run 37: own checks on the 1.2 layout
+------------------------------------
+
+``make r12-own-checks r12-own-checks-bad`` passed every check and failed every bad input:
+
+::
+
+  XCHECK PASS: 10000 samples over 5000 ns after RESET_N rose, 1123 with a change, no control output unknown
+  SCAN PASS: 16 chains, 569 shift cycles, every chain and element in order in each of the last 16 cycles
+  PASS hold buffer area 19322 um2 in 1557 cells named hold*, 2.38% of the standard cell area (limit 8%)
+  PASS core_clk insertion 2.399 ns, target 3.5 ns
+  PASS core_clk skew 0.311 ns over 6470 flops, latches and SRAMs, target 0.6 ns
+  PASS gating_coverage: every domain at or above its bar (core_clk 75 rx_clk 67 hi_clk 89 spi_sclk 69)
+  gating-coverage: failed as expected: FAIL gating_coverage core_clk: 36.0% of the flops are gated, below 75%
+
+Run 40: one branch for the host output registers
+------------------------------------------------
+
+The clock report of the 1.2 layout shows the 18 registers that launch the forwarded host output
+bus on six leaves of three parents, 2.273 to 2.498 ns at slow (1.0: seven leaves of five
+parents, 2.226 to 2.287 ns). A stage after the tree that moved them onto one branch was tried
+on a copy of the layout (not committed): first a new branch buffer with three leaves under the
+toggle flop's parent net, one level deeper than the tree, then copies of the toggle flop's own
+path from three levels and from two levels above it. The registers' places are wide apart
+(HO_DATA[0] at (2057, 1239) um, most of the others near (1200, 1850) um), so the new leaves
+drive six registers each over long wires, and the registers came out later than the rest of
+the core: the core_clk spread after routing rose to 0.58 ns and 0.62 ns in the first two
+(target 0.6 ns). The third's run shared its build folder with another run by mistake and was
+not repeated. The stage was dropped. The tree as built passes sign-off hold on HO_DATA and
+HO_FRAME at every corner (run 36), and the item stays open.
+
+Run 39: whole-run power of 1.2
+------------------------------
+
+``signoff run signoff/bindura_1v2_run.toml --only power``, the same layout without the window:
+``power_mw=92.167`` with 73.46 mW in the pads, so the core takes 18.70 mW over the whole run,
+against 41.6 mW for 1.1 (run 26), 55.0% lower. The idle bring-up and closing reads make the
+whole-run saving larger than the window's, as the design review expected (C1).
+
+Run 41: the sign-off record
+---------------------------
+
+``signoff run signoff/bindura_1v2.toml --only bench,size,placement,routing,power,slack,constrained,exceptions,goals --record``
+on the same layout wrote the 19 main figures of ``bindura_1v2`` into runs/signoff.csv
+(commit b500d9c), with the same values as run 36.
+
+Run 42: CI
+----------
+
+``.ci/run`` on a clean clone of commit da762fd with an empty HOME passed in 18 minutes 9
+seconds, while two sign-off runs and a layout ran beside it. It adds the 1.2 lock, design and
+bench checks, the released 1.0 digests, and 1.2's synthesis, placement, floorplan check,
+placed equivalence, early check and proof against 1.1 with its bad inputs.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - core power, typical, busy window
+     - 43.70 mW (run 32)
+     - 21.70 mW (run 36)
+   * - sequential, clock network, combinational, SRAMs
+     - 28.68, 9.68, 3.04, 2.30 mW
+     - 11.96, 5.44, 2.00, 2.30 mW
+   * - core power, typical, whole run
+     - 41.6 mW (run 26)
+     - 18.70 mW (run 39)
+   * - gating coverage, core_clk / rx_clk / hi_clk / spi_sclk / refclk
+     - 4.0% / 0 / 0 / 0 / 0
+     - 75.7% / 67.7% / 89.0% / 69.0% / 0
+   * - cells (synthesis) and standard cell area
+     - 41,384 and 876,036 um^2
+     - 30,681 and 811,131 um^2
+   * - setup slack at slow, func / shift / capture
+     - +0.908 / +8.352 / +8.352 ns
+     - +0.955 / +8.469 / +8.469 ns
+   * - hold slack at fast, func / shift / capture
+     - +0.061 ns in each
+     - +0.113 / +0.109 / +0.109 ns
+   * - core_clk insertion and skew, slow / typical / fast
+     - 2.245 / 1.461 / 1.033 ns and 0.237 / 0.149 / 0.110 ns
+     - 2.399 / 1.576 / 1.100 ns and 0.311 / 0.218 / 0.147 ns
+   * - hold buffer area
+     - 1.63%
+     - 2.38%
+   * - static IR drop, worst rail
+     - 0.73%
+     - 0.40%
+   * - DRC, LVS
+     - clean, LVS passes
+     - LVS passes; DRC in run 38
+
+Not run: the four-state simulator on the whole 1.2 bench after the first trial, the mutant
+survivors' proofs on 1.2 (the prover cannot model the storage arrays), and capture mode in
+simulation, as for 1.0.
