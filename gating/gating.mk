@@ -191,3 +191,20 @@ $(FLOW)/final.v: $(STAMPS)/final_db.sha
 
 final-equivalence: $(FLOW)/final.v
 	$(call run_equivalence,$(realpath $(BUILD))/final_equivalence,$(realpath $(FLOW)/final.v),$(realpath $(FLOW)/synth/hints))
+
+# The worst clock gate enable paths and reset recovery and removal of the 1.2 layout, in every mode at
+# slow and fast. enable-paths serves the make that r12_make starts.
+.PHONY: r12-enable-paths enable-paths
+r12-enable-paths: r12-views
+	$(r12_make) enable-paths
+
+enable-paths: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/enable_paths.tcl $(SDC_MODES_READ)
+	@mkdir -p $(OWN)/enable
+	@rm -f $(OWN)/enable/report.txt
+	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	    STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=constraints/bindura_$$mode.sdc SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
+	        REPORT=$(OWN)/enable/report_$${mode}_$$corner.txt $(OPENROAD_RUN) scripts/enable_paths.tcl \
+	        > $(OWN)/enable/report_$${mode}_$$corner.log 2>&1 || { tail -5 $(OWN)/enable/report_$${mode}_$$corner.log; exit 1; }; \
+	    cat $(OWN)/enable/report_$${mode}_$$corner.txt >> $(OWN)/enable/report.txt; \
+	done; done
+	cat $(OWN)/enable/report.txt
