@@ -174,6 +174,51 @@ seconds, while two sign-off runs and a layout ran beside it. It adds the 1.2 loc
 bench checks, the released 1.0 digests, and 1.2's synthesis, placement, floorplan check,
 placed equivalence, early check and proof against 1.1 with its bad inputs.
 
+Run 43: enable paths, recovery and removal
+------------------------------------------
+
+``make r12-enable-paths`` (``scripts/enable_paths.tcl``) times the 1.2 layout with its
+hand-off parasitics in each mode at slow and fast, and reports the worst path into the enable
+pin of the 286 gates, at both edges, and the worst recovery and removal on the reset pins.
+Every slack is positive:
+
+::
+
+  func, slow: 286 clock gate enables
+    enable setup (latest enable)          6.314 ns   u_core/u_spi_target/spi_req_addr[9]$_DFF_PN0_/Q -> u_core/u_reg_file/g_counter[13].u_counter_gate/u_gate/GATE
+    enable hold (earliest enable)         0.665 ns   u_core/rt/read_q$_DFF_P_/Q -> u_core/rt/clockgate$_2/GATE
+    reset recovery                        5.534 ns   SPI_CS_N -> u_core/u_spi_target/bit_count[4]$_DFFE_PP0P_/RESET_B
+    reset removal                         0.675 ns   u_core/u_clock_reset/soft_active[0]$_DFFE_PN0P_/Q -> u_core/u_clock_reset/u_core_reset/meta$_DFF_PN0_/RESET_B
+  func, fast: 286 clock gate enables
+    enable setup (latest enable)          8.576 ns   u_core/u_spi_target/spi_req_addr[9]$_DFF_PN0_/Q -> u_core/u_reg_file/g_counter[13].u_counter_gate/u_gate/GATE
+    enable hold (earliest enable)         0.220 ns   u_core/rt/read_q$_DFF_P_/Q -> u_core/rt/clockgate$_2/GATE
+    reset recovery                        6.424 ns   SPI_CS_N -> u_core/u_spi_target/shift[4]$_DFF_PP0_/RESET_B
+    reset removal                         0.238 ns   u_core/u_clock_reset/soft_active[0]$_DFFE_PN0P_/Q -> u_core/u_clock_reset/u_core_reset/meta$_DFF_PN0_/RESET_B
+  shift, slow: 286 clock gate enables
+    enable setup (latest enable)         11.964 ns   RESET_N -> u_core/rb1/u_wdata_gate/u_gate/GATE
+    enable hold (earliest enable)         0.665 ns   u_core/rt/read_q$_DFF_P_/Q -> u_core/rt/clockgate$_2/GATE
+    reset recovery                       16.098 ns   RESET_N -> u_core/u_rx_lane/rx_capture[1]$_DFF_PN0_/RESET_B
+    reset removal                         3.000 ns   RESET_N -> u_core/u_clock_reset/u_hi_reset/release_q$_DFF_PN0_/RESET_B
+  shift, fast: 286 clock gate enables
+    enable setup (latest enable)         17.475 ns   RESET_N -> u_core/rb1/u_wdata_gate/u_gate/GATE
+    enable hold (earliest enable)         0.221 ns   u_core/rt/read_q$_DFF_P_/Q -> u_core/rt/clockgate$_2/GATE
+    reset recovery                       18.965 ns   RESET_N -> u_core/u_rx_lane/rx_capture[1]$_DFF_PN0_/RESET_B
+    reset removal                         3.484 ns   RESET_N -> u_core/u_clock_reset/u_hi_reset/release_q$_DFF_PN0_/RESET_B
+  capture, slow: 286 clock gate enables
+    enable setup (latest enable)         11.964 ns   RESET_N -> u_core/rb1/u_wdata_gate/u_gate/GATE
+    enable hold (earliest enable)         0.665 ns   u_core/rt/read_q$_DFF_P_/Q -> u_core/rt/clockgate$_2/GATE
+    reset recovery                       16.098 ns   RESET_N -> u_core/u_rx_lane/rx_capture[1]$_DFF_PN0_/RESET_B
+    reset removal                         3.000 ns   RESET_N -> u_core/u_clock_reset/u_hi_reset/release_q$_DFF_PN0_/RESET_B
+  capture, fast: 286 clock gate enables
+    enable setup (latest enable)         17.475 ns   RESET_N -> u_core/rb1/u_wdata_gate/u_gate/GATE
+    enable hold (earliest enable)         0.220 ns   u_core/rt/read_q$_DFF_P_/Q -> u_core/rt/clockgate$_2/GATE
+    reset recovery                       18.965 ns   RESET_N -> u_core/u_rx_lane/rx_capture[1]$_DFF_PN0_/RESET_B
+    reset removal                         3.484 ns   RESET_N -> u_core/u_clock_reset/u_hi_reset/release_q$_DFF_PN0_/RESET_B
+
+The worst enable setup in func mode comes from the SPI request registers, a crossing bounded
+to 10 ns; the earliest enables are the SRAM wrappers' inferred gates, as in 1.0. Recovery and
+removal on the reset trees hold with at least 0.24 ns at fast.
+
 Before and after
 ----------------
 
