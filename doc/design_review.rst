@@ -520,9 +520,11 @@ reading found.
      - Gated refclk branches balanced against the TX_DATA launch flops would
        delay them and eat the transmit window.
      - moderate
-     - The refclk domain is not gated, and refclk to the launch flops is held
-       to 0.90 ns at slow.
-     - sign-off slack on TX_DATA, the 1.2 clock report
+     - The refclk domain is not gated, and refclk to the launch flops may be
+       no later than in 1.0 (1.779 ns from the pad edge at slow, 0.2 ns
+       over the budget's estimate of 0.68 ns of pad and 0.90 ns of tree,
+       with the transmit slack met in sign-off).
+     - sign-off slack on TX_DATA, the 1.2 clock report (1.779 ns, as 1.0)
    * - G5
      - The 0.5 ns hi_clk limit applies to the falling-edge capture clock
        only, not to the whole hi_clk tree, which holds the host crossing's

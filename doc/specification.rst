@@ -1858,9 +1858,10 @@ misses it. The whole-run figure is reported beside it.
      - 1.8 ns and 0.5 ns after the pad, slow corner
      - as for 1.0 (port budgets); the gated branches of these domains may
        be longer
-   * - refclk to the TX_DATA launch flops
-     - 0.90 ns after the pad, slow corner
-     - the transmit window's budget; the refclk domain is not gated
+   * - refclk to the TX_DATA launch flops, from the pad edge
+     - no later than 1.0's 1.779 ns at slow (clock report)
+     - the transmit window's budget, which sign-off holds; the refclk
+       domain is not gated
    * - reset recovery and removal on the core and refclk reset trees
      - 0 ns or more, every mode and corner
      - the trees replace 1.0's repair chains
