@@ -34,8 +34,8 @@ Sign-off
 
 The 1.2 layout of commit 57e98e6 (final DEF sha256 f9eff3ea...) was signed
 off check by check before the release run (runs/ record 016). The sign-off
-command passed every check on it but two (run 36): DRC ran apart (run 38),
-and the rtl check cannot read the 1.2 RTL, whose per-word gated storage
+command passed every check on it but two (run 36): DRC passed apart (run
+38), and the rtl check cannot read the 1.2 RTL, whose per-word gated storage
 arrays its RTL reader keeps as memories it cannot map. That check stands in
 ``signoff/pending`` with a tool reason, and the proof of the routed netlist
 against the 1.2 RTL stands in for it. The project's own checks all passed on
@@ -79,6 +79,9 @@ the layout and failed on their bad inputs (run 37).
    * - static IR drop, worst rail
      - 0.73%
      - 0.40%
+   * - DRC with the kit's extra rules, LVS
+     - nothing counted, passes
+     - nothing counted (run 38), passes (run 36)
    * - mutants caught, all / control
      - 28 of 30 / 18 of 20
      - 26 of 30 / 18 of 20

@@ -151,6 +151,19 @@ the core: the core_clk spread after routing rose to 0.58 ns and 0.62 ns in the f
 not repeated. The stage was dropped. The tree as built passes sign-off hold on HO_DATA and
 HO_FRAME at every corner (run 36), and the item stays open.
 
+Run 38: DRC of the 1.2 layout
+-----------------------------
+
+``signoff run signoff/bindura_1v2.toml --only drc`` on the layout of run 36, with the kit's
+extra rules, passed. It took 155 minutes at two threads beside the other runs of the day:
+
+::
+
+  PASS  drc          3 of 3 items passed, 9305 s
+        note: not counted: 997 markers inside black boxes, where a bond pad meets its I/O cell (...)
+
+The same 997 pad markers are left out for 1.0 and 1.1.
+
 Run 39: whole-run power of 1.2
 ------------------------------
 
@@ -261,7 +274,7 @@ Before and after
      - 0.40%
    * - DRC, LVS
      - clean, LVS passes
-     - LVS passes; DRC in run 38
+     - clean (run 38), LVS passes (run 36)
 
 Not run: the four-state simulator on the whole 1.2 bench after the first trial, the mutant
 survivors' proofs on 1.2 (the prover cannot model the storage arrays), and capture mode in

@@ -392,7 +392,7 @@ signoff.csv here, written by ``signoff run --record``.
      - 0
      - +0.109 (fast)
      - 3 gcell edges, all with free tracks
-     - run 38
+     - 0 counted (run 38)
      - 811,131
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
    * - 37
@@ -407,12 +407,12 @@ signoff.csv here, written by ``signoff run --record``.
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
    * - 38
      - 57e98e6
-     - DRC of the 1.2 layout with the kit's extra rules
+     - DRC of the 1.2 layout with the kit's extra rules: passes (997 pad markers not counted, as for 1.0)
      - 
      - 
      - 
      - 
-     - see record
+     - 0 counted
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
    * - 39

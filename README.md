@@ -42,8 +42,8 @@ same results (run 29), and the sign-off command was not run again. The RTL is fr
 (specification, RTL freeze); revision 1.1 changes it only through `eco/rtl.patch`.
 
 **Release 1.2: not signed off yet.** Its layout (commit 57e98e6, final DEF sha256 f9eff3ea...)
-passed every check of the sign-off command but two in run 36: DRC, run apart (run 38), and the
-rtl check, which cannot read the 1.2 RTL's per-word gated storage arrays and stands in
+passed every check of the sign-off command but two in run 36: DRC, which passed apart (run 38),
+and the rtl check, which cannot read the 1.2 RTL's per-word gated storage arrays and stands in
 `signoff/pending` with a tool reason, with the proof of the routed netlist against the 1.2 RTL in
 its place. Every own check passed on the 1.2 layout and failed on its bad input (run 37), the
 1.2 netlist is proved equal to 1.1 register by register with the gates taken as enables, and
@@ -77,7 +77,7 @@ setup within 0.1 ns of sign-off (runs/ record 006).
 | die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
 | static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.40% on the worst rail (sign-off ir) | met |
 | power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 104.7 mW on the busy window (estimate) | reported |
-| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | LVS passes; DRC in run 38 | met |
+| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC counts nothing (run 38, 997 pad markers not counted as for 1.0); LVS passes | met |
 | mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 26 of 30 all, 18 of 20 control | met |
 | core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 21.70 mW, 50.3% lower (sign-off goal, run 36; estimate); over the whole run 18.70 mW against 41.6 mW, 55.0% lower (run 39) | met |
 | gating coverage (specification, Release 1.2) | core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 75.7%, 67.7%, 89.0%, 69.0% (own script, run 37) | met |
