@@ -66,8 +66,10 @@ r12-ci-flow: r12-synth
 r12-own-checks: r12-views
 	$(r12_make) own-checks gating-coverage
 
+# A written gate whose scan enable is tied low must fail the scan shift (the mutant that the bench, which
+# runs no scan, cannot see)
 r12-own-checks-bad:
-	$(r12_make) own-checks-bad gating-coverage-bad
+	$(r12_make) own-checks-bad gating-coverage-bad scan-shift-bad-gate
 
 # The clock report of the 1.2 layout, committed beside those of 1.0 and 1.1
 r12-clock-report: r12-views

@@ -93,13 +93,13 @@ scan-shift: $(OWN)/scan/scan_shift_tb.sv $(OWN)/scan/cells.v $(CHECK_NETLIST) sc
 	$(call scan_shift,$(SCAN_RUN),$(CHECK_NETLIST))
 	grep -q '^SCAN PASS' $(OWN)/scan/$(SCAN_RUN)/shift.log
 
-scan-shift-bad-drop scan-shift-bad-swap: scan-shift-bad-%: $(OWN)/scan/scan_shift_tb.sv $(OWN)/scan/cells.v \
+scan-shift-bad-drop scan-shift-bad-swap scan-shift-bad-gate: scan-shift-bad-%: $(OWN)/scan/scan_shift_tb.sv $(OWN)/scan/cells.v \
     $(CHECK_NETLIST) scripts/scan_cells.v tests/cases/scan_chain_edit.tcl
 	@mkdir -p $(OWN)/scan
 	tclsh tests/cases/scan_chain_edit.tcl $* $(CHECK_NETLIST) $(OWN)/scan/$*.v
 	$(call scan_shift,$*,$(OWN)/scan/$*.v)
 	if grep -q '^SCAN PASS' $(OWN)/scan/$*/shift.log; then status=0; else status=1; fi; \
-	$(call expected_failure,scan-shift $*,$(OWN)/scan/$*/shift.log,$(if $(filter drop,$*),bits at HO_DATA,element [0-9]+ .* holds))
+	$(call expected_failure,scan-shift $*,$(OWN)/scan/$*/shift.log,$(if $(filter drop,$*),bits at HO_DATA,$(if $(filter gate,$*),SCAN MISMATCH,element [0-9]+ .* holds)))
 
 # Hold buffers against the standard cell area
 hold-area: $(CHECK_TREE) scripts/hold_buffer_area.tcl

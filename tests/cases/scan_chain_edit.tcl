@@ -1,6 +1,8 @@
-# Breaks one scan chain in a copy of a netlist: tclsh scan_chain_edit.tcl drop|swap IN OUT
+# Breaks one scan chain in a copy of a netlist: tclsh scan_chain_edit.tcl drop|swap|gate IN OUT
 # drop: the first flop whose scan input comes straight from another flop is bypassed.
 # swap: the first three flops A -> B -> C -> D in a row on one clock net become A -> C -> B -> D.
+# gate: the first clock gate written in the RTL (u_gate) has its scan enable tied low, so its flops
+# shift only when their functional enable happens to be high.
 
 lassign $argv mode in out
 set file [open $in]
@@ -58,8 +60,26 @@ switch $mode {
             break
         }
     }
+    gate {
+        if {![regexp -indices {sg13g2_slgcp_1\s+\\\S*u_gate\s*\([^;]*\);} $text span]} {
+            puts stderr "scan_chain_edit: no written clock gate"
+            exit 1
+        }
+        set body [string range $text {*}$span]
+        regexp {sg13g2_slgcp_1\s+(\S+)} $body -> gate
+        if {![regsub {\.SCE\([^()]*\)} $body ".SCE(1'b0)" body]} {
+            puts stderr "scan_chain_edit: $gate has no SCE pin"
+            exit 1
+        }
+        set text [string replace $text {*}$span $body]
+        puts "scan_chain_edit: $gate has its scan enable tied low"
+        set file [open $out w]
+        puts -nonewline $file $text
+        close $file
+        exit 0
+    }
     default {
-        puts stderr "scan_chain_edit: mode is drop or swap"
+        puts stderr "scan_chain_edit: mode is drop, swap or gate"
         exit 2
     }
 }
