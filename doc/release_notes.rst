@@ -108,6 +108,9 @@ Open and not run
   is the last line of its log (the bench is locked for this release).
 - The 1.2 mutant draw leaves survivors 0, 1, 2, 6, 94 and 102; they were not
   tried for equivalence, since the prover cannot model the storage arrays.
+  Survivor 1, a gate's scan enable stuck at 0, changes only scan shift, which
+  the bench does not run; the scan shift check fails on a gate with its scan
+  enable tied low (run 44).
 - The spare clusters hold no flops, as in 1.1.
 
 Revision 1.1

@@ -232,6 +232,19 @@ The worst enable setup in func mode comes from the SPI request registers, a cros
 to 10 ns; the earliest enables are the SRAM wrappers' inferred gates, as in 1.0. Recovery and
 removal on the reset trees hold with at least 0.24 ns at fast.
 
+Run 44: a gate closed in scan shift
+-----------------------------------
+
+Mutant survivor 1 of the 1.2 draw ties one gate's scan enable low, which only scan shift can
+show, and the bench runs no scan. ``tests/cases/scan_chain_edit.tcl gate`` ties the scan
+enable of the first written gate of the placed 1.2 netlist low, and the scan shift check
+(``make r12-own-checks-bad``, commit 4e03595) fails on it:
+
+::
+
+  scan_chain_edit: \u_core/ib0/u_addr_gate/u_gate has its scan enable tied low
+  scan-shift gate: failed as expected: SCAN MISMATCH: cycle 553 chain 0 element 61 (u_core/ib0/rdata[17]$_DFFE_PP_) holds 1, ...
+
 Before and after
 ----------------
 

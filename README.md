@@ -125,7 +125,8 @@ Open:
   them onto one branch broke the skew target and was dropped. Four groups with a non-zero reset
   value (239 flops) stay ungated because the bench starts the core reset low. The 1.2 mutant
   survivors (0, 1, 2, 6, 94, 102) were not tried for equivalence; survivor 1, one gate's scan
-  enable stuck at 0, changes only scan shift, which the bench does not run. In the four-state
+  enable stuck at 0, changes only scan shift, which the bench does not run, and the scan shift
+  check fails on a gate with its scan enable tied low (`make r12-own-checks-bad`, run 44). In the four-state
   simulator the 1.1 bench's reset_lanes run fails on 1.1 and 1.2 alike (release notes,
   Release 1.2).
 - Mutant survivor 13, the host ingress write stall: it changes only when host ingress reads
