@@ -203,11 +203,11 @@ FORCE:
 -include gating/gating.mk
 
 # Sign-off from a clean checkout: the three releases' layouts to GDS with their views, the released
-# digests of 1.0 and 1.1, the sign-off command on each release, side by side, and meanwhile the own
+# digests of 1.0 and 1.1, the sign-off command on 1.0 and 1.1 side by side, then on 1.2 while the own
 # checks of each layout, the 1.1 and 1.2 benches with the SPI read data assertion, the 1.1 bench's bad
-# inputs and the proof of 1.2 against 1.1
-SIGNOFF_THREADS ?= 4
-OWN_CHECK_THREADS ?= 3
+# inputs and the proofs of 1.2 run. Three sign-off runs side by side ran out of memory in their DRC.
+SIGNOFF_THREADS ?= 7
+OWN_CHECK_THREADS ?= 4
 signoff: gds views eco-gds eco-synth r12-views
 	$(MAKE) release-hashes
 	$(MAKE) views-check
@@ -215,11 +215,15 @@ signoff: gds views eco-gds eco-synth r12-views
 	$(r12_make) views-check
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP).log 2>&1 & release=$$!; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_eco.log 2>&1; eco=$$?; \
+	wait $$release; release=$$?; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco.log; \
+	echo "sign-off exit: 1.0 $$release, 1.1 $$eco"; \
+	test $$release -eq 0 && test $$eco -eq 0
 	signoff run signoff/$(TOP)_1v2.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_1v2.log 2>&1 & gating=$$!; \
 	$(MAKE) THREADS=$(OWN_CHECK_THREADS) own-checks own-checks-bad views-check-bad eco-own-checks eco-own-checks-bad \
 	    r12-own-checks r12-own-checks-bad eco-bench eco-bench-bad r12-bench r12-proof r12-proof-bad r12-final-equivalence; own=$$?; \
-	wait $$release; release=$$?; wait $$eco; eco=$$?; wait $$gating; gating=$$?; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco.log $(BUILD)/signoff/$(TOP)_1v2.log; \
-	echo "sign-off exit: 1.0 $$release, 1.1 $$eco, 1.2 $$gating; own checks exit $$own"; \
-	test $$release -eq 0 && test $$eco -eq 0 && test $$gating -eq 0 && test $$own -eq 0
+	wait $$gating; gating=$$?; \
+	cat $(BUILD)/signoff/$(TOP)_1v2.log; \
+	echo "sign-off exit: 1.2 $$gating; own checks exit $$own"; \
+	test $$gating -eq 0 && test $$own -eq 0
