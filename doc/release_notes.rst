@@ -32,8 +32,16 @@ of 1.0's repair chains.
 Sign-off
 ~~~~~~~~
 
-The 1.2 layout of commit 57e98e6 (final DEF sha256 f9eff3ea...) was signed
-off check by check before the release run (runs/ record 016). The sign-off
+Release 1.2 is not signed off: the sign-off command gives SIGNOFF OPEN on it.
+The release run, ``make signoff`` on a clean checkout of commit b500d9c with
+an empty build folder and an empty HOME (run 45), rebuilt the 1.2 layout of
+commit 57e98e6 (final DEF sha256 f9eff3ea...) and the released 1.0 and 1.1
+layouts (digests unchanged). 1.0 gave SIGNOFF PASS, 1.2 SIGNOFF OPEN with
+30 checks passed and the rtl check open on its pending row, and the 1.1 run
+was killed for memory while three sign-off runs did their DRC side by side;
+``make signoff`` now runs 1.2 after 1.0 and 1.1. Every own check of the three
+layouts, the benches and the proofs passed in the same run. Before it, the
+layout was signed off check by check (runs/ record 016). The sign-off
 command passed every check on it but two (run 36): DRC passed apart (run
 38), and the rtl check cannot read the 1.2 RTL, whose per-word gated storage
 arrays its RTL reader keeps as memories it cannot map. That check stands in
@@ -92,7 +100,9 @@ they are estimates.
 Open and not run
 ~~~~~~~~~~~~~~~~
 
-- The sign-off rtl check is pending with a tool reason (above).
+- The sign-off rtl check is pending with a tool reason (above), so
+  ``signoff run --release`` cannot pass on 1.2, and the release run must be
+  repeated for 1.1's part.
 - The registers that launch the forwarded host output bus are not on one
   clock branch: the tree builder put them on six leaves of three parents,
   0.225 ns apart at slow (1.0: 0.061 ns). A stage that moved them onto one

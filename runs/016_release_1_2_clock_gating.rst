@@ -245,6 +245,36 @@ enable of the first written gate of the placed 1.2 netlist low, and the scan shi
   scan_chain_edit: \u_core/ib0/u_addr_gate/u_gate has its scan enable tied low
   scan-shift gate: failed as expected: SCAN MISMATCH: cycle 553 chain 0 element 61 (u_core/ib0/rdata[17]$_DFFE_PP_) holds 1, ...
 
+Run 45: the release run
+-----------------------
+
+``make signoff`` on a clean checkout of commit b500d9c, with an empty build folder and an
+empty HOME, at THREADS=8, from 10:40 to 12:43. It rebuilt the three layouts (1.0 117401af...,
+1.1 51ae10d6..., 1.2 f9eff3ea..., the same as in runs 36 to 44), checked the five released
+digests (``build/flow/final.def: OK`` and the four others), read back the views of each, and
+ran the three sign-off runs side by side with the own checks beside them:
+
+::
+
+  SIGNOFF PASS bindura: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  OPEN  rtl          0 of 1 items passed, 367 s
+  SIGNOFF OPEN bindura_1v2 (not signed off): 30 passed; open: rtl; not applicable: rebuilt, levels, faults
+  sign-off exit: 1.0 0, 1.1 137, 1.2 0; own checks exit 0
+
+The 1.1 run was killed by the kernel for memory at 11:34 (``Out of memory: Killed process
+11256 (python3) ... anon-rss:6792860kB``), while the three runs did their DRC in tiles side by
+side and a DRC of 1.2 from run 38 and the own checks ran on the same machine. ``make
+signoff`` now runs 1.0 and 1.1 side by side, as in run 26, and 1.2 after them with the own
+checks beside it (commit 1d03ca3), which makes the release run about an hour longer. The 1.1
+layout of this run is the released one, but its sign-off verdict is not part of this run. In
+1.2's run DRC, the goals (core power 21.70 mW) and the record check passed.
+
+Run 46: CI
+----------
+
+``.ci/run`` on a clean clone of commit 6aeba7e with an empty HOME passed in 13 minutes 23
+seconds.
+
 Before and after
 ----------------
 

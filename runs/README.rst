@@ -475,6 +475,26 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 45
+     - b500d9c
+     - release run, make signoff on a clean checkout: 1.0 SIGNOFF PASS, 1.2 SIGNOFF OPEN (rtl pending, tool), 1.1 killed for memory; digests, own checks, benches and proofs pass
+     - +0.955
+     - 0
+     - +0.109 (fast)
+     - 
+     - 0 counted
+     - 811,131
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 46
+     - 6aeba7e
+     - CI (.ci/run) on a clean clone with an empty HOME: passed in 13 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

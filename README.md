@@ -41,20 +41,25 @@ rebuilt the same 1.1 final DEF and the own checks, the 1.1 bench and its bad inp
 same results (run 29), and the sign-off command was not run again. The RTL is frozen
 (specification, RTL freeze); revision 1.1 changes it only through `eco/rtl.patch`.
 
-**Release 1.2: not signed off yet.** Its layout (commit 57e98e6, final DEF sha256 f9eff3ea...)
-passed every check of the sign-off command but two in run 36: DRC, which passed apart (run 38),
-and the rtl check, which cannot read the 1.2 RTL's per-word gated storage arrays and stands in
-`signoff/pending` with a tool reason, with the proof of the routed netlist against the 1.2 RTL in
-its place. Every own check passed on the 1.2 layout and failed on its bad input (run 37), the
-1.2 netlist is proved equal to 1.1 register by register with the gates taken as enables, and
-core power on the busy window is 21.70 mW against 1.1's 43.70 mW (50.3% lower, goal 30.59 mW).
-The release run, `make signoff` on a clean checkout, has not been run for 1.2 (runs/ record
-016).
+**Release 1.2: SIGNOFF OPEN, not signed off.** The release run, `make signoff` on a clean
+checkout of commit b500d9c with an empty build folder and an empty HOME (runs/ run 45, 10:40 to
+12:43), rebuilt all three layouts with the released digests of 1.0 and 1.1 unchanged and the 1.2
+layout of runs 36 to 44 (final DEF sha256 f9eff3ea...). The sign-off command gave SIGNOFF PASS
+for 1.0, and SIGNOFF OPEN for 1.2: 30 checks passed, DRC and the recorded figures among them,
+and the rtl check stayed open on its pending row, since its RTL reader cannot map the 1.2 RTL's
+per-word gated storage arrays (the proof of the routed netlist against the 1.2 RTL, which stands
+in, passed). The 1.1 sign-off in that run was killed for memory while three sign-off runs did their
+DRC side by side, so `make signoff` now runs 1.0 and 1.1 first and 1.2 after them (commit
+1d03ca3); the 1.1 layout it built is the released one (digest 51ae10d6...). Every own check of
+the three layouts, the 1.1 and 1.2 benches, the bad inputs and the proofs of 1.2 passed in the
+same run. Core power on the busy window is 21.70 mW against 1.1's 43.70 mW (50.3% lower, goal
+30.59 mW). `signoff run --release` cannot pass on 1.2 while the rtl row is open.
 
 ## Targets and results
 
 Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit 18bc14f), and
-of 1.2 from runs 36 and 37 on the layout of commit 57e98e6, unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
+of 1.2 from runs 36 to 45 on the layout of commit 57e98e6 (the same final DEF in the release run,
+run 45), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
 from the project's checks in the same run (runs/ records 012 and 015). The layout tool reads func
 setup within 0.1 ns of sign-off (runs/ record 006).
 
@@ -119,8 +124,9 @@ fail on a changed stage), and the 1.2 sections of the integration and release no
 
 Open:
 
-- Release 1.2 has no release run yet, and the sign-off rtl check is pending on it with a tool
-  reason (see above). The registers that launch the forwarded host output bus are not on one
+- Release 1.2 is SIGNOFF OPEN: the sign-off rtl check is pending on it with a tool reason (see
+  above), and the 1.1 sign-off of the release run was killed for memory, so the release run must
+  be repeated with the new order of `make signoff`. The registers that launch the forwarded host output bus are not on one
   clock branch in 1.2 (six leaves of three parents, 0.225 ns apart at slow); a stage that moved
   them onto one branch broke the skew target and was dropped. Four groups with a non-zero reset
   value (239 flops) stay ungated because the bench starts the core reset low. The 1.2 mutant
@@ -167,8 +173,8 @@ mutants, then applies the 1.1 and 1.2 patches and runs the lock, design and benc
 configurations, then synthesis and the layout through detailed placement, the floorplan check (and
 its planted failure), the equivalence proof of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF and the released 1.0 digests; then the same for release
-1.2, with its proof against 1.1 and that proof's three bad inputs. It took 18 minutes on a clean
-clone of da762fd, on a machine busy with other runs. Other targets:
+1.2, with its proof against 1.1 and that proof's three bad inputs. It took 13.4 minutes on a clean
+clone of 6aeba7e (18 on da762fd, beside other runs). Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
@@ -177,9 +183,10 @@ without the metal fill), `make views` (LEF, netlist, SDC, SPEF and Liberty), `ma
 (revision 1.1's layout and views), `make eco-bench` and `make eco-bench-bad` (the 1.1 bench and
 its bad inputs), `make eco-own-checks`, `make eco-clock-report`, `make r12-gds`, `make r12-views`,
 `make r12-bench`, `make r12-proof`, `make r12-own-checks`, `make r12-clock-report`,
-`make r12-stage-TARGET` (any 1.0 target on release 1.2), and `make signoff` (all three releases to
-GDS and views, their digests, the whole sign-off run of each, side by side, with the project's
-own checks on the three layouts meanwhile; outside CI).
+`make r12-stage-TARGET` (any 1.0 target on release 1.2), `make r12-enable-paths`, and
+`make signoff` (all three releases to GDS and views, their digests, the whole sign-off run of 1.0
+and 1.1 side by side, then of 1.2 with the project's own checks on the three layouts beside it;
+outside CI, on an otherwise idle machine).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
