@@ -38,8 +38,10 @@ configuration with nothing pending on the same 1.1 layout (run 27, commit 634edc
 earlier (runs 15 and 21). Commits after 18bc14f change documents and run records, and write the
 scan chain tracing and the 1.1 bench's build once instead of twice; on those the ECO stage
 rebuilt the same 1.1 final DEF and the own checks, the 1.1 bench and its bad inputs gave the
-same results (run 29), and the sign-off command was not run again. The RTL is frozen
-(specification, RTL freeze); revision 1.1 changes it only through `eco/rtl.patch`.
+same results (run 29), and the sign-off command was not run again. Release 1.2's commits leave
+both layouts as they were: its release run (run 45) rebuilt them with their digests unchanged,
+and the 1.0 sign-off passed again there. The RTL is frozen (specification, RTL freeze); revision
+1.1 changes it only through `eco/rtl.patch`, and release 1.2 through `gating/rtl.patch` on top.
 
 **Release 1.2: SIGNOFF OPEN, not signed off.** The release run, `make signoff` on a clean
 checkout of commit b500d9c with an empty build folder and an empty HOME (runs/ run 45, 10:40 to
