@@ -275,6 +275,17 @@ Run 46: CI
 ``.ci/run`` on a clean clone of commit 6aeba7e with an empty HOME passed in 13 minutes 23
 seconds.
 
+Run 47: storage arrays as packed vectors
+----------------------------------------
+
+To let the sign-off rtl check read the 1.2 RTL, the crossing FIFO's storage was declared as a
+packed vector (``logic [DEPTH-1:0][WIDTH-1:0] memory``) in a copy of the 1.2 sources. The
+check's RTL reader then keeps no memory cell for it (the same array unpacked gives
+``$mem_v2``), synthesis gives the same 30,697 cells with the flops named ``memory[k]``, and
+the proof against 1.1 still pairs every register: ``Verdict: EQUIVALENT (exit 0) ... mode
+strict, register by register``. The other 17 arrays are not rewritten yet, and a new layout
+with them is needed before the rtl check can run on 1.2.
+
 Before and after
 ----------------
 

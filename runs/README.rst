@@ -495,6 +495,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 47
+     - not committed
+     - the FIFO storage as a packed vector in a copy of the 1.2 RTL: read by the rtl check's reader, same cells, proof against 1.1 still register by register
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

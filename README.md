@@ -128,7 +128,9 @@ Open:
 
 - Release 1.2 is SIGNOFF OPEN: the sign-off rtl check is pending on it with a tool reason (see
   above), and the 1.1 sign-off of the release run was killed for memory, so the release run must
-  be repeated with the new order of `make signoff`. The registers that launch the forwarded host output bus are not on one
+  be repeated with the new order of `make signoff`. Declaring the 18 storage arrays as packed
+  vectors lets the check's reader read them and keeps the proof against 1.1 (tried on the FIFO
+  storage, run 47); it needs a new 1.2 layout. The registers that launch the forwarded host output bus are not on one
   clock branch in 1.2 (six leaves of three parents, 0.225 ns apart at slow); a stage that moved
   them onto one branch broke the skew target and was dropped. Four groups with a non-zero reset
   value (239 flops) stay ungated because the bench starts the core reset low. The 1.2 mutant
