@@ -126,6 +126,9 @@ fail on a changed stage), and the 1.2 sections of the integration and release no
 
 Open:
 
+- `signoff/pending` lists each open item of release 1.2 with its figure: the rtl check (a tool
+  row, which sign-off reads) and three rows of the project's own (`own:r12_*`: the host output
+  branch, the ungated groups with non-zero reset values, the four-state bench run).
 - Release 1.2 is SIGNOFF OPEN: the sign-off rtl check is pending on it with a tool reason (see
   above), and the 1.1 sign-off of the release run was killed for memory, so the release run must
   be repeated with the new order of `make signoff`. Declaring the 18 storage arrays as packed
@@ -162,6 +165,8 @@ Open:
 - `tools/unit_sizes.tcl` (the unit size table behind the specification's Sizing section)
   repeats the library and policy set-up of `tools/synth.tcl` instead of sharing it; folding
   them would change the synthesis script after the release run, so it was left as written.
+- `scripts/enable_paths.tcl` repeats the corner set-up of `scripts/clock_report.tcl` and
+  `scripts/clock_slew.tcl` (views, constraints, propagated clocks, parasitics) instead of sharing it.
 - The proof harnesses `formal/host_ingress_stall_pair.sv` and `formal/link_rx_squashed_miter.sv`
   repeat the units' port lists and the core's join of host ingress and the staging pair, so a
   change to the core's wiring would not reach the proofs by itself (the RTL is frozen).
