@@ -100,6 +100,23 @@ $(addprefix r12-bad-synth-,$(R12_BAD_CASES)): r12-bad-synth-%:
 
 r12-proof-bad: $(addprefix r12-proof-bad-,$(R12_BAD_CASES))
 
+# Trial for the four ungated groups with a non-zero reset value (specification, The gated groups): their
+# gates held open while the reset is low (tests/cases/gating_reset_open.patch on the 1.2 sources). It runs
+# the twelve bench runs and the proof against 1.1, and fails while either fails (runs/ record 016).
+R12_TRIAL := $(R12_BUILD)/trial/gating_reset_open
+r12_trial_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(R12_TRIAL)/src/design.json'))['files']))")
+
+.PHONY: r12-reset-open-trial r12-reset-open-trial-run
+r12-reset-open-trial: eco-synth
+	python3 eco/apply.py $(R12_TRIAL)/src $(R12_PATCHES) tests/cases/gating_reset_open.patch
+	mkdir -p $(R12_TRIAL)/synth
+	$(MAKE) r12-reset-open-trial-run
+
+r12-reset-open-trial-run:
+	$(call run_synth_files,$(R12_TRIAL)/synth,$(R12_SYNTH_SDC),$(r12_trial_rtl))
+	$(call eco_bench_make,bench,$(R12_TRIAL)/bench,$(R12_TRIAL)/src)
+	$(call run_release_proof,$(R12_PROOF)/trial_gating_reset_open,$(ECO_NETLIST),$(R12_TRIAL)/synth/$(TOP).v,proof)
+
 # The released layouts as rebuilt here: 1.0's netlist, placed and final DEF and 1.1's netlist and final
 # DEF must equal the digests in signoff/released.sha256. CI checks the two that it builds anyway.
 .PHONY: release-hashes release-hashes-placed
