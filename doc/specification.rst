@@ -1049,6 +1049,14 @@ the register loads. A group of more than eight flops has one gate, and the
 tree builder puts buffers behind it (the cells' fanout limit is 8). Release 1.2 (below) gives the reason synthesis can't
 do this itself, and the analysis behind the choice of groups.
 
+A storage array whose words are gated one by one (the crossing FIFOs, the
+queues and the entry fields) is declared as a packed vector of words,
+``logic [DEPTH-1:0][WIDTH-1:0]``. Declared as an unpacked array, each word
+on its own gated clock, a reader that collects an array into one memory
+keeps it as a memory with a write port per clock, which it cannot turn into
+registers; packed, each word is a register in every reader, and the
+register-by-register proof against 1.1 pairs every bit.
+
 Some registers are never gated, because their clock arrival is part of a
 port budget or a crossing rule:
 
@@ -1819,7 +1827,12 @@ already gated in 1.1 and save nothing more. The rest stays clocked:
   only from a clock edge, which a closed gate holds back. Gated, they kept 0
   (the ring pointers failed eight of the twelve runs, the time-outs three). Silicon's reset is level-sensitive
   and is not affected, but we keep the bench's check of these units and
-  leave the 239 flops clocked.
+  leave the 239 flops clocked. Gates held open while the reset is low
+  would serve the bench (all twelve runs pass so, ``make
+  r12-reset-open-trial``), but the proof against 1.1 register by register
+  then finds the enables unequal during reset, where the clear holds the
+  register anyway, and gives no verdict; until a proof covers that term,
+  the groups stay clocked.
 
 Targets
 ~~~~~~~
