@@ -286,6 +286,85 @@ the proof against 1.1 still pairs every register: ``Verdict: EQUIVALENT (exit 0)
 strict, register by register``. The other 17 arrays are not rewritten yet, and a new layout
 with them is needed before the rtl check can run on 1.2.
 
+Run 48: the storage arrays as packed vectors, and a new 1.2 layout
+------------------------------------------------------------------
+
+Commit e58d307 declares all 18 per-word gated storage arrays of ``gating/rtl.patch`` as packed
+vectors (the three crossing FIFOs' storage, the outbound queue's tid, blocks, words and response
+fields, the copy engine's buffer, the link transmitter's queue data, the inbound router's slot
+tag, prio, tid and dest and its input entries, the inbound buffer's queue ring, data and
+address, and the host egress queue). Only the declarations change. Read with the rtl check's
+own reading script (read_slang, proc, flatten, memory_collect, memory_map), the 1.2 RTL left 18
+memory cells before and none after. Synthesis gives 30,697 cells (SEQ-011 still 32 gates on
+256 bits), and the proof against 1.1 register by register passes:
+
+::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
+  register by register, assuming inputs held at constants: TEST_MODE=0 ...
+
+The three bad inputs still fail (exit 2, unmatched registers or differing data). The flow
+rebuilt the 1.2 layout to GDS at THREADS=8 in about seven minutes (final DEF sha256
+935fabbf...); the flow's own report gave func setup +0.927 ns at slow and hold +0.098 ns
+(func) and +0.081 ns (shift) at fast. The sign-off rtl and equiv checks then passed on it:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 22 s
+  PASS  rtl          7 of 7 items passed, 257 s
+        note: not a full proof: 1 of 25483 compare points rest on 20000 random cycles (u_core.tt.wdata_q[47])
+        note: nothing fails under the pending row bindura_1v2:rtl in signoff 1.6d: remove the row if its fault is mended
+
+The tool row left ``signoff/pending`` with that commit.
+
+Run 49: recorded figures of the new layout
+------------------------------------------
+
+``signoff run signoff/bindura_1v2.toml --only lock,design,size,structure,placement,parasitics,
+corners,slack,power,exceptions,constrained,sdc,clocks,electrical,goals,record --record`` at -j 8
+on the layout of run 48. Every check run passed but goals, which has no bench figures without
+the bench check (not run here); record wrote 13 figures to ``runs/signoff.csv`` (commit
+659b519): core power 21.58 mW on the busy window, power 104.6 mW, func setup +0.947 ns, hold
++0.098 ns, cell area 809,192 um^2. The bench figures and the wire length kept their earlier
+values, since their checks did not run.
+
+Run 50: own checks on the new layout
+------------------------------------
+
+``make r12-views r12-own-checks r12-own-checks-bad r12-final-equivalence r12-clock-report`` at
+THREADS=4 on the layout of run 48. Every check passed and every bad input failed as expected:
+scan shift through 16 chains of 505 flops, hold buffers 2.23% (1,445 cells), core_clk
+insertion 2.521 / 1.654 / 1.155 ns and skew 0.316 / 0.213 / 0.152 ns at slow / typical / fast
+over 6,470 pins, clock transitions at most 0.438 ns (REFCLK tree, slow), utilization 38.8%,
+notch, pads, views, gating coverage 75.7 / 67.7 / 89.0 / 69.0% (core_clk, rx_clk, hi_clk,
+spi_sclk), and the proof of the routed netlist against the 1.2 RTL (EQUIVALENT). The clock
+report (``doc/clock_report_1v2.txt``) shows the 18 host output registers on 5 leaf nets fed by
+3 nets, 2.351 to 2.419 ns at slow (0.068 ns apart; run 40's layout: 0.225 ns; 1.0: 0.061 ns).
+Traced up the tree, 16 of them (the HO_CLK flop and HO_DATA[15:1]) hang under one parent net;
+HO_FRAME, about 180 um from the HO_CLK flop, and HO_DATA[0], about 1,100 um away near the
+transmit side, join the others' path six levels above the leaves. In 1.0 HO_DATA[0] and
+HO_DATA[15] were apart in the same way (five levels). The pending row gives these figures.
+
+Run 51: gates held open in reset for the non-zero reset groups
+--------------------------------------------------------------
+
+``make r12-reset-open-trial`` (commit e49d7ee) puts the four ungated groups with a non-zero
+reset value behind gates (16 on the ring pointers, one on the slot free map, two on the
+time-outs), each enabled by its load condition or by the reset being low, and declares the ring
+pointers as packed vectors. Synthesis gave 30,329 cells. The twelve runs of the locked bench
+pass on it, where gates without the reset term failed up to eight of them. The proof against
+1.1 register by register does not pass:
+
+::
+
+  Verdict: INCONCLUSIVE (exit 2): unmatched-registers ...
+  diagnosis: points that differ ... (219): u_core/u_inbound_buffer/read_address[0][0]...:data ...
+
+The checker compares each register's next value under its enable without the clear, so the
+reset term of the enable reads as a difference, although the clear holds the register at its
+reset value during that time. The trial stays out of ``gating/rtl.patch``; the target stays in
+as a listed miss and fails until a proof covers the term.
+
 Before and after
 ----------------
 

@@ -505,6 +505,46 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 48
+     - e58d307
+     - the 18 per-word gated storage arrays declared as packed vectors; new 1.2 layout to GDS: sign-off rtl (7 of 7) and equiv pass, proof against 1.1 EQUIVALENT register by register, bad proof inputs fail
+     - +0.927 (flow)
+     - 0
+     - +0.081 (flow, fast)
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 49
+     - e58d307
+     - sign-off of the new 1.2 layout with --record on size, slack, power and the timing checks: 16 checks pass, goals need the bench figures (not run); figures written to signoff.csv
+     - +0.947
+     - 0
+     - +0.098 (fast)
+     - 
+     - 
+     - 809,192
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 50
+     - e58d307
+     - own checks of the new 1.2 layout, bad inputs, routed-netlist proof, clock report: all pass, bad inputs fail; host output registers 0.068 ns apart
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 51
+     - e49d7ee
+     - make r12-reset-open-trial: gates of the four non-zero-reset groups held open in reset; bench 12 of 12 pass, proof against 1.1 INCONCLUSIVE (219 points differ by the enables' reset term)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
