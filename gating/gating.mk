@@ -217,7 +217,7 @@ final-equivalence: $(FLOW)/final.v
 r12-enable-paths: r12-views
 	$(r12_make) enable-paths
 
-enable-paths: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/enable_paths.tcl $(SDC_MODES_READ)
+enable-paths: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/enable_paths.tcl scripts/corner_layout.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/enable
 	@rm -f $(OWN)/enable/report.txt
 	for mode in $(CLOCK_MODES); do for corner in slow fast; do \

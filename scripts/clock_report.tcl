@@ -1,23 +1,8 @@
 # Insertion, skew and SRAM arrivals of every clock in one mode (STAGE_SDC) at one corner (CORNER)
 
-set flow [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow/settings.tcl
-source $flow/common.tcl
-
-set corner $::env(CORNER)
+set check_name "clock report"
+source [file join [file dirname [info script]] corner_layout.tcl]
 set corner_names {slow "slow (1.08 V, 125 C)" typ "typical (1.20 V, 25 C)" fast "fast (1.32 V, -40 C)"}
-if {![dict exists $corner_names $corner]} { error "clock report: no corner $corner" }
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_def $::env(STAGE_IN)
-
-set ::clock_tree_built 1
-set mode [lindex [split [file rootname [file tail $::env(STAGE_SDC)]] _] end]
-read_constraints $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
-if {![file exists $::env(SPEF)]} { error "clock report: no parasitics at $::env(SPEF)" }
-read_spef $::env(SPEF)
 
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]

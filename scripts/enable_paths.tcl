@@ -1,23 +1,8 @@
 # Worst clock gate enable paths and reset recovery and removal of one mode (STAGE_SDC) at one corner
 # (CORNER), on the final layout with the corner's parasitics (SPEF)
 
-set flow [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow/settings.tcl
-source $flow/common.tcl
-
-set corner $::env(CORNER)
-if {$corner ni {slow typ fast}} { error "enable paths: no corner $corner" }
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-foreach lib [set ${corner}_libs] { read_liberty $lib }
-read_def $::env(STAGE_IN)
-
-set ::clock_tree_built 1
-set mode [lindex [split [file rootname [file tail $::env(STAGE_SDC)]] _] end]
-read_constraints $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
-if {![file exists $::env(SPEF)]} { error "enable paths: no parasitics at $::env(SPEF)" }
-read_spef $::env(SPEF)
+set check_name "enable paths"
+source [file join [file dirname [info script]] corner_layout.tcl]
 
 # Enable pins of every clock gate
 set gates [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *]

@@ -193,7 +193,7 @@ CLOCK_REPORT_TITLE ?= the final layout
 CLOCK_REPORT_TARGET ?= clock-report
 CLOCK_REPORT_LAYOUT ?= final.def
 CLOCK_REPORT_SOURCES ?= flow constraints
-clock-report: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl scripts/clock_arrivals.tcl $(SDC_MODES_READ)
+clock-report: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl scripts/corner_layout.tcl scripts/clock_arrivals.tcl $(SDC_MODES_READ)
 	@mkdir -p $(OWN)/clock
 	@git diff --quiet HEAD -- $(CLOCK_REPORT_SOURCES) || { echo "clock-report: $(subst $(space), or ,$(strip $(CLOCK_REPORT_SOURCES))) differ from the commit"; exit 1; }
 	{ echo "Clock insertion and skew of $(CLOCK_REPORT_TITLE), written by scripts/clock_report.tcl (make $(CLOCK_REPORT_TARGET))"; \
