@@ -365,6 +365,47 @@ reset term of the enable reads as a difference, although the clear holds the reg
 reset value during that time. The trial stays out of ``gating/rtl.patch``; the target stays in
 as a listed miss and fails until a proof covers the term.
 
+Run 52: signoff run --release on 1.2
+------------------------------------
+
+``signoff run signoff/bindura_1v2.toml --release -j 4`` from the working tree at commit 659b519
+(the configuration, pending list and recorded figures of that commit), on the layout of run 48,
+13:54 to 14:55 beside the release run's build and its 1.0 and 1.1 sign-offs:
+
+::
+
+  PASS  rtl          7 of 7 items passed, 2544 s
+  PASS  drc          3 of 3 items passed, 2546 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  gatesim      24 of 24 items passed, 3236 s
+  PASS  mutants      2 of 2 items passed, 3611 s
+        note: survivor 0 (all): ...async_fifo.sv:161: u_core.u_tx_fifo.wr_ready_q is never reset
+        note: survivor 2 (all): ...link_rx.sv:478: bit 1 of a constant inverted in 'queue_action[entry] == ACTION_REJECT' ...
+        note: survivor 94 (control): ...inbound_router.sv:302: u_core.u_inbound_router.match_req stuck at 1 ...
+        note: survivor 102 (control): ...txn_table.sv:703: u_core.u_txn_table.ev_txn_timeout is never reset
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS bindura_1v2: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing in ``signoff/pending`` matched a failing item; its three rows are the project's own
+(``own:``), which sign-off prints and does not judge. The mutant draw of the new RTL leaves
+four survivors (26 of 30 all, 18 of 20 control): 0, 94 and 102 are the survivors that 1.0's
+proofs cover on 1.0's RTL (``make proof-fifo_ready``, ``proof-router_match_slot``,
+``proof-txn_timeout``; records 008 and 013), and 2 is new to this draw. None of the four was
+proved on the 1.2 RTL. The kit's extra DRC rules are left out under --release at this size;
+they run in the plain sign-off of the release run.
+
+Run 53: enable paths of the new layout
+--------------------------------------
+
+``make r12-enable-paths`` on the layout of run 48, first with the script as committed at
+a8cc59b and then with the corner set-up moved into ``scripts/corner_layout.tcl`` (commit
+8cee042): the two reports are byte-identical. Every enable setup and hold, recovery and removal
+path is positive; the closest are the enable hold of the SRAM wrappers' inferred gates, 0.201 ns
+at fast, and reset removal at the hi FIFO's read pointer synchronizers, 0.233 ns at fast. The
+1.0 and 1.1 clock reports, rebuilt with the same script, keep their tables and gain the host
+output register line.
+
 Before and after
 ----------------
 

@@ -545,6 +545,26 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 52
+     - 659b519
+     - signoff run --release on the 1.2 configuration and the layout of run 48: SIGNOFF PASS, 31 checks passed, nothing open
+     - +0.947
+     - 0
+     - +0.098 (fast)
+     - 
+     - 0 counted
+     - 809,192
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 53
+     - 8cee042
+     - worst enable paths, recovery and removal of the new 1.2 layout, every mode at slow and fast: all positive; the same report with the shared corner set-up
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
