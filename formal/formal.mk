@@ -15,11 +15,12 @@ SBY ?= sby
 
 mutant-proofs: $(addprefix proof-,$(PROOFS))
 
-# $(call prepare_proof,name,patch,folder)
+# $(call prepare_proof,name,patch,folder[,rtl folder[,sby name]])
 define prepare_proof
 rm -rf $(3); mkdir -p $(3)/design $(3)/patched; \
-cp rtl/*.sv $(3)/design/; cp rtl/*.sv $(3)/patched/; \
-cp formal/$(1).sby formal/kit_cells.v $(3)/; cp formal/$(1)_*.sv $(3)/ 2>/dev/null || true; \
+cp $(or $(4),rtl)/*.sv $(3)/design/; cp $(or $(4),rtl)/*.sv $(3)/patched/; \
+cp formal/$(or $(5),$(1)).sby $(3)/$(1).sby; cp formal/kit_cells.v formal/kit_gate.v $(3)/; \
+cp formal/$(1)_*.sv $(3)/ 2>/dev/null || true; \
 patch -s -d $(3)/patched -p2 < $(2) || exit 1; \
 file=$$(sed -n 's#^+++ b/rtl/\([a-z_0-9.]*\).*#\1#p' $(2)); \
 module=$${file%.sv}; \
@@ -42,3 +43,21 @@ proof-bad-%: formal/%.sby tests/cases/mutant_%_bad.patch $(RTL)
 	@$(call prepare_proof,$*,tests/cases/mutant_$*_bad.patch,$(FORMAL)/$*_bad)
 	@cd $(FORMAL)/$*_bad && $(SBY) -f --sequential --prefix run $*.sby > sby.log 2>&1; status=$$?; \
 	$(call expected_failure,proof-bad-$*,sby.log,DONE .FAIL)
+
+# The same proofs on release 1.2's RTL, for the survivors of its draw that are the same mutants: the
+# mutant patch of 1.0 applied to the 1.2 sources, and formal/r12_NAME.sby, which reads the 1.2 files
+# with the kit's clock gate modelled (formal/kit_gate.v)
+R12_MUTANT_PROOFS = fifo_ready
+.PHONY: r12-mutant-proofs r12-mutant-proofs-bad
+r12-mutant-proofs: $(addprefix r12-proof-,$(R12_MUTANT_PROOFS))
+r12-mutant-proofs-bad: $(addprefix r12-proof-bad-,$(R12_MUTANT_PROOFS))
+
+r12-proof-%: formal/r12_%.sby tests/cases/mutant_%.patch r12-sources
+	@$(call prepare_proof,$*,tests/cases/mutant_$*.patch,$(FORMAL)/r12_$*,$(R12_SRC)/rtl,r12_$*)
+	@cd $(FORMAL)/r12_$* && $(SBY) -f --sequential --prefix run $*.sby > sby.log 2>&1; status=$$?; \
+	tail -1 sby.log; exit $$status
+
+r12-proof-bad-%: formal/r12_%.sby tests/cases/mutant_%_bad.patch r12-sources
+	@$(call prepare_proof,$*,tests/cases/mutant_$*_bad.patch,$(FORMAL)/r12_$*_bad,$(R12_SRC)/rtl,r12_$*)
+	@cd $(FORMAL)/r12_$*_bad && $(SBY) -f --sequential --prefix run $*.sby > sby.log 2>&1; status=$$?; \
+	$(call expected_failure,r12-proof-bad-$*,sby.log,DONE .FAIL)
