@@ -476,10 +476,12 @@ reading found.
        off the HO_CLK branch, against about 0.2 ns of hold at slow.
      - moderate
      - HO_DATA, HO_FRAME and the HO_CLK toggle flop are never gated.
-     - the 1.2 clock report, which shows them on six leaves of three parents,
-       0.225 ns apart at slow, so one branch is still open (record 016, run
-       40); sign-off hold on HO_DATA and HO_FRAME passes at slow and fast
-       (run 36)
+     - the 1.2 clock report, which shows them on five leaves of three
+       parents, 0.068 ns apart at slow (1.0: 0.061 ns); 16 of the 18 hang
+       under one parent net and HO_FRAME and HO_DATA[0] do not, as HO_DATA[0]
+       and HO_DATA[15] did not in 1.0, so one branch is still open (record
+       016, runs 40 and 50); sign-off hold on HO_DATA and HO_FRAME passes at
+       every corner (run 52)
    * - C5
      - The kit's latch gate is simulated by the RTL bench for the first time,
        and its model could fail in one of the simulators.
@@ -513,9 +515,10 @@ reading found.
      - One tree per reset net, rooted at its synchronizer's bypass
        multiplexer, kept from repair. The routed netlist is proved against
        the RTL in sign-off.
-     - ``make r12-final-equivalence`` (the routed netlist against the 1.2
-       RTL, standing in for the sign-off rtl check, which is pending with a
-       tool reason), recovery and removal slack in sign-off (run 36)
+     - sign-off rtl on ``signoff/bindura_1v2.toml`` (the routed netlist
+       against the 1.2 RTL, runs 48 and 52), ``make r12-final-equivalence``,
+       recovery and removal slack (``make r12-enable-paths``, runs 43 and
+       53)
    * - G4
      - Gated refclk branches balanced against the TX_DATA launch flops would
        delay them and eat the transmit window.

@@ -47,7 +47,7 @@ proof-bad-%: formal/%.sby tests/cases/mutant_%_bad.patch $(RTL)
 # The same proofs on release 1.2's RTL, for the survivors of its draw that are the same mutants: the
 # mutant patch of 1.0 applied to the 1.2 sources, and formal/r12_NAME.sby, which reads the 1.2 files
 # with the kit's clock gate modelled (formal/kit_gate.v)
-R12_MUTANT_PROOFS = fifo_ready
+R12_MUTANT_PROOFS = fifo_ready txn_timeout
 .PHONY: r12-mutant-proofs r12-mutant-proofs-bad
 r12-mutant-proofs: $(addprefix r12-proof-,$(R12_MUTANT_PROOFS))
 r12-mutant-proofs-bad: $(addprefix r12-proof-bad-,$(R12_MUTANT_PROOFS))

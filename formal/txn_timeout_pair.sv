@@ -4,6 +4,7 @@ module txn_timeout_pair (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hard_rst_n,
+  input  logic        scan_en,         // release 1.2's units only; 1.0's have no such port
   input  logic        cold,
 
   output logic        tid_avail,
