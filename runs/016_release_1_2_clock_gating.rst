@@ -406,6 +406,47 @@ at fast, and reset removal at the hi FIFO's read pointer synchronizers, 0.233 ns
 1.0 and 1.1 clock reports, rebuilt with the same script, keep their tables and gain the host
 output register line.
 
+Run 54: whole-run power of the new layout
+-----------------------------------------
+
+``signoff run signoff/bindura_1v2_run.toml --only power`` on the layout of run 48, as run 39:
+``power_mw=92.016``, with 73.43 mW in the pads, so the core takes 18.58 mW over the whole run
+(sequential 10.70, clock network 5.08, combinational 1.63, SRAMs 1.17 mW), against 41.6 mW for
+1.1 (run 26), 55.3% lower.
+
+Run 55: mutant proofs on the 1.2 RTL
+------------------------------------
+
+The sign-off mutant draw of the new RTL (run 52) leaves survivors 0, 2, 94 and 102. Three are
+mutants that 1.0's proofs settle on 1.0's RTL, and their patches apply to the 1.2 sources with an
+offset. ``make r12-proof-NAME`` runs such a proof on the 1.2 sources, with the kit's clock gate
+modelled as a latch that is open while the clock is low and an AND (``formal/kit_gate.v``), and
+every clock edge a step of its own (multiclock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - result
+     - time
+   * - r12 fifo_ready (survivor 0, the transmit FIFO's ready flag without reset)
+     - proved (abc pdr)
+     - 1075 s
+   * - r12 fifo_ready, bad mutant
+     - fails, as it must
+     - 7 s
+   * - r12 txn_timeout (survivor 102, the time-out event flag without reset)
+     - undecided: abc scorr; pdr past frame 297 after 17 minutes, stopped at 40 minutes
+     - 2400 s
+   * - txn_timeout on 1.0's RTL, with the pair harness's new scan enable input
+     - proved, and its bad patch fails at step 3, as before
+     - 100 s for both
+
+Survivor 94 (the router's match request stuck at 1) is 1.0's survivor 93; its proof took 28
+minutes on 1.0 without gated clocks and was not run on 1.2, and its bad patch does not apply to
+the 1.2 router. Survivor 2 (a constant bit of the link receiver's reject test) is new to this
+draw and has no proof. The time-out proof now stops itself at 30 minutes and fails there.
+
 Before and after
 ----------------
 

@@ -565,6 +565,26 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 54
+     - 8cee042
+     - whole-run power of the new 1.2 layout (power only, no window): 92.02 mW, of which the core 18.58 mW (1.1: 41.6 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 55
+     - 407224f, 7e61b12
+     - mutant proofs on the 1.2 RTL: survivor 0 (FIFO ready flag) proved in 18 minutes and its bad mutant fails; survivor 102 (time-out event) undecided after 40 minutes; the 1.0 time-out proof still passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -60,35 +60,35 @@ same run. Core power on the busy window is 21.70 mW against 1.1's 43.70 mW (50.3
 ## Targets and results
 
 Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit 18bc14f), and
-of 1.2 from runs 36 to 45 on the layout of commit 57e98e6 (the same final DEF in the release run,
-run 45), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
+of 1.2 from runs 48 to 53 on the layout of commit e58d307 (final DEF sha256 935fabbf...; sign-off
+figures from run 52, `signoff run --release` at commit 659b519), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
 from the project's checks in the same run (runs/ records 012 and 015). The layout tool reads func
 setup within 0.1 ns of sign-off (runs/ record 006).
 
 | target | specification | 1.0 | 1.1 | 1.2 | state |
 |---|---|---|---|---|---|
-| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.955 ns, worst hold +0.109 ns (fast) (run 36) | met |
-| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | the same (run 36) | met |
-| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 29,214 logic cells (sign-off size check), 30,681 synthesized: the gates replace 1.1's enable multiplexers | met against the corrected plan |
+| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.947 ns, worst hold +0.098 ns (fast, capture) | met |
+| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | the same | met |
+| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 29,214 logic cells (sign-off size check), 30,681 synthesized (sign-off figure): the gates replace 1.1's enable multiplexers | met against the corrected plan |
 | ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | - (new layout) | met |
 | ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | met |
 | throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | met |
 | throughput in | 3.2 core cycles per word or less | 3.2000 (workload); 3.1995 back-to-back priority-0 into one queue, no retry (inbound_rate) | the same | the same | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | 2.399 / 1.576 / 1.100 ns (own script, run 37) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | 0.311 / 0.218 / 0.147 ns over 6,470 pins, gated or not (own script) | met |
-| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.426 ns at slow (REFCLK tree), gates included (own script) | met |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | 2.521 / 1.654 / 1.155 ns (own script, run 50) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | 0.316 / 0.213 / 0.152 ns over 6,470 pins, gated or not (own script) | met |
+| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.438 ns at slow (REFCLK tree), gates included (own script) | met |
 | port register skew | sign-off's clocks check | passes for every clock at every corner | the same | passes for every clock at every corner | met |
-| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.38% (1,557 cells, own script) | met |
+| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.23% (1,445 cells, own script) | met |
 | receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | sign-off slack and sdc pass | met |
 | outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | sign-off electrical passes | met |
 | die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
-| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.40% on the worst rail (sign-off ir) | met |
-| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 104.7 mW on the busy window (estimate) | reported |
-| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC counts nothing (run 38, 997 pad markers not counted as for 1.0); LVS passes | met |
-| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 26 of 30 all, 18 of 20 control | met |
-| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 21.70 mW, 50.3% lower (sign-off goal, run 36; estimate); over the whole run 18.70 mW against 41.6 mW, 55.0% lower (run 39) | met |
-| gating coverage (specification, Release 1.2) | core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 75.7%, 67.7%, 89.0%, 69.0% (own script, run 37) | met |
-| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow | the same | 6 leaves of 3 parents, 0.225 ns apart; sign-off hold on HO_DATA and HO_FRAME passes | open |
+| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.39% on the worst rail (sign-off ir) | met |
+| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 104.6 mW on the busy window (estimate) | reported |
+| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC counts nothing (run 52 without the kit's extra rules, which --release leaves out at this size; 997 pad markers not counted as for 1.0); LVS passes | met |
+| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 26 of 30 all, 18 of 20 control (run 52) | met |
+| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 21.58 mW, 50.6% lower (sign-off goal, run 52; estimate); over the whole run 18.70 mW against 41.6 mW, 55.0% lower (run 39, on the layout before run 48) | met |
+| gating coverage (specification, Release 1.2) | core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 75.7%, 67.7%, 89.0%, 69.0% (own script, run 50) | met |
+| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 5 leaves of 3 parents, 0.068 ns apart at slow; 16 of the 18 under one parent net, HO_FRAME and HO_DATA[0] on other branches; sign-off hold on HO_DATA and HO_FRAME passes | open |
 
 ## What is closed and what is open
 
