@@ -391,8 +391,8 @@ Nothing in ``signoff/pending`` matched a failing item; its three rows are the pr
 (``own:``), which sign-off prints and does not judge. The mutant draw of the new RTL leaves
 four survivors (26 of 30 all, 18 of 20 control): 0, 94 and 102 are the survivors that 1.0's
 proofs cover on 1.0's RTL (``make proof-fifo_ready``, ``proof-router_match_slot``,
-``proof-txn_timeout``; records 008 and 013), and 2 is new to this draw. None of the four was
-proved on the 1.2 RTL. The kit's extra DRC rules are left out under --release at this size;
+``proof-txn_timeout``; records 008 and 013), and 2 survived the earlier 1.2 draw as well. None
+of the four was proved on the 1.2 RTL in this run. The kit's extra DRC rules are left out under --release at this size;
 they run in the plain sign-off of the release run.
 
 Run 53: enable paths of the new layout
@@ -444,8 +444,11 @@ every clock edge a step of its own (multiclock):
 
 Survivor 94 (the router's match request stuck at 1) is 1.0's survivor 93; its proof took 28
 minutes on 1.0 without gated clocks and was not run on 1.2, and its bad patch does not apply to
-the 1.2 router. Survivor 2 (a constant bit of the link receiver's reject test) is new to this
-draw and has no proof. The time-out proof now stops itself at 30 minutes and fails there.
+the 1.2 router. Survivor 2 (a constant bit of the link receiver's reject test) survived the
+earlier 1.2 draw too and has no proof: with the bit inverted, the receiver goes on reading
+while a rejection waits in its decision queue, and holds while a discarded decision waits
+instead. The squash that follows a rejection may drop what it reads meanwhile, but nothing
+here shows that no output changes. The time-out proof now stops itself at 30 minutes and fails there.
 
 Before and after
 ----------------

@@ -86,7 +86,7 @@ setup within 0.1 ns of sign-off (runs/ record 006).
 | power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 104.6 mW on the busy window (estimate) | reported |
 | DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC counts nothing (run 52 without the kit's extra rules, which --release leaves out at this size; 997 pad markers not counted as for 1.0); LVS passes | met |
 | mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 26 of 30 all, 18 of 20 control (run 52) | met |
-| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 21.58 mW, 50.6% lower (sign-off goal, run 52; estimate); over the whole run 18.70 mW against 41.6 mW, 55.0% lower (run 39, on the layout before run 48) | met |
+| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 21.58 mW, 50.6% lower (sign-off goal, run 52; estimate); over the whole run 18.58 mW against 41.6 mW, 55.3% lower (run 54) | met |
 | gating coverage (specification, Release 1.2) | core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 75.7%, 67.7%, 89.0%, 69.0% (own script, run 50) | met |
 | host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 5 leaves of 3 parents, 0.068 ns apart at slow; 16 of the 18 under one parent net, HO_FRAME and HO_DATA[0] on other branches; sign-off hold on HO_DATA and HO_FRAME passes | open |
 
