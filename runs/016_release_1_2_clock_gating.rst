@@ -442,9 +442,15 @@ every clock edge a step of its own (multiclock):
      - proved, and its bad patch fails at step 3, as before
      - 100 s for both
 
-Survivor 94 (the router's match request stuck at 1) is 1.0's survivor 93; its proof took 28
-minutes on 1.0 without gated clocks and was not run on 1.2, and its bad patch does not apply to
-the 1.2 router. Survivor 2 (a constant bit of the link receiver's reject test) survived the
+Survivor 94 (the router's match request stuck at 1, so that the match slot loads in every
+cycle) is 1.0's survivor 93, proved on 1.0 in 28 minutes with the router's own assertions taken
+as assumptions. ``make r12-proof-router_match_slot`` (commit 3d0b3e5 and later), the same miter
+on the 1.2 router with the gate model and multiclock, fails in 86 seconds: at step 43 of its
+trace ``ib_header`` differs in bit 23 (``0x10800000`` against ``0x10000000``). Whether the trace
+is one that the core can produce was not analysed: under multiclock the router's assertions,
+taken as assumptions, hold at clock edges only, and the response inputs are free between them,
+so the failure may be the model's or the mutant's. Survivor 94 stays unsettled on 1.2 and may be
+observable; its bad patch does not apply to the 1.2 router. Survivor 2 (a constant bit of the link receiver's reject test) survived the
 earlier 1.2 draw too and has no proof: with the bit inverted, the receiver goes on reading
 while a rejection waits in its decision queue, and holds while a discarded decision waits
 instead. The squash that follows a rejection may drop what it reads meanwhile, but nothing
