@@ -444,7 +444,7 @@ every clock edge a step of its own (multiclock):
 
 Survivor 94 (the router's match request stuck at 1, so that the match slot loads in every
 cycle) is 1.0's survivor 93, proved on 1.0 in 28 minutes with the router's own assertions taken
-as assumptions. ``make r12-proof-router_match_slot`` (commit 3d0b3e5 and later), the same miter
+as assumptions. ``make r12-proof-router_match_slot`` (commit a71060f), the same miter
 on the 1.2 router with the gate model and multiclock, fails in 86 seconds: at step 43 of its
 trace ``ib_header`` differs in bit 23 (``0x10800000`` against ``0x10000000``). Whether the trace
 is one that the core can produce was not analysed: under multiclock the router's assertions,
