@@ -456,8 +456,42 @@ while a rejection waits in its decision queue, and holds while a discarded decis
 instead. The squash that follows a rejection may drop what it reads meanwhile, but nothing
 here shows that no output changes. The time-out proof now stops itself at 30 minutes and fails there.
 
+Run 56: the release run of 1.2
+------------------------------
+
+``make signoff`` on a clean checkout of commit 659b519, with an empty build folder (a link to a
+new folder) and an empty HOME, at THREADS=8, from 13:53 to 16:43, once, as one command. It
+rebuilt the three layouts (1.0 117401af..., 1.1 51ae10d6..., 1.2 935fabbf..., the 1.2 layout of
+run 48), checked the five released digests (all ``OK``), read back the views of each, ran the
+sign-off of 1.0 and 1.1 side by side and then that of 1.2 with the own checks, benches and
+proofs beside it:
+
+::
+
+  SIGNOFF PASS bindura: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS bindura_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+  sign-off exit: 1.0 0, 1.1 0
+  PASS  drc          3 of 3 items passed, 4006 s
+        note: not counted: 997 markers inside black boxes, where a bond pad meets its I/O cell (...)
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS bindura_1v2: 30 passed; not applicable: lock, rebuilt, levels, faults
+  sign-off exit: 1.2 0; own checks exit 0
+  make signoff exit 0
+
+The 1.2 DRC ran with the kit's extra rules and counted nothing. The lock check is not
+applicable in a checkout that has no locked copy beside it; it passed in run 52, from the
+working tree. In the same run every
+own check of the three layouts passed and every bad input failed as expected, the 1.1 and 1.2
+benches passed with their bad inputs failing, the proof of 1.2 against 1.1 passed and its three
+bad inputs failed, and the routed 1.2 netlist was proved against the 1.2 RTL. Memory stayed
+within the machine beside run 52's --release sign-off, which ran at the same time from 13:54 to
+14:55.
+
 Before and after
 ----------------
+
+1.2 as released: the layout of run 48 (final DEF sha256 935fabbf...), figures from runs 50, 52,
+54 and 56.
 
 .. list-table::
    :header-rows: 1
@@ -468,38 +502,38 @@ Before and after
      - 1.2
    * - core power, typical, busy window
      - 43.70 mW (run 32)
-     - 21.70 mW (run 36)
+     - 21.58 mW (run 52), 50.6% lower
    * - sequential, clock network, combinational, SRAMs
      - 28.68, 9.68, 3.04, 2.30 mW
-     - 11.96, 5.44, 2.00, 2.30 mW
+     - 11.96, 5.27, 2.05, 2.30 mW
    * - core power, typical, whole run
      - 41.6 mW (run 26)
-     - 18.70 mW (run 39)
+     - 18.58 mW (run 54), 55.3% lower
    * - gating coverage, core_clk / rx_clk / hi_clk / spi_sclk / refclk
      - 4.0% / 0 / 0 / 0 / 0
      - 75.7% / 67.7% / 89.0% / 69.0% / 0
    * - cells (synthesis) and standard cell area
      - 41,384 and 876,036 um^2
-     - 30,681 and 811,131 um^2
+     - 30,681 and 809,192 um^2
    * - setup slack at slow, func / shift / capture
      - +0.908 / +8.352 / +8.352 ns
-     - +0.955 / +8.469 / +8.469 ns
+     - +0.947 / +7.884 / +7.884 ns
    * - hold slack at fast, func / shift / capture
      - +0.061 ns in each
-     - +0.113 / +0.109 / +0.109 ns
+     - +0.108 / +0.098 / +0.098 ns
    * - core_clk insertion and skew, slow / typical / fast
      - 2.245 / 1.461 / 1.033 ns and 0.237 / 0.149 / 0.110 ns
-     - 2.399 / 1.576 / 1.100 ns and 0.311 / 0.218 / 0.147 ns
+     - 2.521 / 1.654 / 1.155 ns and 0.316 / 0.213 / 0.152 ns
    * - hold buffer area
      - 1.63%
-     - 2.38%
+     - 2.23%
    * - static IR drop, worst rail
      - 0.73%
-     - 0.40%
+     - 0.39%
    * - DRC, LVS
      - clean, LVS passes
-     - clean (run 38), LVS passes (run 36)
+     - clean with the kit's extra rules (run 56), LVS passes (runs 52 and 56)
 
-Not run: the four-state simulator on the whole 1.2 bench after the first trial, the mutant
-survivors' proofs on 1.2 (the prover cannot model the storage arrays), and capture mode in
-simulation, as for 1.0.
+Not run: the four-state simulator on the whole 1.2 bench after the first trial, a proof of
+mutant survivor 2 and an analysis of the router proof's trace for survivor 94 (run 55), and
+capture mode in simulation, as for 1.0.

@@ -585,6 +585,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 56
+     - 659b519
+     - release run, make signoff on a clean checkout with an empty build folder and HOME: SIGNOFF PASS for 1.0, 1.1 and 1.2; the five released digests, every own check, bench and proof pass, every bad input fails
+     - +0.947
+     - 0
+     - +0.098 (fast)
+     - 
+     - 0 counted
+     - 809,192
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
