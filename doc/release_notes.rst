@@ -21,33 +21,31 @@ is 1.1's with ``gating/rtl.patch`` on top, which writes 254 test-enabled
 latch gates (sg13g2_slgcp_1) through the ``clock_gate`` wrapper, one on each
 register group of 8 bits or more that holds under its load condition; the
 32 gates that synthesis infers on the SRAM read data registers stay. 6,048
-of the 8,080 flops are behind a gate. Synthesis could not infer the new
-gates itself (specification, Why synthesis gated so little). The testbench
-is 1.1's, unchanged, and 1.2 is proved equal to 1.1 register by register with
-the gates taken as enables. The flow runs the 1.0 stages in a build folder of
-its own, with two stages before detailed placement: the 40 spare clusters of
-1.1, and a designed buffer tree on each core and refclk reset net in place
-of 1.0's repair chains.
+of the 8,080 flops are behind a gate. Storage arrays gated word by word are
+declared as packed vectors, so that every reader keeps their words as
+registers. Synthesis could not infer the new gates itself (specification,
+Why synthesis gated so little). The testbench is 1.1's, unchanged, and 1.2
+is proved equal to 1.1 register by register with the gates taken as enables.
+The flow runs the 1.0 stages in a build folder of its own, with two stages
+before detailed placement: the 40 spare clusters of 1.1, and a designed
+buffer tree on each core and refclk reset net in place of 1.0's repair
+chains.
 
 Sign-off
 ~~~~~~~~
 
-Release 1.2 is not signed off: the sign-off command gives SIGNOFF OPEN on it.
-The release run, ``make signoff`` on a clean checkout of commit b500d9c with
-an empty build folder and an empty HOME (run 45), rebuilt the 1.2 layout of
-commit 57e98e6 (final DEF sha256 f9eff3ea...) and the released 1.0 and 1.1
-layouts (digests unchanged). 1.0 gave SIGNOFF PASS, 1.2 SIGNOFF OPEN with
-30 checks passed and the rtl check open on its pending row, and the 1.1 run
-was killed for memory while three sign-off runs did their DRC side by side;
-``make signoff`` now runs 1.2 after 1.0 and 1.1. Every own check of the three
-layouts, the benches and the proofs passed in the same run. Before it, the
-layout was signed off check by check (runs/ record 016). The sign-off
-command passed every check on it but two (run 36): DRC passed apart (run
-38), and the rtl check cannot read the 1.2 RTL, whose per-word gated storage
-arrays its RTL reader keeps as memories it cannot map. That check stands in
-``signoff/pending`` with a tool reason, and the proof of the routed netlist
-against the 1.2 RTL stands in for it. The project's own checks all passed on
-the layout and failed on their bad inputs (run 37).
+Release 1.2 is signed off. ``make signoff`` on a clean checkout of commit
+659b519 with an empty build folder and an empty HOME (run 56, 13:53 to
+16:43) rebuilt the 1.2 layout of commit e58d307 (final DEF sha256
+935fabbf...) and the released 1.0 and 1.1 layouts (digests unchanged), and
+gave SIGNOFF PASS for all three; every own check of the three layouts, both
+benches and the proofs passed, and every bad input failed. ``signoff run
+--release`` passed on the 1.2 configuration with nothing open (run 52,
+commit 659b519). This layout replaces the one of the earlier release run
+(run 45, commit b500d9c), whose rtl check could not read the storage arrays
+gated word by word; declared as packed vectors (commit e58d307), they read in
+every tool, and the rtl check passes. ``signoff/pending`` holds only the
+project's own rows listed below.
 
 .. list-table::
    :header-rows: 1
@@ -58,38 +56,38 @@ the layout and failed on their bad inputs (run 37).
      - 1.2
    * - core power, typical, busy window (73,462 to 373,462 ns)
      - 43.70 mW (run 32)
-     - 21.70 mW (run 36), 50.3% lower
+     - 21.58 mW (run 52), 50.6% lower
    * - of which sequential, clock network, combinational, SRAMs
      - 28.68, 9.68, 3.04, 2.30 mW
-     - 11.96, 5.44, 2.00, 2.30 mW
+     - 11.96, 5.27, 2.05, 2.30 mW
    * - whole-chip power, busy window
      - 126.7 mW
-     - 104.7 mW
+     - 104.6 mW
    * - core power, typical, whole workload run
      - 41.6 mW (run 26)
-     - 18.70 mW (run 39), 55.0% lower
+     - 18.58 mW (run 54), 55.3% lower
    * - gating coverage (own check)
      - 3.2% (SRAM read data registers)
      - core_clk 75.7%, rx_clk 67.7%, hi_clk 89.0%, spi_sclk 69.0%,
        refclk none
    * - cells (synthesis), standard cell area
      - 41,384, 876,036 um^2
-     - 30,681, 811,131 um^2
+     - 30,681, 809,192 um^2
    * - func setup slack, slow; worst hold slack (fast)
      - +0.908 ns; +0.061 ns
-     - +0.955 ns; +0.109 ns
+     - +0.947 ns; +0.098 ns
    * - core_clk insertion and skew, slow (own check)
      - 2.245 and 0.237 ns
-     - 2.399 and 0.311 ns
+     - 2.521 and 0.316 ns
    * - hold buffers (own check)
      - 1.63%
-     - 2.38%
+     - 2.23%
    * - static IR drop, worst rail
      - 0.73%
-     - 0.40%
+     - 0.39%
    * - DRC with the kit's extra rules, LVS
      - nothing counted, passes
-     - nothing counted (run 38), passes (run 36)
+     - nothing counted (run 56), passes
    * - mutants caught, all / control
      - 28 of 30 / 18 of 20
      - 26 of 30 / 18 of 20
@@ -100,28 +98,29 @@ they are estimates.
 Open and not run
 ~~~~~~~~~~~~~~~~
 
-- The sign-off rtl check is pending with a tool reason (above), so
-  ``signoff run --release`` cannot pass on 1.2, and the release run must be
-  repeated for 1.1's part.
-- The registers that launch the forwarded host output bus are not on one
-  clock branch: the tree builder put them on six leaves of three parents,
-  0.225 ns apart at slow (1.0: 0.061 ns). A stage that moved them onto one
-  branch made them late against the rest of the core and broke the skew
-  target, so it was dropped (record 016). Sign-off hold on HO_DATA and
-  HO_FRAME passes at every corner.
+- The registers that launch the forwarded host output bus are not all on
+  one clock branch: 16 of the 18 hang under one parent net, and HO_FRAME and
+  HO_DATA[0] sit on other branches, as HO_DATA[0] and HO_DATA[15] do in 1.0.
+  They arrive within 0.068 ns of each other at slow (1.0: 0.061 ns), and
+  sign-off hold on HO_DATA and HO_FRAME passes at every corner. A stage that
+  moved them onto one branch broke the skew target and was dropped (record
+  016, run 40).
 - Four register groups with a non-zero reset value stay ungated (239 flops),
   because the bench starts the core reset low and they would keep 0 behind a
-  closed gate (specification, The gated groups).
+  closed gate (specification, The gated groups). Gates held open while the
+  reset is low pass the bench, but the proof against 1.1 register by
+  register gives no verdict on them (``make r12-reset-open-trial``, run 51).
 - In the four-state simulator the 1.1 bench's reset_lanes run fails its
   LINK_DOWNS collision sweep on 1.1 and 1.2 alike, and ``make bench-sim``
   counts every run as failed because the simulator's closing warning count
   is the last line of its log (the bench is locked for this release).
-- The 1.2 mutant draw leaves survivors 0, 1, 2, 6, 94 and 102; they were not
-  tried for equivalence, since the prover cannot model the storage arrays.
-  Survivor 1, a gate's scan enable stuck at 0, changes only scan shift, which
-  the bench does not run; the scan shift check fails on a gate with its scan
-  enable tied low (run 44).
-- The spare clusters hold no flops, as in 1.1.
+- The 1.2 mutant draw leaves survivors 0, 2, 94 and 102. Survivor 0 is
+  proved to change no output on the 1.2 RTL (``make r12-proof-fifo_ready``);
+  the proof of 102 was undecided after 40 minutes, 94 was not run on 1.2,
+  and 2 (a constant bit in the link receiver's reject test: reading goes on
+  while a rejection waits in the decision queue, and holds while a discarded
+  decision waits instead) has no proof.
+- Capture mode is timed by sign-off but not simulated, as for 1.0.
 
 Revision 1.1
 ------------

@@ -39,23 +39,26 @@ earlier (runs 15 and 21). Commits after 18bc14f change documents and run records
 scan chain tracing and the 1.1 bench's build once instead of twice; on those the ECO stage
 rebuilt the same 1.1 final DEF and the own checks, the 1.1 bench and its bad inputs gave the
 same results (run 29), and the sign-off command was not run again. Release 1.2's commits leave
-both layouts as they were: its release run (run 45) rebuilt them with their digests unchanged,
-and the 1.0 sign-off passed again there. The RTL is frozen (specification, RTL freeze); revision
+both layouts as they were: its release runs rebuilt them with their digests unchanged, and both
+passed sign-off again in run 56. The RTL is frozen (specification, RTL freeze); revision
 1.1 changes it only through `eco/rtl.patch`, and release 1.2 through `gating/rtl.patch` on top.
 
-**Release 1.2: SIGNOFF OPEN, not signed off.** The release run, `make signoff` on a clean
-checkout of commit b500d9c with an empty build folder and an empty HOME (runs/ run 45, 10:40 to
-12:43), rebuilt all three layouts with the released digests of 1.0 and 1.1 unchanged and the 1.2
-layout of runs 36 to 44 (final DEF sha256 f9eff3ea...). The sign-off command gave SIGNOFF PASS
-for 1.0, and SIGNOFF OPEN for 1.2: 30 checks passed, DRC and the recorded figures among them,
-and the rtl check stayed open on its pending row, since its RTL reader cannot map the 1.2 RTL's
-per-word gated storage arrays (the proof of the routed netlist against the 1.2 RTL, which stands
-in, passed). The 1.1 sign-off in that run was killed for memory while three sign-off runs did their
-DRC side by side, so `make signoff` now runs 1.0 and 1.1 first and 1.2 after them (commit
-1d03ca3); the 1.1 layout it built is the released one (digest 51ae10d6...). Every own check of
-the three layouts, the 1.1 and 1.2 benches, the bad inputs and the proofs of 1.2 passed in the
-same run. Core power on the busy window is 21.70 mW against 1.1's 43.70 mW (50.3% lower, goal
-30.59 mW). `signoff run --release` cannot pass on 1.2 while the rtl row is open.
+**Release 1.2: SIGNOFF PASS.** The release run, `make signoff` on a clean checkout of commit
+659b519 with an empty build folder and an empty HOME (runs/ run 56, 13:53 to 16:43, THREADS=8),
+rebuilt all three layouts, with the released digests of 1.0 and 1.1 unchanged and the 1.2 layout
+of commit e58d307 (final DEF sha256 935fabbf...), and gave SIGNOFF PASS for 1.0, 1.1 and 1.2
+(`signoff/bindura_1v2.toml`: 30 checks passed, DRC with the kit's extra rules, the rtl check,
+the frozen ports, pins, pin order and outline against 1.0, the power window's goal and the
+recorded figures among them). Every own check of the three layouts, both benches, the proof of 1.2
+against 1.1 and of the routed netlist against the 1.2 RTL passed there, and every bad input
+failed. `signoff run --release` passed on the 1.2 configuration with nothing open (run 52,
+commit 659b519, on the same layout). Core power on the busy window is 21.58 mW against 1.1's
+43.70 mW (50.6% lower, goal 30.59 mW). Commits after 659b519 change documents, run records,
+the clock and enable path reports' shared set-up (not part of `make signoff`), mutant proofs, a
+trial target and the wording of the project's own rows in `signoff/pending`; none reaches a stage,
+a constraint, the RTL or a sign-off configuration, and `make signoff` was not run again on them. The earlier release run of 1.2 (run 45, commit b500d9c) left the rtl check open, because
+its reader could not map the storage arrays gated word by word; they are declared as packed
+vectors since commit e58d307, which made the layout signed off here.
 
 ## Targets and results
 
@@ -122,26 +125,31 @@ patch (`gating/rtl.patch`) and its proof against 1.1 with three bad inputs (`mak
 its spare and reset tree stages (`gating/gating.mk`, `flow/spares.tcl`, `flow/reset_tree.tcl`),
 its layout, views and clock report (`doc/clock_report_1v2.txt`), the gating coverage check and
 every own check on it, the released digests of 1.0 and 1.1 (`signoff/released.sha256`, seen to
-fail on a changed stage), and the 1.2 sections of the integration and release notes.
+fail on a changed stage), the 1.2 sections of the integration and release notes, and the sign-off
+of 1.2: SIGNOFF PASS in the release run (run 56) and under `signoff run --release` (run 52).
 
 Open:
 
-- `signoff/pending` lists each open item of release 1.2 with its figure: the rtl check (a tool
-  row, which sign-off reads) and three rows of the project's own (`own:r12_*`: the host output
-  branch, the ungated groups with non-zero reset values, the four-state bench run).
-- Release 1.2 is SIGNOFF OPEN: the sign-off rtl check is pending on it with a tool reason (see
-  above), and the 1.1 sign-off of the release run was killed for memory, so the release run must
-  be repeated with the new order of `make signoff`. Declaring the 18 storage arrays as packed
-  vectors lets the check's reader read them and keeps the proof against 1.1 (tried on the FIFO
-  storage, run 47); it needs a new 1.2 layout. The registers that launch the forwarded host output bus are not on one
-  clock branch in 1.2 (six leaves of three parents, 0.225 ns apart at slow); a stage that moved
-  them onto one branch broke the skew target and was dropped. Four groups with a non-zero reset
-  value (239 flops) stay ungated because the bench starts the core reset low. The 1.2 mutant
-  survivors (0, 1, 2, 6, 94, 102) were not tried for equivalence; survivor 1, one gate's scan
-  enable stuck at 0, changes only scan shift, which the bench does not run, and the scan shift
-  check fails on a gate with its scan enable tied low (`make r12-own-checks-bad`, run 44). In the four-state
-  simulator the 1.1 bench's reset_lanes run fails on 1.1 and 1.2 alike (release notes,
-  Release 1.2).
+- `signoff/pending` holds three rows of the project's own for release 1.2 (`own:r12_*`), each
+  with its figure; sign-off prints them and judges nothing under them, and no sign-off item is
+  pending.
+- The registers that launch the forwarded host output bus are not all on one clock branch in
+  1.2: 16 of the 18 hang under one parent net, HO_FRAME and HO_DATA[0] on other branches (as
+  HO_DATA[0] and HO_DATA[15] in 1.0); they arrive 0.068 ns apart at slow (1.0: 0.061 ns), and
+  sign-off hold on HO_DATA and HO_FRAME passes at every corner. A stage that moved them onto
+  one branch broke the skew target and was dropped (run 40).
+- Four groups with a non-zero reset value (239 flops) stay ungated, because the bench starts
+  the core reset low. With their gates held open in reset the bench passes, but the proof
+  against 1.1 register by register is then inconclusive (`make r12-reset-open-trial` fails,
+  a listed miss; run 51).
+- 1.2 mutant survivors 0, 2, 94 and 102 (run 52): 0 is proved to change no output on the 1.2
+  RTL (`make r12-proof-fifo_ready`); the proof of 102 (`make r12-proof-txn_timeout`) was
+  undecided after 40 minutes and now stops at 30 and fails, a listed miss; the proof of 94 (`make
+  r12-proof-router_match_slot`) fails at step 43 on `ib_header`, a listed miss whose trace was not
+  analysed, so 94 may be observable on 1.2; 2 has no proof (record 016, run 55).
+- In the four-state simulator the 1.1 bench's reset_lanes run fails on 1.1 and 1.2 alike, and
+  `make bench-sim` counts every run as failed because of the simulator's closing line (release
+  notes, Release 1.2; the bench is locked).
 - Mutant survivor 13, the host ingress write stall: it changes only when host ingress reads
   its crossing, and at the specified clocks (HI_CLK 50 MHz, core 100 MHz) it matches the design
   at every pin in every bench run. It posts frames late only with a host clock about 5% fast,
@@ -165,8 +173,13 @@ Open:
 - `tools/unit_sizes.tcl` (the unit size table behind the specification's Sizing section)
   repeats the library and policy set-up of `tools/synth.tcl` instead of sharing it; folding
   them would change the synthesis script after the release run, so it was left as written.
-- `scripts/enable_paths.tcl` repeats the corner set-up of `scripts/clock_report.tcl` and
-  `scripts/clock_slew.tcl` (views, constraints, propagated clocks, parasitics) instead of sharing it.
+- `scripts/clock_slew.tcl` and `scripts/clock_insertion.tcl` still set up their corner on their
+  own (the clock report and the enable path report share `scripts/corner_layout.tcl`), because
+  their parasitics and bad-input hooks differ and they run in `make signoff`.
+- `signoff/bindura_1v2_run.toml` repeats the files of `signoff/bindura_1v2.toml`, because an
+  included [power] window cannot be overridden.
+- `formal/kit_gate.v` models the kit's clock gate from its function (a latch open while the
+  clock is low, and an AND), not from the kit's own simulation model.
 - The proof harnesses `formal/host_ingress_stall_pair.sv` and `formal/link_rx_squashed_miter.sv`
   repeat the units' port lists and the core's join of host ingress and the staging pair, so a
   change to the core's wiring would not reach the proofs by itself (the RTL is frozen).
@@ -192,7 +205,9 @@ without the metal fill), `make views` (LEF, netlist, SDC, SPEF and Liberty), `ma
 (revision 1.1's layout and views), `make eco-bench` and `make eco-bench-bad` (the 1.1 bench and
 its bad inputs), `make eco-own-checks`, `make eco-clock-report`, `make r12-gds`, `make r12-views`,
 `make r12-bench`, `make r12-proof`, `make r12-own-checks`, `make r12-clock-report`,
-`make r12-stage-TARGET` (any 1.0 target on release 1.2), `make r12-enable-paths`, and
+`make r12-stage-TARGET` (any 1.0 target on release 1.2), `make r12-enable-paths`,
+`make r12-reset-open-trial` (fails: a listed miss), `make r12-mutant-proofs` (three proofs on the
+1.2 RTL, of which only fifo_ready passes), and
 `make signoff` (all three releases to GDS and views, their digests, the whole sign-off run of 1.0
 and 1.1 side by side, then of 1.2 with the project's own checks on the three layouts beside it;
 outside CI, on an otherwise idle machine).
