@@ -487,6 +487,14 @@ bad inputs failed, and the routed 1.2 netlist was proved against the 1.2 RTL. Me
 within the machine beside run 52's --release sign-off, which ran at the same time from 13:54 to
 14:55.
 
+Run 57: CI
+----------
+
+``.ci/run`` on a clean clone of commit b4b860f with an empty HOME passed in 17 minutes 41
+seconds, beside the bad-patch run of the 1.2 time-out proof (``make r12-proof-bad-txn_timeout``,
+which failed at once, as it must). It synthesizes and places the 1.2 layout with the packed
+storage arrays and proves it against 1.1.
+
 Before and after
 ----------------
 

@@ -595,6 +595,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 counted
      - 809,192
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 57
+     - b4b860f
+     - CI (.ci/run) on a clean clone with an empty HOME: passed in 17.7 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
