@@ -438,6 +438,9 @@ every clock edge a step of its own (multiclock):
    * - r12 txn_timeout (survivor 102, the time-out event flag without reset)
      - undecided: abc scorr; pdr past frame 297 after 17 minutes, stopped at 40 minutes
      - 2400 s
+   * - r12 txn_timeout, bad patch (reset value 1)
+     - fails, as it must
+     - under 2 minutes
    * - txn_timeout on 1.0's RTL, with the pair harness's new scan enable input
      - proved, and its bad patch fails at step 3, as before
      - 100 s for both
