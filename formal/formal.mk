@@ -47,8 +47,8 @@ proof-bad-%: formal/%.sby tests/cases/mutant_%_bad.patch $(RTL)
 # The same proofs on release 1.2's RTL, for the survivors of its draw that are the same mutants: the
 # mutant patch of 1.0 applied to the 1.2 sources, and formal/r12_NAME.sby, which reads the 1.2 files
 # with the kit's clock gate modelled (formal/kit_gate.v)
-# (runs/ record 016, run 55): fifo_ready passes; txn_timeout is undecided and stops at 30 minutes;
-# router_match_slot fails (its miter differs at step 43), and its bad patch does not apply to 1.2's router.
+# (runs/ record 016, run 55): fifo_ready passes; txn_timeout and router_match_slot, with the scan enable
+# held low, are undecided and stop at 30 minutes; router_match_slot's bad patch does not apply to 1.2's router.
 R12_MUTANT_PROOFS = fifo_ready txn_timeout router_match_slot
 R12_MUTANT_PROOFS_BAD = fifo_ready txn_timeout
 .PHONY: r12-mutant-proofs r12-mutant-proofs-bad

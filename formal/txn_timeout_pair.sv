@@ -4,7 +4,6 @@ module txn_timeout_pair (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hard_rst_n,
-  input  logic        scan_en,         // release 1.2's units only; 1.0's have no such port
   input  logic        cold,
 
   output logic        tid_avail,
@@ -62,6 +61,11 @@ module txn_timeout_pair (
   input  logic [15:0] route_rdata,
   input  logic        route_parity_error
 );
+
+  // Functional mode: release 1.2's units take the scan enable, held low as outside scan shift (1.0's
+  // units have no such port, and leave it unread)
+  logic        scan_en;
+  assign scan_en = 1'b0;
 
   logic        ev_txn_timeout;
   logic        inject_txn_parity;
