@@ -116,8 +116,7 @@ Open and not run
   is the last line of its log (the bench is locked for this release).
 - The 1.2 mutant draw leaves survivors 0, 2, 94 and 102. Survivor 0 is
   proved to change no output on the 1.2 RTL (``make r12-proof-fifo_ready``);
-  the proof of 102 was undecided after 40 minutes, 94 was not run on 1.2,
-  and 2 (a constant bit in the link receiver's reject test: reading goes on
+  the proofs of 102 and 94 were undecided at their time limits, and 2 (a constant bit in the link receiver's reject test: reading goes on
   while a rejection waits in the decision queue, and holds while a discarded
   decision waits instead) has no proof.
 - Capture mode is timed by sign-off but not simulated, as for 1.0.

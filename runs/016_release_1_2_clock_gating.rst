@@ -435,9 +435,18 @@ every clock edge a step of its own (multiclock):
    * - r12 fifo_ready, bad mutant
      - fails, as it must
      - 7 s
-   * - r12 txn_timeout (survivor 102, the time-out event flag without reset)
+   * - r12 txn_timeout (survivor 102, the time-out event flag without reset), scan enable free
      - undecided: abc scorr; pdr past frame 297 after 17 minutes, stopped at 40 minutes
      - 2400 s
+   * - r12 txn_timeout, scan enable held low
+     - undecided at the 30-minute limit (pdr past frame 440)
+     - 1800 s
+   * - r12 router_match_slot (survivor 94), scan enable free
+     - fails at step 43, from the free scan enable
+     - 86 s
+   * - r12 router_match_slot, scan enable held low
+     - undecided at the 25-minute limit
+     - 1500 s
    * - r12 txn_timeout, bad patch (reset value 1)
      - fails, as it must
      - under 2 minutes
@@ -447,13 +456,19 @@ every clock edge a step of its own (multiclock):
 
 Survivor 94 (the router's match request stuck at 1, so that the match slot loads in every
 cycle) is 1.0's survivor 93, proved on 1.0 in 28 minutes with the router's own assertions taken
-as assumptions. ``make r12-proof-router_match_slot`` (commit a71060f), the same miter
-on the 1.2 router with the gate model and multiclock, fails in 86 seconds: at step 43 of its
-trace ``ib_header`` differs in bit 23 (``0x10800000`` against ``0x10000000``). Whether the trace
-is one that the core can produce was not analysed: under multiclock the router's assertions,
-taken as assumptions, hold at clock edges only, and the response inputs are free between them,
-so the failure may be the model's or the mutant's. Survivor 94 stays unsettled on 1.2 and may be
-observable; its bad patch does not apply to the 1.2 router. Survivor 2 (a constant bit of the link receiver's reject test) survived the
+as assumptions. ``make r12-proof-router_match_slot`` at commit a71060f, the same miter on the
+1.2 router with the gate model and multiclock, failed in 86 seconds: at step 43 ``ib_header``
+differed in bit 23. The trace shows why: the miter left the router's new scan enable free, and
+it rose in many steps, opening every gate, so that gated fields loaded outside their load
+condition, which in the chip happens only in scan shift. The same miter on 1.0's router with
+multiclock found no difference in 15 minutes. With the scan enable held low (the script of commit
+5b692a6, run by hand with a 25-minute limit), the 1.2 proof ran 25 minutes without a difference and without a proof, so
+survivor 94 is unsettled on 1.2. The time-out proof's pair harness left the scan enable free in
+the same way; held low, its 1.2 proof was again undecided after 30 minutes (pdr at frame 440),
+and the 1.0 proof and its bad patch give the same results as before. The FIFO proof was not
+affected: its miter does not connect the scan enable, which takes its default of 0.
+
+Survivor 2 (a constant bit of the link receiver's reject test) survived the
 earlier 1.2 draw too and has no proof: with the bit inverted, the receiver goes on reading
 while a rejection waits in its decision queue, and holds while a discarded decision waits
 instead. The squash that follows a rejection may drop what it reads meanwhile, but nothing

@@ -576,8 +576,8 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
    * - 55
-     - 407224f, 7e61b12
-     - mutant proofs on the 1.2 RTL: survivor 0 (FIFO ready flag) proved in 18 minutes and its bad mutant fails; survivor 102 (time-out event) undecided after 40 minutes; the 1.0 time-out proof still passes
+     - 407224f to 5b692a6
+     - mutant proofs on the 1.2 RTL: survivor 0 (FIFO ready flag) proved in 18 minutes and its bad mutant fails; survivors 102 (time-out event) and 94 (router match slot) undecided with the scan enable held low (the router's first miter, with it free, failed at step 43); the 1.0 time-out proof still passes
      - 
      - 
      - 

@@ -143,10 +143,10 @@ Open:
   against 1.1 register by register is then inconclusive (`make r12-reset-open-trial` fails,
   a listed miss; run 51).
 - 1.2 mutant survivors 0, 2, 94 and 102 (run 52): 0 is proved to change no output on the 1.2
-  RTL (`make r12-proof-fifo_ready`); the proof of 102 (`make r12-proof-txn_timeout`) was
-  undecided after 40 minutes and now stops at 30 and fails, a listed miss; the proof of 94 (`make
-  r12-proof-router_match_slot`) fails at step 43 on `ib_header`, a listed miss whose trace was not
-  analysed, so 94 may be observable on 1.2; 2 has no proof (record 016, run 55).
+  RTL (`make r12-proof-fifo_ready`); the proofs of 102 and 94 (`make r12-proof-txn_timeout`,
+  `make r12-proof-router_match_slot`), with the units' scan enable held low, were undecided at
+  their 30- and 25-minute limits and stop at 30 minutes and fail, listed misses (a first router
+  miter with the scan enable free failed from that alone); 2 has no proof (record 016, run 55).
 - In the four-state simulator the 1.1 bench's reset_lanes run fails on 1.1 and 1.2 alike, and
   `make bench-sim` counts every run as failed because of the simulator's closing line (release
   notes, Release 1.2; the bench is locked).
@@ -207,7 +207,7 @@ its bad inputs), `make eco-own-checks`, `make eco-clock-report`, `make r12-gds`,
 `make r12-bench`, `make r12-proof`, `make r12-own-checks`, `make r12-clock-report`,
 `make r12-stage-TARGET` (any 1.0 target on release 1.2), `make r12-enable-paths`,
 `make r12-reset-open-trial` (fails: a listed miss), `make r12-mutant-proofs` (three proofs on the
-1.2 RTL, of which only fifo_ready passes), and
+1.2 RTL, of which only fifo_ready passes; the others stop undecided at 30 minutes), and
 `make signoff` (all three releases to GDS and views, their digests, the whole sign-off run of 1.0
 and 1.1 side by side, then of 1.2 with the project's own checks on the three layouts beside it;
 outside CI, on an otherwise idle machine).
