@@ -513,6 +513,13 @@ seconds, beside the bad-patch run of the 1.2 time-out proof (``make r12-proof-ba
 which failed at once, as it must). It synthesizes and places the 1.2 layout with the packed
 storage arrays and proves it against 1.1.
 
+Run 58: CI on the last commit
+-----------------------------
+
+``.ci/run`` on a clean clone of commit f6c5a8b with an empty HOME, on an otherwise idle machine,
+passed in 18 minutes 45 seconds, against 13 minutes 23 seconds for 6aeba7e (run 46); which
+step grew was not measured. It is close to the 20-minute bound of the CI.
+
 Before and after
 ----------------
 

@@ -605,6 +605,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 58
+     - f6c5a8b
+     - CI (.ci/run) on a clean clone with an empty HOME, machine otherwise idle: passed in 18.7 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
