@@ -130,7 +130,7 @@ of 1.2: SIGNOFF PASS in the release run (run 56) and under `signoff run --releas
 
 Open:
 
-- `signoff/pending` holds three rows of the project's own for release 1.2 (`own:r12_*`), each
+- `signoff/pending` holds four rows of the project's own for release 1.2 (`own:r12_*`), each
   with its figure; sign-off prints them and judges nothing under them, and no sign-off item is
   pending.
 - The registers that launch the forwarded host output bus are not all on one clock branch in
@@ -178,6 +178,8 @@ Open:
   their parasitics and bad-input hooks differ and they run in `make signoff`.
 - `signoff/bindura_1v2_run.toml` repeats the files of `signoff/bindura_1v2.toml`, because an
   included [power] window cannot be overridden.
+- `formal/r12_*.sby` repeat the scripts of the 1.0 proofs with the 1.2 files, multiclock, the gate
+  model and the scan enable tie added, instead of deriving them from the 1.0 scripts.
 - `formal/kit_gate.v` models the kit's clock gate from its function (a latch open while the
   clock is low, and an AND), not from the kit's own simulation model.
 - The proof harnesses `formal/host_ingress_stall_pair.sv` and `formal/link_rx_squashed_miter.sv`
