@@ -63,8 +63,9 @@ vectors since commit e58d307, which made the layout signed off here.
 ## Targets and results
 
 Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit 18bc14f), and
-of 1.2 from runs 48 to 53 on the layout of commit e58d307 (final DEF sha256 935fabbf...; sign-off
-figures from run 52, `signoff run --release` at commit 659b519), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
+of 1.2 from runs 48 to 56 on the layout of commit e58d307 (final DEF sha256 935fabbf...; own-script
+figures from run 50, sign-off figures from run 52, `signoff run --release` at commit 659b519, and
+the same in the release run, run 56, `make signoff` on commit 659b519), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
 from the project's checks in the same run (runs/ records 012 and 015). The layout tool reads func
 setup within 0.1 ns of sign-off (runs/ record 006).
 
@@ -87,7 +88,7 @@ setup within 0.1 ns of sign-off (runs/ record 006).
 | die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
 | static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.39% on the worst rail (sign-off ir) | met |
 | power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 104.6 mW on the busy window (estimate) | reported |
-| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC counts nothing (run 52 without the kit's extra rules, which --release leaves out at this size; 997 pad markers not counted as for 1.0); LVS passes | met |
+| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 56; run 52 under --release, which leaves those rules out at this size; 997 pad markers not counted as for 1.0); LVS passes (runs 52 and 56) | met |
 | mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 26 of 30 all, 18 of 20 control (run 52) | met |
 | core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 21.58 mW, 50.6% lower (sign-off goal, run 52; estimate); over the whole run 18.58 mW against 41.6 mW, 55.3% lower (run 54) | met |
 | gating coverage (specification, Release 1.2) | core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 75.7%, 67.7%, 89.0%, 69.0% (own script, run 50) | met |
