@@ -59,9 +59,11 @@ r12-views: r12-gds
 
 # What CI runs of release 1.2's layout: the flow through placement, the floorplan check and its bad input,
 # the placed netlist against the 1.2 RTL, the early sign-off check, and the proof against 1.1
+# The proof and its three bad inputs are independent and run side by side: one after another they took
+# 6 to 12 minutes of CI's 20 (runs/ record 016, run 59)
 r12-ci-flow: r12-synth
 	$(r12_make) ci-flow
-	$(MAKE) r12-proof r12-proof-bad
+	$(MAKE) -j 4 r12-proof r12-proof-bad
 
 r12-own-checks: r12-views
 	$(r12_make) own-checks gating-coverage
