@@ -520,6 +520,19 @@ Run 58: CI on the last commit
 passed in 18 minutes 45 seconds, against 13 minutes 23 seconds for 6aeba7e (run 46); which
 step grew was not measured. It is close to the 20-minute bound of the CI.
 
+Run 59 and 60: CI over its bound, and the proofs side by side
+-------------------------------------------------------------
+
+``.ci/run`` on a clean clone of commit d8bd7e1, machine otherwise idle, passed but took 26
+minutes, over the CI's 20-minute bound. The file times of its build folder show the steps: the
+sign-off function checks about 6 minutes, the 1.0 flow, proofs and early check about 6, the 1.2
+synthesis, placement and early check about 3, the proof of 1.2 against 1.1 1.6 minutes, and its
+three bad inputs, one after another, 9.5 minutes (each a synthesis and a proof; in run 48 the
+four took 6 minutes). The four are independent, so commit e66b12f runs them side by side
+(``make -j 4`` inside ``make r12-ci-flow``); nothing else changed. On a clean clone of e66b12f CI
+passed in 16 minutes 38 seconds (run 60), with the proof EQUIVALENT and each bad input ending
+in exit 2 with unmatched registers, as before.
+
 Before and after
 ----------------
 

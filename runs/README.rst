@@ -615,6 +615,26 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 59
+     - d8bd7e1
+     - CI (.ci/run) on a clean clone with an empty HOME, machine otherwise idle: passed in 26.0 minutes, over the 20-minute bound; the 1.2 proof and its three bad inputs took 9.6 minutes one after another
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 60
+     - e66b12f
+     - CI with the 1.2 proof and its bad inputs side by side (make -j 4): passed in 16.6 minutes, every proof with its expected verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

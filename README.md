@@ -198,9 +198,10 @@ mutants, then applies the 1.1 and 1.2 patches and runs the lock, design and benc
 configurations, then synthesis and the layout through detailed placement, the floorplan check (and
 its planted failure), the equivalence proof of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF and the released 1.0 digests; then the same for release
-1.2, with its proof against 1.1 and that proof's three bad inputs. It took 18.7 minutes on a clean
-clone of f6c5a8b with an empty HOME on an otherwise idle machine (runs/ run 58; 17.7 on b4b860f,
-13.4 on 6aeba7e before the packed storage arrays), close to its 20-minute bound. Other targets:
+1.2, with its proof against 1.1 and that proof's three bad inputs. The proof of 1.2 against 1.1 and its
+three bad inputs run side by side. It took 16.6 minutes on a clean clone of e66b12f with an empty
+HOME on an otherwise idle machine (runs/ run 60); with those proofs one after another it took 18.7
+and 26.0 minutes on f6c5a8b and d8bd7e1 (runs 58 and 59), over its 20-minute bound in the second. Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
