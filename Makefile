@@ -37,12 +37,12 @@ PLACED_NETLIST := $(FLOW)/6_dplace.v
 PICTURE := $(FLOW)/placed.png
 ROUTED_PICTURE := $(FLOW)/routed.png
 
-# Detailed placement reads the stitched design, or in release 1.2 the design after its own two stages
-# (spare cells and reset trees, gating/gating.mk)
+# Detailed placement reads the stitched design, or in release 1.2 the design after its own three stages
+# (spare cells, host output registers and reset trees, gating/gating.mk)
 DPLACE_IN := $(SCAN_STITCH)
 DPLACE_IN_STAMP := scan_stitch_db
 ifeq ($(RELEASE),1v2)
-DPLACE_IN := $(FLOW)/5_2_reset_tree.odb
+DPLACE_IN := $(FLOW)/5_3_reset_tree.odb
 DPLACE_IN_STAMP := reset_tree_db
 endif
 

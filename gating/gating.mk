@@ -1,6 +1,7 @@
 # Release 1.2: clock gating for core power. The 1.1 sources with gating/rtl.patch on top, synthesized
 # with the release's own constraints, and the 1.0 stages run in a build folder of their own, with the
-# spare cells and the reset trees as two more stages before detailed placement.
+# spare cells, the host output registers gathered and the reset trees as three more stages before
+# detailed placement.
 
 R12_BUILD ?= $(BUILD)/r12
 R12_SRC := $(R12_BUILD)/src
@@ -33,19 +34,25 @@ r12-synth: $(R12_DESIGN)
 	$(r12_make) synth
 	$(call check_inferred_gates,$(R12_FLOW)/synth)
 
-# The release 1.2 stages before detailed placement: spare clusters, then the reset trees. These rules
-# serve the make that r12_make starts.
+# The release 1.2 stages before detailed placement: spare clusters, the host output registers gathered
+# about the HO_CLK flop, then the reset trees. These rules serve the make that r12_make starts.
 $(eval $(call stamp,spares,flow/spares.tcl flow/spare_cells.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,spares_db,$(FLOW)/5_1_spares.odb))
+$(eval $(call stamp,host_output,flow/host_output.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,host_output_db,$(FLOW)/5_2_host_output.odb))
 $(eval $(call stamp,reset_tree,flow/reset_tree.tcl $(LAYOUT_COMMON) $(SDC_READ)))
-$(eval $(call stamp,reset_tree_db,$(FLOW)/5_2_reset_tree.odb))
+$(eval $(call stamp,reset_tree_db,$(FLOW)/5_3_reset_tree.odb))
 
 $(FLOW)/5_1_spares.odb: $(STAMPS)/scan_stitch_db.sha $(STAMPS)/spares.sha
 	$(call run_stage,spares,$(SCAN_STITCH),$@,)
 	grep '^spares:' $(basename $@).log
 
-$(FLOW)/5_2_reset_tree.odb: $(STAMPS)/spares_db.sha $(STAMPS)/reset_tree.sha
-	$(call run_stage,reset_tree,$(FLOW)/5_1_spares.odb,$@,$(SDC_FUNC))
+$(FLOW)/5_2_host_output.odb: $(STAMPS)/spares_db.sha $(STAMPS)/host_output.sha
+	$(call run_stage,host_output,$(FLOW)/5_1_spares.odb,$@,)
+	grep '^host output:' $(basename $@).log
+
+$(FLOW)/5_3_reset_tree.odb: $(STAMPS)/host_output_db.sha $(STAMPS)/reset_tree.sha
+	$(call run_stage,reset_tree,$(FLOW)/5_2_host_output.odb,$@,$(SDC_FUNC))
 	grep '^reset tree:' $(basename $@).log
 
 r12-dplace: r12-synth
@@ -66,12 +73,12 @@ r12-ci-flow: r12-synth
 	$(MAKE) -j 4 r12-proof r12-proof-bad
 
 r12-own-checks: r12-views
-	$(r12_make) own-checks gating-coverage
+	$(r12_make) own-checks gating-coverage host-output-branch
 
 # A written gate whose scan enable is tied low must fail the scan shift (the mutant that the bench, which
 # runs no scan, cannot see)
 r12-own-checks-bad:
-	$(r12_make) own-checks-bad gating-coverage-bad scan-shift-bad-gate
+	$(r12_make) own-checks-bad gating-coverage-bad scan-shift-bad-gate host-output-branch-bad
 
 # The clock report of the 1.2 layout, committed beside those of 1.0 and 1.1
 r12-clock-report: r12-views
@@ -193,6 +200,21 @@ gating-coverage-bad: $(CHECK_PLACED) scripts/gating_coverage.tcl tests/cases/gat
 	STAGE_IN=$(CHECK_PLACED_DEF) STAGE_EDIT=tests/cases/gating_coverage_bad.tcl GATING_COVERAGE="$(GATING_COVERAGE)" \
 	    $(OPENROAD_RUN) scripts/gating_coverage.tcl > $(OWN)/gating/coverage_bad.log 2>&1; status=$$?; \
 	$(call expected_failure,gating-coverage,$(OWN)/gating/coverage_bad.log,^FAIL gating_coverage [a-z_]+: [0-9.]+% of the flops)
+
+# The registers that launch the forwarded host output bus on one branch of the core_clk tree (specification,
+# Clock gating). These two rules serve the make that r12_make starts, as own-checks does.
+.PHONY: host-output-branch host-output-branch-bad
+host-output-branch: $(CHECK_FINAL) scripts/host_output_branch.tcl
+	@mkdir -p $(OWN)/branch
+	STAGE_IN=$(CHECK_FINAL_DEF) $(OPENROAD_RUN) scripts/host_output_branch.tcl > $(OWN)/branch/branch.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(OWN)/branch/branch.log || tail -20 $(OWN)/branch/branch.log; exit $$status
+
+# HO_DATA[0] moved to a leaf that another net feeds must fail it
+host-output-branch-bad: $(CHECK_FINAL) scripts/host_output_branch.tcl tests/cases/host_output_branch_bad.tcl
+	@mkdir -p $(OWN)/branch
+	STAGE_IN=$(CHECK_FINAL_DEF) STAGE_EDIT=tests/cases/host_output_branch_bad.tcl $(OPENROAD_RUN) \
+	    scripts/host_output_branch.tcl > $(OWN)/branch/branch_bad.log 2>&1; status=$$?; \
+	$(call expected_failure,host-output-branch,$(OWN)/branch/branch_bad.log,^FAIL host_output_branch: 18 registers on [0-9]+ leaf nets fed by [2-9])
 
 # The small picture of the routed 1.2 layout in the README
 .PHONY: r12-readme-picture
