@@ -651,7 +651,7 @@ leave through 16 mA pads. Data and clock therefore move together, and each
 HO_CLK edge opens a new half-word. The output budget allows a new half-word
 to appear at the pins at most 1.0 ns before the HO_CLK edge that goes with
 it. Derating the two 4.7 ns paths apart costs 0.47 ns. The HO registers and the HO_CLK toggle
-register sit together at the north pads on one clock branch, and their skew
+register sit together on one clock branch, and their skew
 must stay under 0.3 ns. That leaves about 0.2 ns of hold at slow, the
 tightest port margin of the chip, and about 4.1 ns of setup.
 
@@ -1082,6 +1082,16 @@ port budget or a crossing rule:
    * - registers in the refclk domain
      - the transmit lane's launch flops hold the TX_DATA budget with the
        1.0 refclk insertion, and the rest of the domain is under 100 flops
+
+The 18 registers that launch the forwarded host output bus are pulled by
+global placement towards their pads on the north side, above the SRAMs and
+the notch, where there is no row, and legalization drops each at the nearest
+free site, which for HO_FRAME and HO_DATA[0] lay 180 um and 1,100 um from the
+rest. The tree builder clusters sinks by place, so it hung those two on other
+branches. The 1.2 flow therefore gathers the 18 about the HO_CLK toggle flop
+after the spare cells and before the reset trees and detailed placement,
+and the project's check ``host_output_branch`` fails unless every leaf net
+that clocks them is fed by one net.
 
 A gate is placed with the flops that it drives and is a node of the clock
 tree. The tree builder balances every gated branch against the ungated sinks
@@ -1830,9 +1840,11 @@ already gated in 1.1 and save nothing more. The rest stays clocked:
   leave the 239 flops clocked. Gates held open while the reset is low
   would serve the bench (all twelve runs pass so, ``make
   r12-reset-open-trial``), but the proof against 1.1 register by register
-  then finds the enables unequal during reset, where the clear holds the
-  register anyway, and gives no verdict; until a proof covers that term,
-  the groups stay clocked.
+  compares every pin of each pair of registers, the data pin under an
+  active clear too. It finds 219 points that differ, each with the core
+  reset synchronizer's output low, where the clear holds the register
+  anyway, and gives no verdict. Until a proof covers that term, the groups
+  stay clocked.
 
 Targets
 ~~~~~~~
