@@ -8,6 +8,15 @@ FINAL := $(FLOW)/final.odb
 FINAL_DEF := $(FLOW)/final.def
 FINAL_GDS := $(FLOW)/final.gds
 GROUTE_PICTURE := $(FLOW)/groute.png
+
+# Global routing reads the built tree, or in release 1.2 the tree after its own stage (the host output
+# registers on one branch, gating/gating.mk)
+GROUTE_IN := $(CTS)
+GROUTE_IN_STAMP := cts_db
+ifeq ($(RELEASE),1v2)
+GROUTE_IN := $(FLOW)/7_1_host_branch.odb
+GROUTE_IN_STAMP := host_branch_db
+endif
 PYTHON_EXE ?= python3
 
 .PHONY: cts groute route eco finish gds
@@ -32,8 +41,8 @@ $(CTS): $(STAMPS)/dplace_db.sha $(STAMPS)/cts.sha
 
 # Global routing, with repair and antennas; judge its overflow, paths and picture before the detailed route
 groute: $(GROUTE) $(GROUTE_PICTURE)
-$(GROUTE): $(STAMPS)/cts_db.sha $(STAMPS)/route.sha
-	ROUTE_STEP=global $(call run_stage,route,$(CTS),$@,$(SDC_MODES))
+$(GROUTE): $(STAMPS)/$(GROUTE_IN_STAMP).sha $(STAMPS)/route.sha
+	ROUTE_STEP=global $(call run_stage,route,$(GROUTE_IN),$@,$(SDC_MODES))
 	grep -E 'GRT-(9010|9011|0018)' $(basename $@).log | tail -3
 	cat $(basename $@).timing.txt
 

@@ -6,7 +6,7 @@
 R12_BUILD ?= $(BUILD)/r12
 R12_SRC := $(R12_BUILD)/src
 R12_FLOW := $(R12_BUILD)/flow
-R12_PATCHES := eco/rtl.patch eco/tb.patch gating/rtl.patch
+R12_PATCHES := eco/rtl.patch eco/tb.patch gating/rtl.patch gating/reset_zero.patch
 R12_DESIGN := $(R12_SRC)/design.json
 R12_NETLIST := $(R12_FLOW)/synth/$(TOP).v
 R12_SYNTH_SDC := constraints/bindura_synth_1v2.sdc
@@ -54,6 +54,14 @@ $(FLOW)/5_2_host_output.odb: $(STAMPS)/spares_db.sha $(STAMPS)/host_output.sha
 $(FLOW)/5_3_reset_tree.odb: $(STAMPS)/host_output_db.sha $(STAMPS)/reset_tree.sha
 	$(call run_stage,reset_tree,$(FLOW)/5_2_host_output.odb,$@,$(SDC_FUNC))
 	grep '^reset tree:' $(basename $@).log
+
+# The release 1.2 stage after the tree: the host output registers on one branch
+$(eval $(call stamp,host_branch,flow/host_branch.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,host_branch_db,$(FLOW)/7_1_host_branch.odb))
+
+$(FLOW)/7_1_host_branch.odb: $(STAMPS)/cts_db.sha $(STAMPS)/host_branch.sha
+	$(call run_stage,host_branch,$(FLOW)/7_cts.odb,$@,)
+	grep '^host branch:' $(basename $@).log
 
 r12-dplace: r12-synth
 	$(r12_make) dplace picture
@@ -109,15 +117,17 @@ $(addprefix r12-bad-synth-,$(R12_BAD_CASES)): r12-bad-synth-%:
 
 r12-proof-bad: $(addprefix r12-proof-bad-,$(R12_BAD_CASES))
 
-# Trial for the four ungated groups with a non-zero reset value (specification, The gated groups): their
-# gates held open while the reset is low (tests/cases/gating_reset_open.patch on the 1.2 sources). It runs
-# the twelve bench runs and the proof against 1.1, and fails while either fails (runs/ record 016).
+# Trial for the four groups with a non-zero reset value (specification, The gated groups), before
+# gating/reset_zero.patch gated them: their gates held open while the reset is low
+# (tests/cases/gating_reset_open.patch on the 1.2 sources without gating/reset_zero.patch). It runs the
+# twelve bench runs and the proof against 1.1, and fails while either fails (runs/ record 016).
 R12_TRIAL := $(R12_BUILD)/trial/gating_reset_open
 r12_trial_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(R12_TRIAL)/src/design.json'))['files']))")
 
 .PHONY: r12-reset-open-trial r12-reset-open-trial-run
 r12-reset-open-trial: eco-synth
-	python3 eco/apply.py $(R12_TRIAL)/src $(R12_PATCHES) tests/cases/gating_reset_open.patch
+	python3 eco/apply.py $(R12_TRIAL)/src $(filter-out gating/reset_zero.patch,$(R12_PATCHES)) \
+	    tests/cases/gating_reset_open.patch
 	mkdir -p $(R12_TRIAL)/synth
 	$(MAKE) r12-reset-open-trial-run
 
