@@ -1089,9 +1089,13 @@ the notch, where there is no row, and legalization drops each at the nearest
 free site, which for HO_FRAME and HO_DATA[0] lay 180 um and 1,100 um from the
 rest. The tree builder clusters sinks by place, so it hung those two on other
 branches. The 1.2 flow therefore gathers the 18 about the HO_CLK toggle flop
-after the spare cells and before the reset trees and detailed placement,
-and the project's check ``host_output_branch`` fails unless every leaf net
-that clocks them is fed by one net.
+after the spare cells and before the reset trees and detailed placement.
+Gathered, they mostly fall into the builder's clusters under one parent net,
+but the builder may still hang one on a leaf of a neighbouring branch, so a
+stage after the tree moves any such register to the nearest leaf with room
+under the parent that feeds the most of them, without adding or moving a
+cell. The project's check ``host_output_branch`` fails unless every leaf net
+that clocks the 18 is fed by one net.
 
 A gate is placed with the flops that it drives and is a node of the clock
 tree. The tree builder balances every gated branch against the ungated sinks
@@ -1503,17 +1507,20 @@ Sources and rebuild
 ~~~~~~~~~~~~~~~~~~~
 
 The 1.2 RTL is 1.1's (``rtl/`` with ``eco/rtl.patch``) with
-``gating/rtl.patch`` applied after it, to a copy, as the build already does
-for 1.1. The testbench is 1.1's (``tb/`` with ``eco/tb.patch``) with the same
-twelve runs, and stays unchanged for 1.2. The RTL patch adds the
-``clock_gate`` instances, the scan enable port of each gated unit, and
+``gating/rtl.patch`` and then ``gating/reset_zero.patch`` applied after it, to
+a copy, as the build already does for 1.1. The testbench is 1.1's (``tb/``
+with ``eco/tb.patch``) with the same twelve runs, and stays unchanged for
+1.2. The RTL patches add the ``clock_gate`` instances, the scan enable port of
+each gated unit and, for the four groups with a non-zero reset value, their
+storage with the reset value added bit by bit (The gated groups), and
 nothing else: an enable is the condition under which 1.1 loads the register,
 or a lookahead of it that gives the same register values in every cycle.
 
 Every stage and setting that 1.0 runs stays as it is. What 1.2 changes is
 selected by the release's make include (``gating/gating.mk``), which runs the
 same stages in a build folder of its own, adds the stages that only 1.2 has
-(spare cells, reset tree) and passes the 1.2 synthesis settings.
+(spare cells, host output registers gathered, reset tree, host output
+branch after the tree) and passes the 1.2 synthesis settings.
 ``make signoff`` rebuilds 1.0, 1.1 and 1.2, and fails if the 1.0 final DEF
 differs from sha256 117401af... or the 1.1 final DEF from 51ae10d6.... A
 change that reached a 1.0 stage would move the 1.0 database, and the 1.1 ECO,
@@ -1813,6 +1820,12 @@ less its rate, less the gate's own power (2.49 uW at 100 MHz, the mean of the
      - 20.46
      - 18.23
 
+The table was made before the four groups with a non-zero reset value were
+gated (end of this section). They add 239 flops in the core_clk domain, 176 in
+the inbound buffer, 31 in the outbound queue and 32 in the register file,
+with 19 gates, and take core_clk coverage from 75.7% to 79.5% (5,118 of
+6,441 flops, ``make r12-gating-analysis``).
+
 Most of the saving is in state that changes rarely at line rate: the
 outbound queue's descriptor entries (rate 0.001), the transaction table's
 fields and bitmap slices (0.013), the register file's counters and
@@ -1828,23 +1841,26 @@ already gated in 1.1 and save nothing more. The rest stays clocked:
   at a time) other than the transaction table's, whose two 256-bit bitmaps
   are gated in slices of 8 bits;
 - the refclk domain, the synchronizers, the reset synchronizers and the
-  forwarded host output registers (Clock gating);
-- four groups with a non-zero reset value: the inbound buffer's eight ring
-  read and write pointers (176 flops), the outbound queue's slot free map
-  (31), and the transaction and link time-outs of the register file (32).
-  The locked bench starts every flop and the core reset at 0, so the reset
-  never falls in simulation and these flops would take their reset value
-  only from a clock edge, which a closed gate holds back. Gated, they kept 0
-  (the ring pointers failed eight of the twelve runs, the time-outs three). Silicon's reset is level-sensitive
-  and is not affected, but we keep the bench's check of these units and
-  leave the 239 flops clocked. Gates held open while the reset is low
-  would serve the bench (all twelve runs pass so, ``make
-  r12-reset-open-trial``), but the proof against 1.1 register by register
-  compares every pin of each pair of registers, the data pin under an
-  active clear too. It finds 219 points that differ, each with the core
-  reset synchronizer's output low, where the clear holds the register
-  anyway, and gives no verdict. Until a proof covers that term, the groups
-  stay clocked.
+  forwarded host output registers (Clock gating).
+
+Four groups have a non-zero reset value: the inbound buffer's eight ring
+read and write pointers (176 flops), the outbound queue's slot free map (31),
+and the transaction and link time-outs of the register file (32). The locked
+bench starts every flop and the core reset at 0, so the reset never falls in
+simulation, and a flop behind a closed gate takes its reset value only from
+a clock edge. Gated as written, these groups kept 0 (the ring pointers failed
+eight of the twelve runs, the time-outs three), although silicon's reset is
+level-sensitive and is not affected. Gates held open while the reset is low
+serve the bench, but the proof against 1.1 register by register compares
+every pin of each pair of registers, the data pin under an active clear too,
+and finds 219 points that differ, each with the core reset synchronizer's
+output low (``make r12-reset-open-trial``, a listed miss). Release 1.2
+therefore gates the four groups with 1.1's load conditions alone and holds
+each register with its reset value added bit by bit (exclusive or), so that
+every one of them resets to zero (``gating/reset_zero.patch``). The bits that
+reset to 1 are then held inverted, which is how the kit's flops, which clear
+to 0, hold them in 1.1 as well: each flop of the 1.1 and 1.2 netlists holds
+the same level, and the proof pairs them register by register.
 
 Targets
 ~~~~~~~
@@ -1871,9 +1887,11 @@ misses it. The whole-run figure is reported beside it.
      - the release's purpose; the analysis expects about 18 mW of saving
        (42%), so the 30% of the request stands
    * - gating coverage (flops behind a gate over all flops) per domain
-     - core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69%
-     - the analysis (6,048 of 8,080 flops in all); the project's own script
-       reports it on the layout and fails below
+     - core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69%
+     - the analysis (6,048 of 8,080 flops in all) with the four groups that
+       have a non-zero reset value (239 more in core_clk, 6,287 in all),
+       rounded down; the project's own script reports it on the layout and
+       fails below
    * - core_clk insertion and skew over every flop, gated or not, and the
        eight SRAM clock pins
      - 3.5 ns and 0.6 ns at every corner

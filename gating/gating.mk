@@ -195,7 +195,7 @@ r12-gating-analysis: $(GATING_ENABLES) $(GATING_POWER) gating/analysis.py r12-sy
 
 # Gating coverage per domain on the layout. These two rules serve the make that r12_make starts, as own-checks
 # does. A bar is the coverage of the analysis (specification, Release 1.2, The gated groups) rounded down.
-GATING_COVERAGE ?= core_clk 75 rx_clk 67 hi_clk 89 spi_sclk 69
+GATING_COVERAGE ?= core_clk 79 rx_clk 67 hi_clk 89 spi_sclk 69
 
 gating-coverage: $(CHECK_FINAL) scripts/gating_coverage.tcl
 	@mkdir -p $(OWN)/gating
