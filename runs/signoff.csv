@@ -22,20 +22,20 @@ bindura_1v2,bench_inbound_rate_cycles_per_word,3.1995
 bindura_1v2,bench_inbound_rate_host_words_per_cycle,0.3095
 bindura_1v2,bench_inbound_rate_retries,0
 bindura_1v2,bench_out_cycles_per_word,3.2
-bindura_1v2,cell_area_um2,809114
+bindura_1v2,cell_area_um2,807793
 bindura_1v2,core_area_um2,3.53128e+06
-bindura_1v2,core_power_mw,21.6031
+bindura_1v2,core_power_mw,20.6158
 bindura_1v2,die_area_um2,6.7081e+06
-bindura_1v2,excepted_endpoints,17470
+bindura_1v2,excepted_endpoints,17478
 bindura_1v2,exceptions,13
-bindura_1v2,hold_slack_ns,0.082146
+bindura_1v2,hold_slack_ns,0.086035
 bindura_1v2,max_delays_ns,30
 bindura_1v2,period_ns,10
-bindura_1v2,power_mw,104.63
-bindura_1v2,setup_slack_ns,0.949068
-bindura_1v2,synth_cells,30681
-bindura_1v2,timed_endpoints,59138
-bindura_1v2,wire_length_um,2.19677e+06
+bindura_1v2,power_mw,103.65
+bindura_1v2,setup_slack_ns,0.895127
+bindura_1v2,synth_cells,30322
+bindura_1v2,timed_endpoints,59175
+bindura_1v2,wire_length_um,2.14737e+06
 bindura_eco,bench_in_cycles_per_word,3.2
 bindura_eco,bench_inbound_rate_cycles_per_word,3.1995
 bindura_eco,bench_inbound_rate_host_words_per_cycle,0.3095
