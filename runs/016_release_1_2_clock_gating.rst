@@ -533,6 +533,81 @@ four took 6 minutes). The four are independent, so commit e66b12f runs them side
 passed in 16 minutes 38 seconds (run 60), with the proof EQUIVALENT and each bad input ending
 in exit 2 with unmatched registers, as before.
 
+Run 61: the host output registers gathered
+------------------------------------------
+
+Global placement pulls the 18 registers that launch the forwarded host output bus towards their
+pads on the north side, where the SRAMs and the notch leave no row: after it HO_DATA[11:0] sat at
+y = 2,226 um under their pads, and the legalization of the spare stage dropped each at the
+nearest free site, HO_DATA[0] 1,224 um away at (2121, 1243) and the others near (1250, 1860).
+The tree builder clusters sinks by place, so HO_FRAME and HO_DATA[0] came under other parents.
+Commit cc71a92 adds a 1.2 stage after the spare cells, ``flow/host_output.tcl`` (5_2), which
+sets the 18 on the HO_CLK flop's place and legalizes them:
+
+::
+
+  host output: 18 registers within 50.4 x 30.2 um about the HO_CLK flop at (1121.8, 1825.7),
+      up to 36.8 um from it (before: 1582.0 um)
+
+and ``scripts/host_output_branch.tcl``, an own check on the final DEF that fails unless every
+leaf net that clocks the 18 is fed by one net. It failed on the earlier 1.2 layout (3 nets) and
+on 1.0's (5 nets), and fails on its bad input (HO_DATA[0] moved to another leaf). The flow to
+GDS at THREADS=8 took 4.5 minutes; the tree put the 18 on 4 leaves under one parent, 2.170 to
+2.190 ns at slow. ``signoff run --record`` on bench, size, placement, routing, power, slack,
+constrained, exceptions and goals passed and wrote setup +0.949 ns, hold +0.082 ns, core power
+21.60 mW (commit aff3b1f), and every own check passed with every bad input failing (final DEF
+cfd6a629...). A release run of commit 0b4b836 and ``signoff run --release`` on this layout were
+started and stopped after half an hour, when run 62 showed a way to gate the four groups with
+a non-zero reset value; they decided nothing.
+
+Run 62: the reset groups gated, each register resetting to zero
+---------------------------------------------------------------
+
+The proof of run 51 failed because the register-by-register claim compares every pin of each
+pair, the data pin under an active clear too: its counterexamples all have the core reset
+synchronizer's output low. In 1.1's netlist the bits of these groups that reset to 1 are held
+inverted in flops that clear to 0 (``sg13g2_dfrbpq_1``, whose Q drives the complement), since the
+kit has no flop that presets. A trial patch on the 1.2 sources gates the four groups with 1.1's
+load conditions alone and holds each register with its reset value added bit by bit (exclusive
+or), so that every one resets to zero and each flop holds the level that 1.1's does. Synthesis
+kept its 32 inferred gates (SEQ-011 unchanged) and wrote 19 more of the kit's gates (305 against
+286); the twelve bench runs passed, since the bench starts every flop at 0; and the proof against
+1.1 register by register was EQUIVALENT, with no key that lets something off beyond the 1.2 proof's
+own. Commit 7042dbb makes the patch ``gating/reset_zero.patch``, applied after
+``gating/rtl.patch``; ``make r12-reset-open-trial`` keeps to the sources without it.
+
+Run 63: the new 1.2 RTL and its layout
+--------------------------------------
+
+On commit 7042dbb: ``make -j 4 r12-proof r12-proof-bad`` gave EQUIVALENT for 1.2 against 1.1 and
+exit 2 for each of the three bad inputs (a difference found, with registers that no name pairs),
+as before; ``make r12-bench`` passed all twelve runs; and ``signoff run --only mutants`` drew the
+same four surviving mutations as run 52, now numbered 1, 3, 94 and 102 (the draw of the changed
+files moved by one number), with 28 of 30 caught (2 proved equivalent, 93.3%, bar 85%) and 18 of
+20 (90%, bar 70%). The layout, built at THREADS=4, gathered the 18 host output registers, but the
+tree builder hung HO_DATA[0] on a leaf of a neighbouring branch (``host_output_branch``: 2 nets).
+The stage ``flow/host_branch.tcl`` (7_1, after the tree, release 1.2 only) moves such a register
+to the nearest leaf with room under the parent that feeds the most of them and adds or moves no
+cell:
+
+::
+
+  host branch: moved u_core/u_host_egress/ho_data[0]$_DFFE_PN0P_ from clknet_leaf_161_clock_trunk_net_7
+      to clknet_leaf_156_clock_trunk_net_7 (77.2 um from its buffer)
+  PASS host_output_branch: 18 registers on 3 leaf nets fed by 1 net(s): clknet_leaf_62_clock_trunk_net_7 (18)
+
+The routed layout (stages from the tree on at THREADS=6) had func setup +0.864 ns and hold
++0.070 ns at fast in the flow's own timing.
+
+Run 64: record and own checks of the run 63 layout
+--------------------------------------------------
+
+``signoff run --record`` on the same nine checks as run 61 passed and wrote core power 20.62 mW
+on the busy window (sequential, clock network, combinational and SRAMs follow in the release
+run), setup +0.895 ns, hold +0.086 ns, cell area 807,790 um^2, 30,322 cells synthesized (commit
+ec213c5). ``make r12-gating-analysis`` counts 5,118 of 6,441 core_clk flops behind a gate
+(79.5%) and 6,287 of 8,080 in all; the specification's core_clk bar became 79% (commit 1b2e564).
+
 Before and after
 ----------------
 

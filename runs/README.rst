@@ -635,6 +635,46 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 61
+     - cc71a92
+     - 1.2 flow with the host output registers gathered about the HO_CLK flop (stage 5_2) to GDS at THREADS=8, record (--record on 9 checks) and own checks: all 18 under one parent net, 0.020 ns apart at slow; every own check passes and every bad input fails; final DEF cfd6a629...
+     - +0.949
+     - 0
+     - +0.082 (fast)
+     - 
+     - 
+     - 809,114
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 62
+     - before 7042dbb
+     - trial: the four groups with a non-zero reset value gated with 1.1's enables, each register holding its value with the reset value added bit by bit: twelve bench runs pass, proof against 1.1 register by register EQUIVALENT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 63
+     - 7042dbb
+     - 1.2 with the reset groups gated: proof against 1.1 EQUIVALENT and its three bad inputs fail, twelve bench runs pass, sign-off mutants pass (28 of 30, 18 of 20); the tree hung HO_DATA[0] on another branch, and the new stage 7_1 moved it under the parent of the other 17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 64
+     - 1b2e564
+     - record (--record on 9 checks) and own checks on the layout of run 63 (THREADS=4 and 6): core power 20.62 mW; gating coverage core_clk 79.5%; every own check passes and every bad input fails
+     - +0.895
+     - 0
+     - +0.086 (fast)
+     - 
+     - 
+     - 807,790
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
