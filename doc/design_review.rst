@@ -475,13 +475,14 @@ reading found.
      - HO_DATA holds unless loaded, so a blind rule would gate it and move it
        off the HO_CLK branch, against about 0.2 ns of hold at slow.
      - moderate
-     - HO_DATA, HO_FRAME and the HO_CLK toggle flop are never gated.
-     - the 1.2 clock report, which shows them on five leaves of three
-       parents, 0.068 ns apart at slow (1.0: 0.061 ns); 16 of the 18 hang
-       under one parent net and HO_FRAME and HO_DATA[0] do not, as HO_DATA[0]
-       and HO_DATA[15] did not in 1.0, so one branch is still open (record
-       016, runs 40 and 50); sign-off hold on HO_DATA and HO_FRAME passes at
-       every corner (run 52)
+     - HO_DATA, HO_FRAME and the HO_CLK toggle flop are never gated, and the
+       1.2 flow gathers them about the HO_CLK flop before detailed placement
+       and keeps them under one parent net after the tree (R2).
+     - the own check ``host_output_branch`` and its bad input, and the 1.2
+       clock report: all 18 on three leaves of one parent, 0.023 ns apart at
+       slow (1.0: 0.061 ns, with two on other branches; record 016, runs 61,
+       63 and 64); sign-off hold on HO_DATA and HO_FRAME passes at every
+       corner (run 65)
    * - C5
      - The kit's latch gate is simulated by the RTL bench for the first time,
        and its model could fail in one of the simulators.
@@ -576,3 +577,38 @@ reading found.
      - none
      - None.
      - as C1, C4
+
+R1 and R2 were found in the implementation, after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Gated as written, the four groups with a non-zero reset value keep 0
+       in the locked bench, whose core reset never falls, and fail up to
+       eight of its twelve runs. Gates held open while the reset is low pass
+       the bench, but make the data pins differ from 1.1's under an active
+       clear, which the register-by-register proof does not accept.
+     - moderate
+     - Each register of those groups holds its value with the reset value
+       added bit by bit, so that it resets to zero, as the kit's flops hold
+       such bits in 1.1 (``gating/reset_zero.patch``).
+     - ``make r12-bench`` (twelve runs), ``make r12-proof`` and its bad
+       inputs, and ``make r12-reset-open-trial``, which fails as a listed
+       miss (record 016, runs 51, 62 and 63)
+   * - R2
+     - Gathered about the HO_CLK flop, the host output registers can still
+       be split by the tree builder: with the reset groups gated it hung
+       HO_DATA[0] on a neighbouring branch.
+     - moderate
+     - A stage after the tree (``flow/host_branch.tcl``) moves such a
+       register to the nearest leaf with room under the parent of the
+       others, and adds or moves no cell.
+     - the own check ``host_output_branch`` and its bad input (record 016,
+       run 63)
