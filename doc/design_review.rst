@@ -458,7 +458,7 @@ reading found.
        reset pins elsewhere or stops.
      - serious
      - 1.2 runs the 1.0 stages in a make of its own, with its settings on the
-       command line and its two stages in files of their own. The released
+       command line and its own stages in files of their own. The released
        netlists and DEFs are compared with ``signoff/released.sha256``.
      - ``make release-hashes`` in ``make signoff``, ``make release-hashes-
        placed`` in CI, seen to fail on a changed stage
