@@ -17,35 +17,41 @@ Release 1.2 gates the core's clocks to save power. It has the function and
 register interface of revision 1.1, so ID still reads 0x53520101, and it is a
 new layout on the 1.0 floorplan: the die, pads, pin shapes and order, the L
 and its notch, the SRAM places and the power grid are those of 1.0. The RTL
-is 1.1's with ``gating/rtl.patch`` on top, which writes 254 test-enabled
-latch gates (sg13g2_slgcp_1) through the ``clock_gate`` wrapper, one on each
-register group of 8 bits or more that holds under its load condition; the
-32 gates that synthesis infers on the SRAM read data registers stay. 6,048
-of the 8,080 flops are behind a gate. Storage arrays gated word by word are
-declared as packed vectors, so that every reader keeps their words as
-registers. Synthesis could not infer the new gates itself (specification,
-Why synthesis gated so little). The testbench is 1.1's, unchanged, and 1.2
-is proved equal to 1.1 register by register with the gates taken as enables.
-The flow runs the 1.0 stages in a build folder of its own, with two stages
-before detailed placement: the 40 spare clusters of 1.1, and a designed
-buffer tree on each core and refclk reset net in place of 1.0's repair
-chains.
+is 1.1's with ``gating/rtl.patch`` and ``gating/reset_zero.patch`` on top,
+which write 273 test-enabled latch gates (sg13g2_slgcp_1) through the
+``clock_gate`` wrapper, one on each register group of 8 bits or more that
+holds under its load condition; the 32 gates that synthesis infers on the
+SRAM read data registers stay. 6,287 of the 8,080 flops are behind a gate.
+The four groups with a non-zero reset value (the inbound buffer's ring
+pointers, the outbound queue's slot free map, the transaction and link
+time-outs) hold each register with its reset value added bit by bit, so that
+every flop resets to zero, as the kit's flops hold such bits in 1.1 too.
+Storage arrays gated word by word are declared as packed vectors, so that
+every reader keeps their words as registers. Synthesis could not infer the
+new gates itself (specification, Why synthesis gated so little). The
+testbench is 1.1's, unchanged, and 1.2 is proved equal to 1.1 register by
+register with the gates taken as enables. The flow runs the 1.0 stages in a
+build folder of its own, with three stages before detailed placement (the 40
+spare clusters of 1.1, the 18 host output registers gathered about the
+HO_CLK flop, and a designed buffer tree on each core and refclk reset net in
+place of 1.0's repair chains) and one after the tree, which keeps the 18
+host output registers under one parent net.
 
 Sign-off
 ~~~~~~~~
 
 Release 1.2 is signed off. ``make signoff`` on a clean checkout of commit
-659b519 with an empty build folder and an empty HOME (run 56, 13:53 to
-16:43) rebuilt the 1.2 layout of commit e58d307 (final DEF sha256
-935fabbf...) and the released 1.0 and 1.1 layouts (digests unchanged), and
+ec213c5 with an empty build folder and an empty HOME (run 65, 20:41 to
+23:50) rebuilt the 1.2 layout of commit 7042dbb (final DEF sha256
+edb02cab...) and the released 1.0 and 1.1 layouts (digests unchanged), and
 gave SIGNOFF PASS for all three; every own check of the three layouts, both
 benches and the proofs passed, and every bad input failed. ``signoff run
---release`` passed on the 1.2 configuration with nothing open (run 52,
-commit 659b519). This layout replaces the one of the earlier release run
-(run 45, commit b500d9c), whose rtl check could not read the storage arrays
-gated word by word; declared as packed vectors (commit e58d307), they read in
-every tool, and the rtl check passes. ``signoff/pending`` holds only the
-project's own rows listed below.
+--release`` passed on the 1.2 configuration with nothing open on the same
+layout (run 66). This layout replaces that of the earlier release runs (run
+56, commit 659b519, and run 45), which left the four groups with a non-zero
+reset value clocked and two of the host output registers on other branches
+of the tree. ``signoff/pending`` holds only the project's own rows listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -56,41 +62,44 @@ project's own rows listed below.
      - 1.2
    * - core power, typical, busy window (73,462 to 373,462 ns)
      - 43.70 mW (run 32)
-     - 21.58 mW (run 52), 50.6% lower
+     - 20.62 mW (runs 64 and 65), 52.8% lower
    * - of which sequential, clock network, combinational, SRAMs
      - 28.68, 9.68, 3.04, 2.30 mW
-     - 11.96, 5.27, 2.05, 2.30 mW
+     - 11.07, 5.15, 2.09, 2.30 mW
    * - whole-chip power, busy window
      - 126.7 mW
-     - 104.6 mW
+     - 103.6 mW
    * - core power, typical, whole workload run
      - 41.6 mW (run 26)
-     - 18.58 mW (run 54), 55.3% lower
+     - 17.61 mW (run 67), 57.7% lower
    * - gating coverage (own check)
      - 3.2% (SRAM read data registers)
-     - core_clk 75.7%, rx_clk 67.7%, hi_clk 89.0%, spi_sclk 69.0%,
+     - core_clk 79.5%, rx_clk 67.7%, hi_clk 89.0%, spi_sclk 69.0%,
        refclk none
    * - cells (synthesis), standard cell area
      - 41,384, 876,036 um^2
-     - 30,681, 809,192 um^2
+     - 30,322, 807,790 um^2
    * - func setup slack, slow; worst hold slack (fast)
      - +0.908 ns; +0.061 ns
-     - +0.947 ns; +0.098 ns
+     - +0.895 ns; +0.086 ns
    * - core_clk insertion and skew, slow (own check)
      - 2.245 and 0.237 ns
-     - 2.521 and 0.316 ns
+     - 2.448 and 0.370 ns
+   * - host output registers (own check and clock report)
+     - 7 leaves of 5 parents, 0.061 ns apart at slow (1.0's tree)
+     - 3 leaves of one parent, 0.023 ns apart at slow
    * - hold buffers (own check)
      - 1.63%
-     - 2.23%
+     - 2.32%
    * - static IR drop, worst rail
      - 0.73%
-     - 0.39%
+     - 0.38%
    * - DRC with the kit's extra rules, LVS
      - nothing counted, passes
-     - nothing counted (run 56), passes
+     - nothing counted with the kit's extra rules (run 65), LVS passes (runs 65 and 66)
    * - mutants caught, all / control
      - 28 of 30 / 18 of 20
-     - 26 of 30 / 18 of 20
+     - 28 of 30 (2 more proved equivalent) / 18 of 20
 
 The power figures rest on the typical corner and on the bench workload, so
 they are estimates.
@@ -98,27 +107,19 @@ they are estimates.
 Open and not run
 ~~~~~~~~~~~~~~~~
 
-- The registers that launch the forwarded host output bus are not all on
-  one clock branch: 16 of the 18 hang under one parent net, and HO_FRAME and
-  HO_DATA[0] sit on other branches, as HO_DATA[0] and HO_DATA[15] do in 1.0.
-  They arrive within 0.068 ns of each other at slow (1.0: 0.061 ns), and
-  sign-off hold on HO_DATA and HO_FRAME passes at every corner. A stage that
-  moved them onto one branch broke the skew target and was dropped (record
-  016, run 40).
-- Four register groups with a non-zero reset value stay ungated (239 flops),
-  because the bench starts the core reset low and they would keep 0 behind a
-  closed gate (specification, The gated groups). Gates held open while the
-  reset is low pass the bench, but the proof against 1.1 register by
-  register gives no verdict on them (``make r12-reset-open-trial``, run 51).
 - In the four-state simulator the 1.1 bench's reset_lanes run fails its
   LINK_DOWNS collision sweep on 1.1 and 1.2 alike, and ``make bench-sim``
   counts every run as failed because the simulator's closing warning count
   is the last line of its log (the bench is locked for this release).
-- The 1.2 mutant draw leaves survivors 0, 2, 94 and 102. Survivor 0 is
+- The 1.2 mutant draw leaves survivors 1, 3, 94 and 102. Survivor 1 is
   proved to change no output on the 1.2 RTL (``make r12-proof-fifo_ready``);
-  the proofs of 102 and 94 were undecided at their time limits, and 2 (a constant bit in the link receiver's reject test: reading goes on
-  while a rejection waits in the decision queue, and holds while a discarded
+  the proofs of 102 and 94 were undecided at their time limits, and 3 (a
+  constant bit in the link receiver's reject test: reading goes on while a
+  rejection waits in the decision queue, and holds while a discarded
   decision waits instead) has no proof.
+- ``make r12-reset-open-trial``, the first way tried for the groups with a
+  non-zero reset value, fails as a listed miss (specification, The gated
+  groups).
 - Capture mode is timed by sign-off but not simulated, as for 1.0.
 
 Revision 1.1

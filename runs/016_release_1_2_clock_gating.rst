@@ -608,11 +608,93 @@ run), setup +0.895 ns, hold +0.086 ns, cell area 807,790 um^2, 30,322 cells synt
 ec213c5). ``make r12-gating-analysis`` counts 5,118 of 6,441 core_clk flops behind a gate
 (79.5%) and 6,287 of 8,080 in all; the specification's core_clk bar became 79% (commit 1b2e564).
 
+Run 65: the release run of 1.2 with the reset groups gated
+----------------------------------------------------------
+
+``make signoff`` on a clean checkout of commit ec213c5, with an empty build folder (a link to a
+new folder) and an empty HOME, at THREADS=8, from 20:41 to 23:50, once, as one command. It rebuilt
+the three layouts (1.0 117401af..., 1.1 51ae10d6..., 1.2 edb02cab..., the layout of run 63, the
+same at THREADS=8 as at 4 and 6), checked the five released digests (all ``OK``), read back the
+views of each, ran the sign-off of 1.0 and 1.1 side by side and then that of 1.2 with the own
+checks, benches and proofs beside it:
+
+::
+
+  SIGNOFF PASS bindura: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS bindura_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+  sign-off exit: 1.0 0, 1.1 0
+  PASS  drc          3 of 3 items passed, 4844 s
+        note: not counted: 997 markers inside black boxes, where a bond pad meets its I/O cell (...)
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS bindura_1v2: 30 passed; not applicable: lock, rebuilt, levels, faults
+  sign-off exit: 1.2 0; own checks exit 0
+  make signoff exit 0
+
+The 1.2 DRC ran 863 rules with the kit's extra rules and counted nothing; IR drop 0.38% (VDD),
+LVS passed, the mutants as in run 63. Among the own checks on 1.2: gating coverage with the new
+core_clk bar of 79% (``core_clk 79 rx_clk 67 hi_clk 89 spi_sclk 69``), ``host_output_branch``
+(18 registers on 3 leaf nets fed by 1 net) and its bad input (2 nets), hold buffers 2.32%
+(1,513 cells), insertion 2.448 / 1.605 / 1.122 ns and skew 0.370 / 0.245 / 0.166 ns. The run
+shared the machine with runs 66 to 68 and took 3 hours 9 minutes (run 56: 2 hours 50).
+
+Run 66: signoff run --release on 1.2
+------------------------------------
+
+``signoff run signoff/bindura_1v2.toml --release`` on the layout of run 63 (final DEF
+edb02cab..., the layout that the release run rebuilt), at commit 1552d78, whose sign-off inputs
+are those of ec213c5, from 21:59 to 22:47 at -j 5 beside the release run:
+
+::
+
+  PASS  frozen       4 of 4 items passed, 309 s
+  PASS  lvs          24 of 24 items passed, 1966 s
+  PASS  drc          3 of 3 items passed, 2440 s
+  PASS  mutants      2 of 2 items passed, 2863 s
+  SIGNOFF PASS bindura_1v2: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Nothing was open. A first run from 20:55 in the same working build ended in ``ERROR frozen``
+(29 passed), because that build held no 1.0 final DEF for the frozen check to start from; the
+released 1.0 DEF (sha256 117401af...) was copied in for the second. IR drop 0.38% (VDD) and
+0.31% (VSS); mutants 28 of 30 with 2 proved equivalent (93.3%), and 18 of 20.
+
+Run 67: whole-run power
+-----------------------
+
+``signoff run signoff/bindura_1v2_run.toml --only power`` on the layout of run 63, as run 54:
+``power_mw=91.062``, with 73.45 mW in the pads, so the core takes 17.61 mW over the whole run
+(sequential 9.81, clock network 4.95, combinational 1.67, SRAMs 1.18 mW), against 41.6 mW for
+1.1 (run 26), 57.7% lower.
+
+Run 68: proofs, trial and enable paths on the new RTL and layout
+----------------------------------------------------------------
+
+On commit 1b2e564 with the layout of run 63: ``make r12-proof-fifo_ready`` passed (survivor 1,
+the write-ready register of the TX FIFO without reset, changes no output), and the bad patches
+of fifo_ready and txn_timeout failed as they must (``DONE (FAIL, rc=2)``); the proofs of 102
+and 94 were not run again (undecided at 30 and 25 minutes in run 55). ``make
+r12-reset-open-trial`` on the sources without ``gating/reset_zero.patch`` passed its twelve
+bench runs and ended in exit 2 on the proof, as in run 51, so the target fails as the listed
+miss it is. ``make r12-enable-paths`` found all 305 gate enables and every recovery and removal
+path positive in every mode at slow and fast (func: enable setup +6.353 ns at slow, enable hold
++0.173 ns at fast, recovery +5.122 ns, removal +0.250 ns at fast).
+
+Run 69: CI on the new 1.2
+-------------------------
+
+``.ci/run`` on a clean clone of commit 59515b1 with an empty HOME passed in 16 minutes 44
+seconds, started at 23:35 while the release run's 1.2 DRC ran its last single-threaded rules.
+The 1.2 proof was EQUIVALENT and each of its three bad inputs ended in exit 2, and the 1.0
+netlist and placed DEF matched their digests. Commits after 59515b1 change documents and run
+records only.
+
 Before and after
 ----------------
 
-1.2 as released: the layout of run 48 (final DEF sha256 935fabbf...), figures from runs 50, 52,
-54 and 56.
+1.2 as released: the layout of run 63 (final DEF sha256 edb02cab...), figures from runs 64, 65,
+66 and 67. The layout of run 48 (final DEF 935fabbf..., the release run of run 56) had core power
+21.58 mW on the window, 18.58 mW over the run, coverage 75.7% in core_clk, 30,681 cells and
+809,192 um^2, setup +0.947 ns and hold +0.098 ns, insertion 2.521 / 1.654 / 1.155 ns and skew
+0.316 / 0.213 / 0.152 ns, hold buffers 2.23% and IR drop 0.39%.
 
 .. list-table::
    :header-rows: 1
@@ -623,37 +705,40 @@ Before and after
      - 1.2
    * - core power, typical, busy window
      - 43.70 mW (run 32)
-     - 21.58 mW (run 52), 50.6% lower
+     - 20.62 mW (run 64), 52.8% lower
    * - sequential, clock network, combinational, SRAMs
      - 28.68, 9.68, 3.04, 2.30 mW
-     - 11.96, 5.27, 2.05, 2.30 mW
+     - 11.07, 5.15, 2.09, 2.30 mW
    * - core power, typical, whole run
      - 41.6 mW (run 26)
-     - 18.58 mW (run 54), 55.3% lower
+     - 17.61 mW (run 67), 57.7% lower
    * - gating coverage, core_clk / rx_clk / hi_clk / spi_sclk / refclk
      - 4.0% / 0 / 0 / 0 / 0
-     - 75.7% / 67.7% / 89.0% / 69.0% / 0
+     - 79.5% / 67.7% / 89.0% / 69.0% / 0
    * - cells (synthesis) and standard cell area
      - 41,384 and 876,036 um^2
-     - 30,681 and 809,192 um^2
+     - 30,322 and 807,790 um^2
    * - setup slack at slow, func / shift / capture
      - +0.908 / +8.352 / +8.352 ns
-     - +0.947 / +7.884 / +7.884 ns
+     - +0.895 / +7.632 / +7.632 ns
    * - hold slack at fast, func / shift / capture
      - +0.061 ns in each
-     - +0.108 / +0.098 / +0.098 ns
+     - +0.086 ns in each
    * - core_clk insertion and skew, slow / typical / fast
      - 2.245 / 1.461 / 1.033 ns and 0.237 / 0.149 / 0.110 ns
-     - 2.521 / 1.654 / 1.155 ns and 0.316 / 0.213 / 0.152 ns
+     - 2.448 / 1.605 / 1.122 ns and 0.370 / 0.245 / 0.166 ns
+   * - host output registers: leaves and parents, spread at slow
+     - 7 and 5 (1.0's tree), 0.061 ns
+     - 3 and 1, 0.023 ns
    * - hold buffer area
      - 1.63%
-     - 2.23%
+     - 2.32%
    * - static IR drop, worst rail
      - 0.73%
-     - 0.39%
+     - 0.38%
    * - DRC, LVS
      - clean, LVS passes
-     - clean with the kit's extra rules (run 56), LVS passes (runs 52 and 56)
+     - clean with the kit's extra rules (run 65), LVS passes (runs 65 and 66)
 
 Not run: the four-state simulator on the whole 1.2 bench after the first trial, a proof of
 mutant survivor 2 and an analysis of the router proof's trace for survivor 94 (run 55), and

@@ -675,6 +675,56 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 807,790
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 65
+     - ec213c5
+     - release run, make signoff on a clean checkout with an empty build folder and HOME, 20:41 to 23:50: SIGNOFF PASS for 1.0, 1.1 and 1.2; the five released digests, every own check, bench and proof pass, every bad input fails; 1.2 final DEF edb02cab...
+     - +0.895
+     - 0
+     - +0.086 (fast)
+     - 
+     - 0 counted
+     - 807,790
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 66
+     - 1552d78
+     - signoff run --release on the layout of run 63 (sign-off inputs of ec213c5): SIGNOFF PASS, 30 passed, nothing open; a first run ended in ERROR frozen for want of the 1.0 final DEF in the working build
+     - +0.895
+     - 0
+     - +0.086 (fast)
+     - 
+     - 0 counted
+     - 807,790
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 67
+     - 1b2e564
+     - whole-run power of the run 63 layout (signoff/bindura_1v2_run.toml --only power): core 17.61 mW against 1.1's 41.6 mW, 57.7% lower
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 68
+     - 1b2e564
+     - proofs on the new RTL: fifo_ready passes, the bad patches of fifo_ready and txn_timeout fail; make r12-reset-open-trial fails as before (bench passes, proof exit 2); enable, recovery and removal paths all positive
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 69
+     - 59515b1
+     - CI (.ci/run) on a clean clone with an empty HOME, beside the release run's last DRC rules: passed in 16.7 minutes, every proof with its expected verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -12,9 +12,9 @@ corner (1.08 V, 125 C) with eight SRAMs and 96 pads, and is signed off flat as t
 Revision 1.1 adds the LINK_DOWNS register (link losses since reset, at SPI address 0x0007)
 as an ECO on the routed release 1.0 database, with 40 clusters of spare cells for later
 metal-only changes (specification, ECO). Release 1.2 gates the core's clocks for power: a new
-layout with 1.1's function and register interface on 1.0's floorplan and pins, 254 clock
-gates written in the RTL beside the 32 that synthesis infers, and half the core power of 1.1
-on the workload's busy window (specification, Release 1.2).
+layout with 1.1's function and register interface on 1.0's floorplan and pins, 273 clock
+gates written in the RTL beside the 32 that synthesis infers, and under half the core power of
+1.1 on the workload's busy window (specification, Release 1.2).
 
 ![Routed chip, release 1.0](doc/images/routed.png) ![Revision 1.1 change and spare cells](doc/images/eco_1v1.png) ![Routed chip, release 1.2](doc/images/routed_1v2.png)
 
@@ -40,59 +40,59 @@ scan chain tracing and the 1.1 bench's build once instead of twice; on those the
 rebuilt the same 1.1 final DEF and the own checks, the 1.1 bench and its bad inputs gave the
 same results (run 29), and the sign-off command was not run again. Release 1.2's commits leave
 both layouts as they were: its release runs rebuilt them with their digests unchanged, and both
-passed sign-off again in run 56. The RTL is frozen (specification, RTL freeze); revision
-1.1 changes it only through `eco/rtl.patch`, and release 1.2 through `gating/rtl.patch` on top.
+passed sign-off again in runs 56 and 65. The RTL is frozen (specification, RTL freeze); revision
+1.1 changes it only through `eco/rtl.patch`, and release 1.2 through `gating/rtl.patch` and
+`gating/reset_zero.patch` on top.
 
 **Release 1.2: SIGNOFF PASS.** The release run, `make signoff` on a clean checkout of commit
-659b519 with an empty build folder and an empty HOME (runs/ run 56, 13:53 to 16:43, THREADS=8),
+ec213c5 with an empty build folder and an empty HOME (runs/ run 65, 20:41 to 23:50, THREADS=8),
 rebuilt all three layouts, with the released digests of 1.0 and 1.1 unchanged and the 1.2 layout
-of commit e58d307 (final DEF sha256 935fabbf...), and gave SIGNOFF PASS for 1.0, 1.1 and 1.2
+of commit 7042dbb (final DEF sha256 edb02cab...), and gave SIGNOFF PASS for 1.0, 1.1 and 1.2
 (`signoff/bindura_1v2.toml`: 30 checks passed, DRC with the kit's extra rules, the rtl check,
 the frozen ports, pins, pin order and outline against 1.0, the power window's goal and the
-recorded figures among them). Every own check of the three layouts, both benches, the proof of 1.2
-against 1.1 and of the routed netlist against the 1.2 RTL passed there, and every bad input
-failed. `signoff run --release` passed on the 1.2 configuration with nothing open (run 52,
-commit 659b519, on the same layout). Core power on the busy window is 21.58 mW against 1.1's
-43.70 mW (50.6% lower, goal 30.59 mW). Commits after 659b519 change documents, run records,
-the clock and enable path reports' shared set-up (not part of `make signoff`), mutant proofs, a
-trial target and the wording of the project's own rows in `signoff/pending`; none reaches a stage,
-a constraint, the RTL or a sign-off configuration, and `make signoff` was not run again on them. The earlier release run of 1.2 (run 45, commit b500d9c) left the rtl check open, because
-its reader could not map the storage arrays gated word by word; they are declared as packed
-vectors since commit e58d307, which made the layout signed off here.
+recorded figures among them). Every own check of the three layouts, both benches, the proof of
+1.2 against 1.1 and of the routed netlist against the 1.2 RTL passed there, and every bad input
+failed. `signoff run --release` passed on the 1.2 configuration with nothing open on the same
+layout (run 66). This layout gates the four register groups with a non-zero reset value, which
+the earlier 1.2 layout (commit e58d307, release run 56) left clocked, and holds the 18 host
+output registers under one parent net of the tree. Core power on the busy window is 20.62 mW
+against 1.1's 43.70 mW (52.8% lower, goal 30.59 mW). Commits after ec213c5 change documents,
+run records, the clock report and the picture; none reaches a stage, a constraint, the RTL or a
+sign-off configuration.
 
 ## Targets and results
 
 Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit 18bc14f), and
-of 1.2 from runs 48 to 56 on the layout of commit e58d307 (final DEF sha256 935fabbf...; own-script
-figures from run 50, sign-off figures from run 52, `signoff run --release` at commit 659b519, and
-the same in the release run, run 56, `make signoff` on commit 659b519), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
+of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb02cab...; recorded
+and own-script figures from run 64, sign-off figures from the release run, run 65, `make signoff`
+on commit ec213c5, and run 66, `signoff run --release`), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
 from the project's checks in the same run (runs/ records 012 and 015). The layout tool reads func
 setup within 0.1 ns of sign-off (runs/ record 006).
 
 | target | specification | 1.0 | 1.1 | 1.2 | state |
 |---|---|---|---|---|---|
-| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.947 ns, worst hold +0.098 ns (fast, capture) | met |
+| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.895 ns (HI_DATA[15] into the host input lane), worst hold +0.086 ns (fast, transaction table read enable into its SRAM) | met |
 | test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | the same | met |
-| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 29,214 logic cells (sign-off size check), 30,681 synthesized (sign-off figure): the gates replace 1.1's enable multiplexers | met against the corrected plan |
+| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 28,846 logic cells (sign-off size check), 30,322 synthesized (sign-off figure): the gates replace 1.1's enable multiplexers | met against the corrected plan |
 | ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | - (new layout) | met |
 | ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | met |
 | throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | met |
 | throughput in | 3.2 core cycles per word or less | 3.2000 (workload); 3.1995 back-to-back priority-0 into one queue, no retry (inbound_rate) | the same | the same | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | 2.521 / 1.654 / 1.155 ns (own script, run 50) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | 0.316 / 0.213 / 0.152 ns over 6,470 pins, gated or not (own script) | met |
-| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.438 ns at slow (REFCLK tree), gates included (own script) | met |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | 2.448 / 1.605 / 1.122 ns (own script) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | 0.370 / 0.245 / 0.166 ns over 6,471 pins, gated or not (own script) | met |
+| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.416 ns at slow (REFCLK tree), gates included (own script) | met |
 | port register skew | sign-off's clocks check | passes for every clock at every corner | the same | passes for every clock at every corner | met |
-| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.23% (1,445 cells, own script) | met |
+| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.32% (1,513 cells, own script) | met |
 | receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | sign-off slack and sdc pass | met |
 | outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | sign-off electrical passes | met |
 | die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
-| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.39% on the worst rail (sign-off ir) | met |
-| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 104.6 mW on the busy window (estimate) | reported |
-| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 56; run 52 under --release, which leaves those rules out at this size; 997 pad markers not counted as for 1.0); LVS passes (runs 52 and 56) | met |
-| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 26 of 30 all, 18 of 20 control (run 52) | met |
-| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 21.58 mW, 50.6% lower (sign-off goal, run 52; estimate); over the whole run 18.58 mW against 41.6 mW, 55.3% lower (run 54) | met |
-| gating coverage (specification, Release 1.2) | core_clk 75%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 75.7%, 67.7%, 89.0%, 69.0% (own script, run 50) | met |
-| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 5 leaves of 3 parents, 0.068 ns apart at slow; 16 of the 18 under one parent net, HO_FRAME and HO_DATA[0] on other branches; sign-off hold on HO_DATA and HO_FRAME passes | open |
+| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.38% on the worst rail (sign-off ir) | met |
+| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 103.6 mW on the busy window (estimate) | reported |
+| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 65; 997 pad markers not counted as for 1.0); LVS passes (runs 65 and 66) | met |
+| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control | met |
+| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 20.62 mW, 52.8% lower (sign-off goal; estimate); over the whole run 17.61 mW against 41.6 mW, 57.7% lower (run 67) | met |
+| gating coverage (specification, Release 1.2) | core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 79.5%, 67.7%, 89.0%, 69.0% (own script) | met |
+| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 3 leaves under one parent net, 2.358 to 2.381 ns at slow (0.023 ns apart; own check host_output_branch and the clock report); sign-off hold on HO_DATA and HO_FRAME passes | met |
 
 ## What is closed and what is open
 
@@ -121,33 +121,33 @@ interface, the integration notes and the release notes. The metal fill is measur
 
 Closed for release 1.2: the plan and its review (specification, Clock gating and Release 1.2;
 design review C1 to C5 and G1 to G11), the inference trial (`make gating-inference`), the RTL
-patch (`gating/rtl.patch`) and its proof against 1.1 with three bad inputs (`make r12-proof`,
+patches (`gating/rtl.patch`, and `gating/reset_zero.patch` for the four groups with a non-zero
+reset value) and their proof against 1.1 with three bad inputs (`make r12-proof`,
 `make r12-proof-bad`), the enable-rate analysis (`make r12-gating-analysis`), the 1.2 flow with
-its spare and reset tree stages (`gating/gating.mk`, `flow/spares.tcl`, `flow/reset_tree.tcl`),
-its layout, views and clock report (`doc/clock_report_1v2.txt`), the gating coverage check and
-every own check on it, the released digests of 1.0 and 1.1 (`signoff/released.sha256`, seen to
-fail on a changed stage), the 1.2 sections of the integration and release notes, and the sign-off
-of 1.2: SIGNOFF PASS in the release run (run 56) and under `signoff run --release` (run 52).
+its spare, host output and reset tree stages before detailed placement and its host output
+branch stage after the tree (`gating/gating.mk`, `flow/spares.tcl`, `flow/host_output.tcl`,
+`flow/reset_tree.tcl`, `flow/host_branch.tcl`), its layout, views and clock report
+(`doc/clock_report_1v2.txt`), the gating coverage and host output branch checks and every own
+check on it, the released digests of 1.0 and 1.1 (`signoff/released.sha256`, seen to fail on a
+changed stage), the 1.2 sections of the integration and release notes, and the sign-off of 1.2:
+SIGNOFF PASS in the release run (run 65) and under `signoff run --release` (run 66).
 
 Open:
 
-- `signoff/pending` holds four rows of the project's own for release 1.2 (`own:r12_*`), each
+- `signoff/pending` holds two rows of the project's own for release 1.2 (`own:r12_*`), each
   with its figure; sign-off prints them and judges nothing under them, and no sign-off item is
   pending.
-- The registers that launch the forwarded host output bus are not all on one clock branch in
-  1.2: 16 of the 18 hang under one parent net, HO_FRAME and HO_DATA[0] on other branches (as
-  HO_DATA[0] and HO_DATA[15] in 1.0); they arrive 0.068 ns apart at slow (1.0: 0.061 ns), and
-  sign-off hold on HO_DATA and HO_FRAME passes at every corner. A stage that moved them onto
-  one branch broke the skew target and was dropped (run 40).
-- Four groups with a non-zero reset value (239 flops) stay ungated, because the bench starts
-  the core reset low. With their gates held open in reset the bench passes, but the proof
-  against 1.1 register by register is then inconclusive (`make r12-reset-open-trial` fails,
-  a listed miss; run 51).
-- 1.2 mutant survivors 0, 2, 94 and 102 (run 52): 0 is proved to change no output on the 1.2
-  RTL (`make r12-proof-fifo_ready`); the proofs of 102 and 94 (`make r12-proof-txn_timeout`,
+- `make r12-reset-open-trial` fails, a listed miss: gates held open while the reset is low,
+  the first way tried for the four groups with a non-zero reset value, pass the bench, but the
+  proof against 1.1 register by register finds their data pins unequal under an active clear
+  (run 51). Release 1.2 gates those groups with registers that reset to zero instead (run 62).
+- 1.2 mutant survivors 1, 3, 94 and 102 (run 63; the same four mutations as survivors 0, 2, 94
+  and 102 of the earlier 1.2 draw): 1 is proved to change no output on the 1.2 RTL
+  (`make r12-proof-fifo_ready`, run 68); the proofs of 102 and 94 (`make r12-proof-txn_timeout`,
   `make r12-proof-router_match_slot`), with the units' scan enable held low, were undecided at
   their 30- and 25-minute limits and stop at 30 minutes and fail, listed misses (a first router
-  miter with the scan enable free failed from that alone); 2 has no proof (record 016, run 55).
+  miter with the scan enable free failed from that alone; record 016, run 55, on the earlier 1.2
+  RTL, not run again); 3 has no proof.
 - In the four-state simulator the 1.1 bench's reset_lanes run fails on 1.1 and 1.2 alike, and
   `make bench-sim` counts every run as failed because of the simulator's closing line (release
   notes, Release 1.2; the bench is locked).
@@ -181,6 +181,14 @@ Open:
   included [power] window cannot be overridden.
 - `formal/r12_*.sby` repeat the scripts of the 1.0 proofs with the 1.2 files, multiclock, the gate
   model and the scan enable tie added, instead of deriving them from the 1.0 scripts.
+- `make r12-gating-analysis` pairs the 1.2 flops with the 1.1 window run's power by register
+  name, and since the gated storage arrays became packed vectors 3,795 flops find no partner and
+  count no power, so its expected saving now reads 7.5 mW against the 18.2 mW of the
+  specification's table, which was made before that change; the table stands as the plan, and
+  the measured figure is sign-off's (run 65).
+- `flow/host_output.tcl`, `flow/host_branch.tcl`, `scripts/host_output_branch.tcl` and the clock
+  report each find the 18 host output registers by the same name pattern, written out four
+  times.
 - `formal/kit_gate.v` models the kit's clock gate from its function (a latch open while the
   clock is low, and an AND), not from the kit's own simulation model.
 - The proof harnesses `formal/host_ingress_stall_pair.sv` and `formal/link_rx_squashed_miter.sv`
@@ -199,9 +207,10 @@ configurations, then synthesis and the layout through detailed placement, the fl
 its planted failure), the equivalence proof of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF and the released 1.0 digests; then the same for release
 1.2, with its proof against 1.1 and that proof's three bad inputs. The proof of 1.2 against 1.1 and its
-three bad inputs run side by side. It took 16.6 minutes on a clean clone of e66b12f with an empty
-HOME on an otherwise idle machine (runs/ run 60); with those proofs one after another it took 18.7
-and 26.0 minutes on f6c5a8b and d8bd7e1 (runs 58 and 59), over its 20-minute bound in the second. Other targets:
+three bad inputs run side by side. It took 16.7 minutes on a clean clone of 59515b1 with an empty
+HOME, beside the last DRC rules of the release run (runs/ run 69), and 16.6 minutes on e66b12f on
+an otherwise idle machine (run 60); with those proofs one after another it took 18.7 and 26.0
+minutes on f6c5a8b and d8bd7e1 (runs 58 and 59), over its 20-minute bound in the second. Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
