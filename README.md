@@ -182,10 +182,11 @@ Open:
 - `formal/r12_*.sby` repeat the scripts of the 1.0 proofs with the 1.2 files, multiclock, the gate
   model and the scan enable tie added, instead of deriving them from the 1.0 scripts.
 - `make r12-gating-analysis` pairs the 1.2 flops with the 1.1 window run's power by register
-  name, and since the gated storage arrays became packed vectors 3,795 flops find no partner and
-  count no power, so its expected saving now reads 7.5 mW against the 18.2 mW of the
-  specification's table, which was made before that change; the table stands as the plan, and
-  the measured figure is sign-off's (run 65).
+  name. In its last run (run 64) 3,795 flops found no partner and counted no power, so its
+  expected saving read 7.5 mW against the 18.2 mW of the specification's table, which was made
+  earlier from the same script; the cause (most likely names changed by the packed storage
+  arrays) was not traced. The table stands as the plan, and the measured saving is sign-off's
+  (run 65).
 - `flow/host_output.tcl`, `flow/host_branch.tcl`, `scripts/host_output_branch.tcl` and the clock
   report each find the 18 host output registers by the same name pattern, written out four
   times.
