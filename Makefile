@@ -37,13 +37,18 @@ PLACED_NETLIST := $(FLOW)/6_dplace.v
 PICTURE := $(FLOW)/placed.png
 ROUTED_PICTURE := $(FLOW)/routed.png
 
-# Detailed placement reads the stitched design, or in release 1.2 the design after its own three stages
-# (spare cells, host output registers and reset trees, gating/gating.mk)
+# Detailed placement reads the stitched design, and global routing the built tree (flow/backend.mk); in
+# release 1.2 each reads the design after the release's own stages (gating/gating.mk): spare cells, host
+# output registers and reset trees before detailed placement, the host output branch after the tree
 DPLACE_IN := $(SCAN_STITCH)
 DPLACE_IN_STAMP := scan_stitch_db
+GROUTE_IN := $(FLOW)/7_cts.odb
+GROUTE_IN_STAMP := cts_db
 ifeq ($(RELEASE),1v2)
 DPLACE_IN := $(FLOW)/5_3_reset_tree.odb
 DPLACE_IN_STAMP := reset_tree_db
+GROUTE_IN := $(FLOW)/7_1_host_branch.odb
+GROUTE_IN_STAMP := host_branch_db
 endif
 
 .PHONY: signoff readme-picture unit-sizes all synth floorplan grid place scan dplace picture check-floorplan check-floorplan-bad early equivalence ci-flow ci FORCE

@@ -9,14 +9,6 @@ FINAL_DEF := $(FLOW)/final.def
 FINAL_GDS := $(FLOW)/final.gds
 GROUTE_PICTURE := $(FLOW)/groute.png
 
-# Global routing reads the built tree, or in release 1.2 the tree after its own stage (the host output
-# registers on one branch, gating/gating.mk)
-GROUTE_IN := $(CTS)
-GROUTE_IN_STAMP := cts_db
-ifeq ($(RELEASE),1v2)
-GROUTE_IN := $(FLOW)/7_1_host_branch.odb
-GROUTE_IN_STAMP := host_branch_db
-endif
 PYTHON_EXE ?= python3
 
 .PHONY: cts groute route eco finish gds

@@ -197,7 +197,7 @@ r12-gating-analysis: $(GATING_ENABLES) $(GATING_POWER) gating/analysis.py r12-sy
 # does. A bar is the coverage of the analysis (specification, Release 1.2, The gated groups) rounded down.
 GATING_COVERAGE ?= core_clk 79 rx_clk 67 hi_clk 89 spi_sclk 69
 
-gating-coverage: $(CHECK_FINAL) scripts/gating_coverage.tcl
+gating-coverage: $(CHECK_FINAL) scripts/gating_coverage.tcl scripts/read_layout.tcl
 	@mkdir -p $(OWN)/gating
 	STAGE_IN=$(CHECK_FINAL_DEF) GATING_COVERAGE="$(GATING_COVERAGE)" $(OPENROAD_RUN) scripts/gating_coverage.tcl \
 	    > $(OWN)/gating/coverage.log 2>&1; status=$$?; \
@@ -205,7 +205,7 @@ gating-coverage: $(CHECK_FINAL) scripts/gating_coverage.tcl
 	exit $$status
 
 # A third of the gates bypassed in the placed layout must take a domain below its bar
-gating-coverage-bad: $(CHECK_PLACED) scripts/gating_coverage.tcl tests/cases/gating_coverage_bad.tcl
+gating-coverage-bad: $(CHECK_PLACED) scripts/gating_coverage.tcl scripts/read_layout.tcl tests/cases/gating_coverage_bad.tcl
 	@mkdir -p $(OWN)/gating
 	STAGE_IN=$(CHECK_PLACED_DEF) STAGE_EDIT=tests/cases/gating_coverage_bad.tcl GATING_COVERAGE="$(GATING_COVERAGE)" \
 	    $(OPENROAD_RUN) scripts/gating_coverage.tcl > $(OWN)/gating/coverage_bad.log 2>&1; status=$$?; \
@@ -214,13 +214,14 @@ gating-coverage-bad: $(CHECK_PLACED) scripts/gating_coverage.tcl tests/cases/gat
 # The registers that launch the forwarded host output bus on one branch of the core_clk tree (specification,
 # Clock gating). These two rules serve the make that r12_make starts, as own-checks does.
 .PHONY: host-output-branch host-output-branch-bad
-host-output-branch: $(CHECK_FINAL) scripts/host_output_branch.tcl
+host-output-branch: $(CHECK_FINAL) scripts/host_output_branch.tcl scripts/read_layout.tcl
 	@mkdir -p $(OWN)/branch
 	STAGE_IN=$(CHECK_FINAL_DEF) $(OPENROAD_RUN) scripts/host_output_branch.tcl > $(OWN)/branch/branch.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(OWN)/branch/branch.log || tail -20 $(OWN)/branch/branch.log; exit $$status
 
 # HO_DATA[0] moved to a leaf that another net feeds must fail it
-host-output-branch-bad: $(CHECK_FINAL) scripts/host_output_branch.tcl tests/cases/host_output_branch_bad.tcl
+host-output-branch-bad: $(CHECK_FINAL) scripts/host_output_branch.tcl scripts/read_layout.tcl \
+    tests/cases/host_output_branch_bad.tcl
 	@mkdir -p $(OWN)/branch
 	STAGE_IN=$(CHECK_FINAL_DEF) STAGE_EDIT=tests/cases/host_output_branch_bad.tcl $(OPENROAD_RUN) \
 	    scripts/host_output_branch.tcl > $(OWN)/branch/branch_bad.log 2>&1; status=$$?; \

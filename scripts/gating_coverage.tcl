@@ -1,12 +1,6 @@
 # Share of each clock domain's flops that sit behind a clock gate, against the bars in GATING_COVERAGE
 
-set flow [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow/settings.tcl
-
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_def $::env(STAGE_IN)
-if {[info exists ::env(STAGE_EDIT)] && $::env(STAGE_EDIT) ne ""} { source $::env(STAGE_EDIT) }
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 set clock_ports {CORE_CLK REFCLK RX_CLK HI_CLK SPI_SCLK}

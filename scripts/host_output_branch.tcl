@@ -2,13 +2,7 @@
 # on one branch of the core_clk tree: every leaf net that clocks them fed by one net (specification,
 # Clock gating). Reads the routed DEF; STAGE_EDIT may name a script that damages it first.
 
-set flow [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow/settings.tcl
-
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_def $::env(STAGE_IN)
-if {[info exists ::env(STAGE_EDIT)] && $::env(STAGE_EDIT) ne ""} { source $::env(STAGE_EDIT) }
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 set registers {}
