@@ -687,6 +687,26 @@ The 1.2 proof was EQUIVALENT and each of its three bad inputs ended in exit 2, a
 netlist and placed DEF matched their digests. Commits after 59515b1 change documents and run
 records only.
 
+Runs 70 and 71: shared layout reading, and CI
+---------------------------------------------
+
+Commit ac3e9ef removes two repetitions that this release had added: ``scripts/host_output_branch.tcl``
+read its DEF and took its bad-input hook exactly as ``scripts/gating_coverage.tcl`` does, and
+``flow/backend.mk`` switched the input of global routing per release as the Makefile switches that
+of detailed placement. Both checks now source ``scripts/read_layout.tcl``, and both inputs are set in
+one block of the Makefile. No stage input changed: ``make gds`` and ``make r12-gds`` rebuilt nothing
+(final DEFs 117401af... and edb02cab...), and on the released 1.2 layout ``gating-coverage`` and
+``host-output-branch`` passed and their bad inputs failed with the same lines as in run 65 (run 70). ``make
+r12-stage-bench-sim`` ran the twelve bench runs on the released 1.2 RTL in the four-state simulator:
+eleven ended in BENCH PASS and reset_lanes failed its LINK_DOWNS collision sweep with 26 errors
+(``slip at 151189.150 ns and request edge at 151191.020 ns, planned 151189.020``), as on 1.1 and
+on the first gated RTL in run 31; the target fails on every run because of the closing warning
+line, as before.
+``.ci/run`` on a clean clone of ac3e9ef with an empty HOME passed in 16 minutes 56 seconds on
+an otherwise idle machine, with the proof of 1.2 against 1.1 EQUIVALENT and each bad input ending
+in exit 2 (run 71). Commits after ac3e9ef change documents, run records and the wording of a
+project row in ``signoff/pending``.
+
 Before and after
 ----------------
 

@@ -725,6 +725,26 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 70
+     - ac3e9ef
+     - own checks' layout reading shared (scripts/read_layout.tcl) and the 1.2 stage inputs set in the Makefile: make gds and make r12-gds rebuild nothing (final DEFs 117401af..., edb02cab...); gating-coverage and host-output-branch pass and fail on their bad inputs as before; four-state bench on the released 1.2 RTL: 11 of 12 runs pass, reset_lanes fails as on 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 71
+     - ac3e9ef
+     - CI (.ci/run) on a clean clone with an empty HOME: passed in 16.9 minutes, every proof with its expected verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

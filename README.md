@@ -57,8 +57,12 @@ layout (run 66). This layout gates the four register groups with a non-zero rese
 the earlier 1.2 layout (commit e58d307, release run 56) left clocked, and holds the 18 host
 output registers under one parent net of the tree. Core power on the busy window is 20.62 mW
 against 1.1's 43.70 mW (52.8% lower, goal 30.59 mW). Commits after ec213c5 change documents,
-run records, the clock report and the picture; none reaches a stage, a constraint, the RTL or a
-sign-off configuration.
+run records, the clock report and the picture, and commit ac3e9ef moves two own checks' reading
+of the layout into `scripts/read_layout.tcl` and the 1.2 stage-input switch into the Makefile;
+none reaches a stage, a constraint, the RTL or a sign-off configuration. On ac3e9ef the 1.0 and
+1.2 layouts rebuilt nothing, the two checks and their bad inputs gave the same results (run 70),
+and CI passed (run 71); `make signoff` was not run again. The four-state bench on the released 1.2 RTL
+(`make r12-stage-bench-sim`, run 70) passes 11 of 12 runs, as listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -208,9 +212,9 @@ configurations, then synthesis and the layout through detailed placement, the fl
 its planted failure), the equivalence proof of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF and the released 1.0 digests; then the same for release
 1.2, with its proof against 1.1 and that proof's three bad inputs. The proof of 1.2 against 1.1 and its
-three bad inputs run side by side. It took 16.7 minutes on a clean clone of 59515b1 with an empty
-HOME, beside the last DRC rules of the release run (runs/ run 69), and 16.6 minutes on e66b12f on
-an otherwise idle machine (run 60); with those proofs one after another it took 18.7 and 26.0
+three bad inputs run side by side. It took 16.9 minutes on a clean clone of ac3e9ef with an empty
+HOME on an otherwise idle machine (runs/ run 71), 16.7 minutes on 59515b1 beside the last DRC
+rules of the release run (run 69), and 16.6 minutes on e66b12f (run 60); with those proofs one after another it took 18.7 and 26.0
 minutes on f6c5a8b and d8bd7e1 (runs 58 and 59), over its 20-minute bound in the second. Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
