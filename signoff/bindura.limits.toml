@@ -139,6 +139,17 @@ max = 3.2
 figure = "bench_in_cycles_per_word"
 max = 3.2
 
+# Inbound line rate into one host queue, from the inbound_rate run: back-to-back priority-0 requests of the
+# largest size are taken at line rate without a retry while HO_READY stays high
+
+[[goal]]
+figure = "bench_inbound_rate_cycles_per_word"
+max = 3.2
+
+[[goal]]
+figure = "bench_inbound_rate_retries"
+max = 0
+
 # Outline fixed at RTL freeze: the pad ring needs a 2590 um square die, more than 52% utilization of the free L area needs
 
 [[goal]]
