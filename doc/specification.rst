@@ -517,7 +517,8 @@ queue are taken without retries as long as the egress keeps up. The bench run
 inbound_rate shows this at the largest size: 66-word priority-0 requests into
 one queue at line rate, with HO_READY always high, filled every RX_DATA slot
 (3.20 core cycles per word), met no retry and left the host output at 0.31
-words per core cycle.
+words per core cycle. Sign-off judges both figures as goals: at most 3.2 core
+cycles per word and no retry.
 
 The receiver must also keep up with the shortest packets. A 2-word response
 with its CRC word and start symbol takes four slots, 12.8 core cycles.

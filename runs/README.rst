@@ -745,6 +745,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `016 release 1.2 clock gating <016_release_1_2_clock_gating.rst>`_
+   * - 72
+     - 64ace95
+     - sign-off bench and goals (``--only lock,bench,goals``) on 1.0, 1.1 and 1.2 with the locked inbound_rate goals: bench 19 of 19 on each; bench_inbound_rate_cycles_per_word 3.1995 (at most 3.2) and bench_inbound_rate_retries 0 (at most 0) pass on all three, as do the workload goals; the layout goals (die area, ECO cells, core power) report no figure in a bench-only run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -81,7 +81,7 @@ setup within 0.1 ns of sign-off (runs/ record 006).
 | ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | - (new layout) | met |
 | ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | met |
 | throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | met |
-| throughput in | 3.2 core cycles per word or less | 3.2000 (workload); 3.1995 back-to-back priority-0 into one queue, no retry (inbound_rate) | the same | the same | met |
+| throughput in | 3.2 core cycles per word or less; back-to-back priority-0 requests into one queue at most 3.2 with no retry (inbound_rate goals) | 3.2000 (workload); 3.1995 and 0 retries (inbound_rate; sign-off goals, run 72) | the same (run 72) | the same (run 72) | met |
 | CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | 2.448 / 1.605 / 1.122 ns (own script) | met |
 | clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | 0.370 / 0.245 / 0.166 ns over 6,471 pins, gated or not (own script) | met |
 | clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.416 ns at slow (REFCLK tree), gates included (own script) | met |
