@@ -179,9 +179,10 @@ it.
 A frame is dropped and counted in HOST_FRAME_ERRORS when its length field is
 outside 3 to 66 for a request or 2 to 66 for a response, when HI_FRAME ends
 before or after the stated length, when its ftype is not 2, 5, 6 or 13, or
-when a hi reset cuts it short. A frame that finds no room is dropped and
-counted in HOST_FRAME_DROPS. A host that obeys HI_READY has no frame dropped
-for want of room. A frame started without permission is taken if it fits.
+when a hi reset cuts it after the core has read its header word. A frame
+that finds no room is dropped and counted in HOST_FRAME_DROPS. A host that
+obeys HI_READY has no frame dropped for want of room. A frame started without
+permission is taken if it fits.
 
 HI_READY is launched on the rising HI_CLK edge, and the host reads it as a
 code over two consecutive rising-edge samples.
@@ -228,7 +229,7 @@ priority above p.
      - total
      - kept for each higher priority
    * - descriptors
-     - 16 to 48, 32 as built
+     - 16 as built
      - 1
    * - staging blocks of 16 words
      - 64
@@ -278,8 +279,9 @@ response rings and the failure reports take turns in round-robin, each
 oldest first. Request frames (kind 0) go only when no response-class frame
 waits and the synchronized HO_READY is high, round-robin over queues 0 to 3.
 HO_READY is read only at frame boundaries, and a request frame may still
-start up to 16 CORE_CLK cycles after HO_READY falls at the pin. A frame that has started
-always completes unless the core is reset. The host must accept
+start up to 18 CORE_CLK cycles after HO_READY falls at the pin (two in the
+synchronizer and 16 to read the frame's first four words). A frame that has
+started always completes unless the core is reset. The host must accept
 response-class frames at any time, so it keeps room for the response of
 every request with response that it issues.
 
@@ -843,7 +845,8 @@ and writes to read-only registers are ignored.
      - responses that match no transaction in WAIT_ACCEPT or ACTIVE
    * - 0x001E
      - HOST_FRAME_ERRORS
-     - malformed host input frames and frames cut by a hi reset
+     - malformed host input frames, and frames that a hi reset cuts after
+       the core has read their header word
    * - 0x001F
      - HOST_FRAME_DROPS
      - host input frames dropped for want of room
@@ -869,8 +872,9 @@ reset while SPI_CS_N is high or RESET_N is low.
        compensation slots, SPI reads return 0xFFFFFFFF and SPI writes are
        discarded. Packets, descriptors, transactions and inbound frames in
        the core are dropped, and registers and counters return to their
-       reset values. RESET_COUNT, the ackID state and the route table are
-       kept.
+       reset values. An acknowledgement decided but not yet sent is lost,
+       and the partner recovers with its link time-out and link-request.
+       RESET_COUNT, the ackID state and the route table are kept.
      - The bridge sends link-request/input-status and takes the partner's
        expected ackID as its next ackID. The host receives a reset report and
        then a failure frame (cause 3) for each transaction that was in
@@ -887,9 +891,16 @@ reset while SPI_CS_N is high or RESET_N is low.
        error stopped until the partner's link-request, because a packet may
        have been lost. The receiver initializes again from the idle slots.
    * - hi
-     - HI_READY low, HI_DATA and HI_FRAME ignored. A frame being received is
-       dropped and counted in HOST_FRAME_ERRORS.
-     - HI_READY resumes once the host crossing is ready.
+     - HI_READY low, HI_DATA and HI_FRAME ignored. Every frame whose last
+       word the core has not read from the host crossing is dropped, and
+       the host sends these again. HOST_FRAME_ERRORS counts only the one
+       whose header word the core has read. Frames still wholly in the
+       host input lane or the crossing, and frames that start during the
+       reset under a permission sampled before it, are dropped without a
+       count. The core reads a word from the crossing 50 to 70 ns after its
+       lower half-word is captured, and later while staging writes stall.
+     - HI_READY resumes once the host crossing is ready. A frame that
+       started before then is ignored to its end.
    * - spi
      - SPI_MISO 0. The bit count, shift register and command decode are
        cleared.
@@ -948,9 +959,10 @@ Outcomes of simultaneous requests
    * - read and write on one bank of an SRAM pair in one cycle
      - The read goes first and the write waits one cycle.
    * - soft reset during a transfer
-     - See the reset table. A hi reset drops the frame under way, an rx reset
-       drops the packet under way, a refclk reset cuts the packet on the wire
-       and resends it, a core reset cuts the host output frame under way.
+     - See the reset table. A hi reset drops the frames that the core has
+       not read whole, an rx reset drops the packet under way, a refclk
+       reset cuts the packet on the wire and resends it, a core reset cuts
+       the host output frame under way.
    * - SPI access while the core is in reset
      - Reads return 0xFFFFFFFF and writes are discarded. An access in the
        first cycle after the release is served normally.

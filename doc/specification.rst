@@ -763,24 +763,25 @@ soft reset lets each of core, refclk, rx and hi be reset alone.
 
 A crossing is cleared on both sides when either side is reset. It reports
 not ready on the running side until both sides are out of reset, and it
-sends an abort to the logic on the running side. That logic drops a partial
-packet or frame, frees its resources and counts it. The transmit direction
-is the exception. There ``link_tx`` treats the abort as a packet-not-accepted
-and loses nothing, because all its packets are still in the retry buffer.
-Each FIFO word carries a start-of-frame flag, and a frame start in mid-packet
-aborts the packet too. No port accepts a transfer while the logic behind it
-is in reset.
+sends an abort to the logic on the running side. That logic drops the packet
+or frame that it has started, frees its resources and counts it. The
+transmit direction is the exception. There ``link_tx`` treats the abort as a
+packet-not-accepted and loses nothing, because all its packets are still in
+the retry buffer. Each FIFO word carries a start-of-frame flag, and a frame
+start in mid-packet aborts the packet too. No port accepts a transfer while
+the logic behind it is in reset.
 
-Each soft reset alone has a limited effect. A hi reset drops the host frame
-being received and counts it in HOST_FRAME_ERRORS, and the host sends it
-again once HI_READY allows. An rx reset drops the packet being received, and
-``link_rx`` answers with packet-not-accepted. The partner recovers with
-link-request and resends. A refclk reset cuts the packet on the wire, and
-``link_tx`` recovers with link-request and resends it. A core reset drops
-every packet, descriptor, transaction and inbound frame in the core and
-returns the registers and counters to their reset values. The ackID state,
-RESET_COUNT and the route table survive, which lets the link resume without
-resetting the partner.
+Each soft reset alone has a limited effect. A hi reset drops every host
+frame that the core has not read whole from the host crossing, and
+HOST_FRAME_ERRORS counts only the one whose header word the core had read
+(interface, Resets). The host sends them again once HI_READY allows. An rx
+reset drops the packet being received, and ``link_rx`` answers with
+packet-not-accepted. The partner recovers with link-request and resends. A
+refclk reset cuts the packet on the wire, and ``link_tx`` recovers with
+link-request and resends it. A core reset drops every packet, descriptor,
+transaction and inbound frame in the core and returns the registers and
+counters to their reset values. The ackID state, RESET_COUNT and the route
+table survive, which lets the link resume without resetting the partner.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
