@@ -294,9 +294,11 @@ Word slots
 The link carries 32-bit word slots of four code groups, sent in two
 consecutive REFCLK cycles. The first code group of a slot is TX_DATA[9:0] of
 its first cycle. Running disparity runs on from one code group to the next,
-and the transmitter starts at negative running disparity after reset. K28.5 appears
-only as the first code group of a slot, and the receiver aligns code groups
-and slots to it.
+and the transmitter starts at negative running disparity after reset. The
+receiver takes the running disparity from every received code group, valid
+or not, so one corrupted group can also flag the slot that follows. K28.5
+appears only as the first code group of a slot, and the receiver aligns code
+groups and slots to it.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +323,11 @@ slots whenever it has nothing else to send. The receiver is initialized after 16
 consecutive valid idle or clock compensation slots without a code error. Four
 code errors within 64 slots, or one slot whose alignment is lost, end
 initialization. STATUS bit 0 shows it, and the bridge starts packets only
-while it is set.
+while it is set. Packets and control symbols that arrive while the receiver
+is not initialized, after RESET_N or an rx reset for example, are ignored
+without an answer. The partner recovers a lost packet with its link
+time-out, and the bridge recovers a lost acknowledgement with its own link
+time-out.
 
 Packets
 ~~~~~~~
@@ -435,15 +441,18 @@ Control symbols
      - param0 next expected ackID, param1 buffer status
    * - 6
      - link-response
-     - param0 next expected ackID, param1 port status: 16 OK, 5 input error
-       stopped
+     - param0 next expected ackID, param1 port status: 5 if the
+       link-request found the receiver input error stopped, 16 otherwise
+       (retry stopped included)
    * - 7
      - nothing
      - used when only stype1 carries information
 
 The buffer status is the free inbound buffer space in units of 64 words,
-capped at 31. stype1 values are 0 start-of-packet, 1 stomp, 2 end-of-packet,
-3 restart-from-retry, 4 link-request (cmd 4, input-status) and 7 NOP.
+capped at 31. In a packet-accepted it is taken when the packet is decided,
+before the packet's own frame is counted. stype1 values are
+0 start-of-packet, 1 stomp, 2 end-of-packet, 3 restart-from-retry,
+4 link-request (cmd 4, input-status) and 7 NOP.
 
 CRC-5 uses the polynomial x^5 + x^4 + x^2 + 1 with initial value 0b11111 and
 no final inversion, over symbol bits 23:5, most significant bit first.
@@ -506,8 +515,11 @@ pass requests.
        unaccepted packets become eligible again, and the next ackID becomes
        e.
    * - no acknowledgement for LINK_TIMEOUT cycles
-     - With a packet unaccepted, or a link-request unanswered, the bridge
-       counts a link time-out and acts as for packet-not-accepted.
+     - The time-out counts while a packet is unaccepted or a link-response
+       is awaited. It starts again at every acknowledgement or
+       link-response received and at the event that starts a recovery.
+       When it expires, the bridge counts a link time-out and acts as for
+       packet-not-accepted.
 
 Packets that the partner accepted are not sent again. A refclk reset
 aborts the transmit crossing, which the bridge handles as a
@@ -543,8 +555,8 @@ The expected ackID is 0 after RESET_N and is kept through a core soft reset.
        ackID).
    * - control symbol with a bad CRC-5
      - The symbol is discarded and counted. The receiver answers
-       packet-not-accepted (ackID 31, cause 2) and is input error stopped as
-       above.
+       packet-not-accepted (cause 2), naming the ackID as in the row above,
+       and is input error stopped until a link-request arrives.
    * - link-request/input-status
      - link-response with the expected ackID and the port status. Input
        error stopped and retry stopped both end.
@@ -767,7 +779,13 @@ and writes to read-only registers are ignored.
    * - 0x0005
      - LINK_TIMEOUT
      - RW
-     - [15:0] acknowledgement time-out in CORE_CLK cycles, reset 0x2000
+     - [15:0] acknowledgement time-out in CORE_CLK cycles, reset 0x2000.
+       0 turns the time-out off. Any other value must be at least the
+       partner's answer time (from the end of a link-request slot on
+       TX_DATA to the end of its link-response slot on RX_DATA) plus 80
+       cycles, and a smaller value is not allowed: every link-response
+       would then answer an earlier link-request, and packets that the
+       partner accepted would be sent again.
    * - 0x0006
      - RESET_COUNT
      - RO
@@ -812,7 +830,8 @@ and writes to read-only registers are ignored.
        break the protocol
    * - 0x0013
      - CODE_ERRORS
-     - received code errors, lost slot alignment and receive crossing aborts
+     - received slots that hold an invalid code group or a disparity error
+       (one count a slot), lost slot alignment and receive crossing aborts
    * - 0x0014
      - RETRIES_SENT
      - packet-retry symbols sent
