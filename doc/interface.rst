@@ -586,7 +586,7 @@ return 0 and SPI writes wait.
    * - 1:0
      - queue
 
-.. list-table:: Routing outcome
+.. list-table:: Routing outcome, first case that applies
    :header-rows: 1
    :widths: 45 55
 
@@ -594,18 +594,21 @@ return 0 and SPI writes wait.
      - outcome
    * - ftype not 2, 5, 6 or 13, or tt not 0
      - accepted and discarded, UNROUTED plus 1
+   * - parity error in the entry, whatever its enable bit
+     - accepted and discarded, ROUTE_PARITY_ERRORS plus 1
    * - entry with enable 0
      - accepted and discarded, DISABLED plus 1
-   * - parity error in the entry
-     - accepted and discarded, ROUTE_PARITY_ERRORS plus 1
-   * - response whose TID matches no transaction in WAIT_ACCEPT or ACTIVE
-     - accepted and discarded, UNMATCHED_RESPONSES plus 1
-   * - request, room in the queue's request ring
-     - accepted and delivered as kind 0
-   * - response, matched, room in the queue's response ring
-     - accepted and delivered as kind 1 with the host tag
    * - no room in the target ring
      - packet-retry
+   * - response whose TID matches no transaction in WAIT_ACCEPT or ACTIVE
+     - accepted and discarded, UNMATCHED_RESPONSES plus 1
+   * - request
+     - accepted and delivered as kind 0
+   * - response, matched
+     - accepted and delivered as kind 1 with the host tag
+
+A response that its route entry rejects leaves its transaction open, and a
+response that matches nothing is retried while its ring lacks room.
 
 Each queue q owns inbound words q*512 to q*512+511, split into a request ring
 of 288 words and a response ring of 224 words. A packet of n words (without
@@ -693,10 +696,19 @@ tag. TXN_TIMEOUT sets the time-out in ticks of 256 CORE_CLK cycles.
      - every entry FREE before the first allocation
 
 An ACTIVE entry times out when the ticks since its acceptance reach
-TXN_TIMEOUT. Each entry is checked at least once every two ticks, and the
-failure frame follows the acceptance by TXN_TIMEOUT to TXN_TIMEOUT + 3 ticks.
-A TXN_TIMEOUT of 0 times out all transactions at their first check. The host
-tag in a parity failure frame is the one read, which may itself be wrong.
+TXN_TIMEOUT. A sweep checks the entries in turn, passing a FREE entry in one
+cycle and spending five on any other. With n entries not FREE, a pass takes
+up to 256 + 4n cycles, plus one cycle for each failure report that it
+raises, the time that each report waits while the host output sends the
+frames ahead of it, and the time spent on responses matched and IDs
+allocated meanwhile. The failure frame follows the acceptance by TXN_TIMEOUT
+ticks to TXN_TIMEOUT ticks plus two passes and 32 cycles. With k failure
+reports in a pass and no other traffic, this is at most
+TXN_TIMEOUT + (544 + 8n + 2k) / 256 ticks. For example, when all 256
+transactions time out together, the last failure frame comes at most
+TXN_TIMEOUT + 12.2 ticks after its acceptance. A TXN_TIMEOUT of 0 times out
+all transactions at their first check. The host tag in a parity failure
+frame is the one read, which may itself be wrong.
 
 SPI port
 --------
@@ -775,7 +787,8 @@ and writes to read-only registers are ignored.
      - TXN_TIMEOUT
      - RW
      - [15:0] transaction time-out in ticks of 256 CORE_CLK cycles, reset
-       0x0100
+       0x0100. A new value applies at once to every ACTIVE and QUARANTINE
+       entry.
    * - 0x0005
      - LINK_TIMEOUT
      - RW
