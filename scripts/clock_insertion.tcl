@@ -21,7 +21,20 @@ set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 
-# Parasitics: a given SPEF, else extracted from the routed wires, else estimated from placement
+set report [open $::env(REPORT) w]
+proc out {line} {
+    puts $line
+    puts $::report $line
+}
+proc fail {message} {
+    out "FAIL clock insertion: $message"
+    close $::report
+    exit 1
+}
+
+# Parasitics
+# A routed layout is timed on the corner's hand-off SPEF, whose capacitance unit carries the corner's
+# scale. A SPEF at another scale, such as a nominal extraction, fails the check rather than read low.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -30,16 +43,47 @@ foreach net [$block getNets] {
         break
     }
 }
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    set parasitics "read from $::env(SPEF)"
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file readable $spef]} { fail "no parasitics at $spef" }
+    set scale [expr {[dict exists $capacitance_scales $corner] ? [dict get $capacitance_scales $corner] : 1.0}]
+    set file [open $spef]
+    set unit ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line all value name]} {
+            set unit "$value $name"
+            break
+        }
+    }
+    close $file
+    if {$unit eq ""} { fail "$spef has no C_UNIT line" }
+    if {[string toupper $name] ne "PF" || ![string is double $value] || abs($value - $scale) > 1e-6} {
+        fail "$spef counts capacitance in $unit, and the $corner corner wants $scale PF"
+    }
+    if {[catch {read_spef $spef} message]} { fail "$spef could not be read: $message" }
+
+    # Every loaded driver but the pads' outer nets, which the hand-off SPEF leaves to the board load
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set missing {}
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+)$} $line all driver]} continue
+        if {[llength [get_ports -quiet $driver]]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+        if {[llength $net] && [llength [get_ports -quiet -of_objects $net]]} continue
+        if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+        lappend missing $driver
+    }
+    if {[regexp {Found ([1-9][0-9]*) partially unannotated} $annotation all partial]} {
+        fail "$partial drivers only partly annotated by $spef"
+    }
+    if {[llength $missing]} {
+        fail "[llength $missing] inner drivers not annotated by $spef, such as [lrange $missing 0 3]"
+    }
+    set parasitics "read from $spef, capacitance unit $unit"
 } elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef [file rootname $::env(REPORT)].spef
-    write_spef $spef
-    read_spef $spef
-    set parasitics "extracted from the routed wires into $spef"
+    fail "the layout is routed, and no SPEF of the $corner corner was given"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -61,12 +105,6 @@ foreach pin $sinks {
     dict for {clock arrival} [clock_arrivals $pin] {
         dict lappend by_clock $clock [list $arrival [get_full_name $pin]]
     }
-}
-
-set report [open $::env(REPORT) w]
-proc out {line} {
-    puts $line
-    puts $::report $line
 }
 
 out "Clock insertion delay and skew, [dict get $corner_names $corner], late arrivals with the constraints' derates"

@@ -4,10 +4,9 @@ OWN ?= $(BUILD)/own
 OWN_THREADS ?= 4
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 
-# The routed layout, after the clock tree and hold repair, and its parasitics if extracted
+# The routed layout, after the clock tree and hold repair
 TREE_DB ?= $(FLOW)/10_eco.odb
 TREE_DEF = $(basename $(TREE_DB)).def
-TREE_SPEF ?=
 
 # Inputs of the checks, by default this flow's files
 # The checks of another layout name its files here, and its own OWN and VIEWS. Those must be files
@@ -38,7 +37,8 @@ SCAN_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -O1 --
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ASSIGNIN
 
 .PHONY: own-checks own-checks-bad xcheck scan-shift hold-area clock-insertion clock-slew clock-report check-notch \
-    xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad clock-slew-bad check-notch-bad \
+    xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad clock-insertion-bad-parasitics \
+    clock-slew-bad check-notch-bad \
     pad-list pad-list-update pad-list-bad
 
 own-checks: xcheck scan-shift hold-area clock-insertion clock-slew check-floorplan check-notch pad-list
@@ -114,21 +114,23 @@ hold-area-bad: $(DPLACE) scripts/hold_buffer_area.tcl tests/cases/hold_buffers_b
 	    $(OPENROAD_RUN) scripts/hold_buffer_area.tcl > $(OWN)/hold/hold_area_bad.log 2>&1; status=$$?; \
 	$(call expected_failure,hold-area,$(OWN)/hold/hold_area_bad.log,^FAIL hold buffer area)
 
-# Insertion delay and skew per clock, with each SRAM named
-# At each corner; the typical and fast runs read the wires that the slow run extracted
-clock-insertion: $(CHECK_TREE) scripts/clock_insertion.tcl scripts/clock_arrivals.tcl $(SDC_READ)
+# Insertion delay and skew per clock, with each SRAM named, at each corner on the final layout
+# The hand-off SPEF of each corner was extracted from the final database, so the check reads that layout.
+CORNER_SPEF = $(VIEWS)/$(TOP)_$(1).spef
+CLOCK_CORNERS = slow typ fast
+
+clock-insertion: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_insertion.tcl scripts/clock_arrivals.tcl $(SDC_READ)
 	@mkdir -p $(OWN)/clock
-	@rm -f $(OWN)/clock/insertion*.txt $(OWN)/clock/insertion.spef
-	STAGE_IN=$(CHECK_TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(TREE_SPEF) REPORT=$(OWN)/clock/insertion.txt CORNER=slow \
-	    $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion.log 2>&1; status=$$?; \
-	cat $(OWN)/clock/insertion.txt 2>/dev/null || tail -20 $(OWN)/clock/insertion.log; test $$status -eq 0
-	spef=$(TREE_SPEF); test -n "$$spef" || spef=$(OWN)/clock/insertion.spef; \
-	for corner in typ fast; do \
-	    STAGE_IN=$(CHECK_TREE_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$$spef REPORT=$(OWN)/clock/insertion_$$corner.txt CORNER=$$corner \
-	        $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion_$$corner.log 2>&1; status=$$?; \
-	    cat $(OWN)/clock/insertion_$$corner.txt 2>/dev/null || tail -20 $(OWN)/clock/insertion_$$corner.log; \
-	    test $$status -eq 0 || exit 1; \
-	done
+	@rm -f $(OWN)/clock/insertion*.txt
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
+	        REPORT=$(OWN)/clock/insertion_$$corner.txt $(OPENROAD_RUN) scripts/clock_insertion.tcl \
+	        > $(OWN)/clock/insertion_$$corner.log 2>&1 || failed=1; \
+	    if [ -s $(OWN)/clock/insertion_$$corner.txt ]; then cat $(OWN)/clock/insertion_$$corner.txt; \
+	    else echo "FAIL clock insertion $$corner: no report"; tail -5 $(OWN)/clock/insertion_$$corner.log; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
 
 # The placed design has no tree yet, so its clocks must fail both core_clk targets
 clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl scripts/clock_arrivals.tcl $(SDC_READ)
@@ -137,6 +139,24 @@ clock-insertion-bad: $(DPLACE) scripts/clock_insertion.tcl scripts/clock_arrival
 	    $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion_placed.log 2>&1; status=$$?; \
 	$(call expected_failure,clock-insertion insertion,$(OWN)/clock/insertion_placed.log,^FAIL core_clk insertion); \
 	$(call expected_failure,clock-insertion skew,$(OWN)/clock/insertion_placed.log,^FAIL core_clk skew)
+
+# The final layout on parasitics that the check must refuse: none, a missing file, and the slow corner's
+# wires at nominal capacitance
+clock-insertion-bad-parasitics: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_insertion.tcl scripts/clock_arrivals.tcl $(SDC_READ)
+	@mkdir -p $(OWN)/clock
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 1 PF/' $(call CORNER_SPEF,slow) > $(OWN)/clock/nominal_slow.spef
+	STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=$(SDC_FUNC) SPEF= CORNER=slow REPORT=$(OWN)/clock/insertion_unextracted.txt \
+	    $(OPENROAD_RUN) scripts/clock_insertion.tcl > $(OWN)/clock/insertion_unextracted.log 2>&1; status=$$?; \
+	$(call expected_failure,clock-insertion without SPEF,$(OWN)/clock/insertion_unextracted.log,^FAIL clock insertion: the layout is routed)
+	STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(OWN)/clock/missing.spef CORNER=slow \
+	    REPORT=$(OWN)/clock/insertion_missing.txt $(OPENROAD_RUN) scripts/clock_insertion.tcl \
+	    > $(OWN)/clock/insertion_missing.log 2>&1; status=$$?; \
+	$(call expected_failure,clock-insertion missing SPEF,$(OWN)/clock/insertion_missing.log,^FAIL clock insertion: no parasitics at)
+	STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=$(SDC_FUNC) SPEF=$(OWN)/clock/nominal_slow.spef CORNER=slow \
+	    REPORT=$(OWN)/clock/insertion_nominal.txt $(OPENROAD_RUN) scripts/clock_insertion.tcl \
+	    > $(OWN)/clock/insertion_nominal.log 2>&1; status=$$?; \
+	$(call expected_failure,clock-insertion nominal SPEF,$(OWN)/clock/insertion_nominal.log,^FAIL clock insertion: .* counts capacitance in 1 PF)
+	@rm -f $(OWN)/clock/nominal_slow.spef
 
 # The pad tables of the integration notes against the pad order of the settings and the final DEF
 PAD_LIST = python3 scripts/pad_list.py --def $(CHECK_FINAL_DEF)
@@ -159,9 +179,7 @@ pad-list-bad: $(CHECK_FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integratio
 
 # Transitions at every clock tree pin of the final layout, in every mode at every corner, on the
 # hand-off parasitics of each corner (extracted from the final database; fill adds no wires)
-CORNER_SPEF = $(VIEWS)/$(TOP)_$(1).spef
 CLOCK_MODES = func shift capture
-CLOCK_CORNERS = slow typ fast
 
 # $(call clock_slew,mode,corner,name,extra settings): one run, with its report and log under $(OWN)/clock
 define clock_slew
@@ -228,6 +246,6 @@ check-notch-bad: $(FINAL) scripts/check_notch.tcl tests/cases/notch_bad.tcl
 	$(call expected_failure,check-notch supplies,$(OWN)/notch/notch_bad.log,^FAIL notch_supplies)
 
 
-own-checks-bad: bench-bad xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad clock-slew-bad \
-    check-floorplan-bad check-notch-bad pad-list-bad
+own-checks-bad: bench-bad xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad \
+    clock-insertion-bad-parasitics clock-slew-bad check-floorplan-bad check-notch-bad pad-list-bad
 	@echo "own-checks-bad: every check failed on its bad input"

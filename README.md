@@ -70,8 +70,12 @@ Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit
 of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb02cab...; recorded
 and own-script figures from run 64, sign-off figures from the release run, run 65, `make signoff`
 on commit ec213c5, and run 66, `signoff run --release`), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
-from the project's checks in the same run (runs/ records 012 and 015). The layout tool reads func
-setup within 0.1 ns of sign-off (runs/ record 006).
+from the project's checks in the same run (runs/ records 012 and 015). The insertion and skew rows
+are the exception: `make clock-insertion` now reads each corner's hand-off SPEF of the final layout,
+and these figures come from it on the three released layouts, rebuilt with the same final DEF
+digests. Until then the check extracted nominal wires, which read 1.2 at 2.448 ns and 0.370 ns at
+slow, about 4% and 6% low. The layout tool reads func setup within 0.1 ns of sign-off (runs/
+record 006).
 
 | target | specification | 1.0 | 1.1 | 1.2 | state |
 |---|---|---|---|---|---|
@@ -82,8 +86,8 @@ setup within 0.1 ns of sign-off (runs/ record 006).
 | ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | met |
 | throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | met |
 | throughput in | 3.2 core cycles per word or less; back-to-back priority-0 requests into one queue at most 3.2 with no retry (inbound_rate goals) | 3.2000 (workload); 3.1995 and 0 retries (inbound_rate; sign-off goals, run 72) | the same (run 72) | the same (run 72) | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.244 / 1.461 / 1.033 ns at slow / typical / fast (own script) | 2.245 / 1.461 / 1.033 ns (own script) | 2.448 / 1.605 / 1.122 ns (own script) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.237 / 0.149 / 0.110 ns over 6,461 pins (own script) | 0.237 / 0.149 / 0.110 ns over 6,470 pins (own script) | 0.370 / 0.245 / 0.166 ns over 6,471 pins, gated or not (own script) | met |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.332 / 1.472 / 1.008 ns at slow / typical / fast (own script) | 2.333 / 1.472 / 1.008 ns (own script) | 2.537 / 1.615 / 1.095 ns (own script) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.253 / 0.153 / 0.109 ns over 6,461 pins (own script) | 0.253 / 0.153 / 0.109 ns over 6,470 pins (own script) | 0.392 / 0.251 / 0.165 ns over 6,471 pins, gated or not (own script) | met |
 | clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.416 ns at slow (REFCLK tree), gates included (own script) | met |
 | port register skew | sign-off's clocks check | passes for every clock at every corner | the same | passes for every clock at every corner | met |
 | hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.32% (1,513 cells, own script) | met |
