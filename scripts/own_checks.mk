@@ -38,7 +38,7 @@ SCAN_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -O1 --
 
 .PHONY: own-checks own-checks-bad xcheck scan-shift hold-area clock-insertion clock-slew clock-report check-notch \
     xcheck-bad scan-shift-bad-drop scan-shift-bad-swap hold-area-bad clock-insertion-bad clock-insertion-bad-parasitics \
-    clock-slew-bad check-notch-bad \
+    clock-slew-bad check-notch-bad scan-enable-timing scan-enable-timing-bad \
     pad-list pad-list-update pad-list-bad
 
 own-checks: xcheck scan-shift hold-area clock-insertion clock-slew check-floorplan check-notch pad-list
@@ -227,6 +227,36 @@ clock-report: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl scripts/corn
 	done; done
 	mv $(OWN)/clock/report.txt $(CLOCK_REPORT)
 	cat $(CLOCK_REPORT)
+
+
+# Setup and hold from the HI_FRAME pad to every scan flop's and clock gate's scan enable, at slow and fast,
+# under the capture constraints that time it (from release 1.3)
+SCAN_ENABLE_SDC ?= constraints/bindura_1v3_capture.sdc
+
+# $(call scan_enable_timing,sdc,corner,name): one run, with its report and log under $(OWN)/scan_enable
+define scan_enable_timing
+STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=$(1) SPEF=$(call CORNER_SPEF,$(2)) CORNER=$(2) REPORT=$(OWN)/scan_enable/$(3).txt \
+    $(OPENROAD_RUN) scripts/scan_enable_timing.tcl > $(OWN)/scan_enable/$(3).log 2>&1
+endef
+
+scan-enable-timing: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/scan_enable_timing.tcl scripts/corner_layout.tcl $(SCAN_ENABLE_SDC) \
+    $(SDC_MODES_READ)
+	@mkdir -p $(OWN)/scan_enable
+	@rm -f $(OWN)/scan_enable/capture_*.txt
+	@failed=0; \
+	for corner in slow fast; do \
+	    $(call scan_enable_timing,$(SCAN_ENABLE_SDC),$$corner,capture_$$corner) || failed=1; \
+	    if [ -s $(OWN)/scan_enable/capture_$$corner.txt ]; then grep -E '^(PASS|FAIL|scan enable)' $(OWN)/scan_enable/capture_$$corner.txt; \
+	    else echo "FAIL scan enable $$corner: no report"; tail -5 $(OWN)/scan_enable/capture_$$corner.log; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The capture constraints of releases 1.0 to 1.2 hold HI_FRAME low, so no scan enable pin is timed
+scan-enable-timing-bad: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/scan_enable_timing.tcl scripts/corner_layout.tcl $(SDC_MODES_READ)
+	@mkdir -p $(OWN)/scan_enable
+	$(call scan_enable_timing,constraints/bindura_capture.sdc,slow,held_slow); status=$$?; \
+	$(call expected_failure,scan-enable-timing setup,$(OWN)/scan_enable/held_slow.txt,^FAIL scan enable setup capture slow: [0-9]+ of [0-9]+ pins have no setup check); \
+	$(call expected_failure,scan-enable-timing hold,$(OWN)/scan_enable/held_slow.txt,^FAIL scan enable hold capture slow: [0-9]+ of [0-9]+ pins have no hold check)
 
 
 # The monitor's notch on the finished layout: no cell, no signal wire, supplies only on the grid's layers
