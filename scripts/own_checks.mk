@@ -181,9 +181,12 @@ pad-list-bad: $(CHECK_FINAL) scripts/pad_list.py $(LAYOUT_COMMON) doc/integratio
 # hand-off parasitics of each corner (extracted from the final database; fill adds no wires)
 CLOCK_MODES = func shift capture
 
+# The constraint file of a mode, from the release's mode files (a shell word)
+mode_sdc = $$(for file in $(SDC_MODES); do case $$file in *_$(1).sdc) echo $$file;; esac; done)
+
 # $(call clock_slew,mode,corner,name,extra settings): one run, with its report and log under $(OWN)/clock
 define clock_slew
-STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=constraints/bindura_$(1).sdc SPEF=$(call CORNER_SPEF,$(2)) CORNER=$(2) REPORT=$(OWN)/clock/$(3).txt $(4) \
+STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=$(call mode_sdc,$(1)) SPEF=$(call CORNER_SPEF,$(2)) CORNER=$(2) REPORT=$(OWN)/clock/$(3).txt $(4) \
     $(OPENROAD_RUN) scripts/clock_slew.tcl > $(OWN)/clock/$(3).log 2>&1
 endef
 
@@ -220,7 +223,7 @@ clock-report: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/clock_report.tcl scripts/corn
 	  echo "Times in ns from the clock's pad edge, late arrivals with the constraints' derates"; \
 	  echo ""; } > $(OWN)/clock/report.txt
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	    STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=constraints/bindura_$$mode.sdc SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
+	    STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=$(call mode_sdc,$$mode) SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
 	        REPORT=$(OWN)/clock/report_$${mode}_$$corner.txt $(OPENROAD_RUN) scripts/clock_report.tcl \
 	        > $(OWN)/clock/report_$${mode}_$$corner.log 2>&1 || { tail -5 $(OWN)/clock/report_$${mode}_$$corner.log; exit 1; }; \
 	    cat $(OWN)/clock/report_$${mode}_$$corner.txt >> $(OWN)/clock/report.txt; \
