@@ -6,7 +6,9 @@
 # of a neighbouring branch, as it did for HO_DATA[0] once the four groups with a non-zero reset value were
 # gated. Each such register is moved to the nearest leaf under the parent that feeds the most of them
 # and has room under the fanout limit, so that every leaf net that clocks them is fed by one net
-# (specification, Clock gating). No cell is added or moved.
+# (specification, Clock gating). Where every leaf there is full, as the tree of release 1.3 left them, the
+# register swaps clock pins with a flop under that parent, which takes the register's old leaf. No cell
+# is added or moved.
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
@@ -85,15 +87,45 @@ dict for {name insts} $by_parent {
                 set best_distance $distance
             }
         }
-        if {$best eq "NULL"} {
-            error "host branch: no leaf under $main has room for [$inst getName]"
-        }
         set pin [$inst findITerm CLK]
-        set from [[$pin getNet] getName]
+        set from [$pin getNet]
+        if {$best ne "NULL"} {
+            $pin disconnect
+            $pin connect $best
+            lappend moved [format "%s from %s to %s (%.1f um from its buffer)" [string map {\\ {}} [$inst getName]] \
+                [$from getName] [$best getName] [expr {$best_distance / double($micron)}]]
+            continue
+        }
+
+        # Every leaf under the parent is full: swap clock pins with the other flop under the parent that
+        # sits nearest the register's own leaf buffer, so that both leaves keep their fanout
+        lassign [center [[$from getFirstOutput] getInst]] fx fy
+        set partner NULL
+        foreach leaf $leaves {
+            lassign [center [[$leaf getFirstOutput] getInst]] lx ly
+            foreach iterm [$leaf getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set other [$iterm getInst]
+                if {[lsearch -exact $registers $other] >= 0} continue
+                if {![regexp {^sg13g2_s?df} [[$other getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+                lassign [center $other] ox oy
+                set distance [expr {abs($ox - $fx) + abs($oy - $fy) + abs($lx - $x) + abs($ly - $y)}]
+                if {$partner eq "NULL" || $distance < $best_distance} {
+                    set partner $iterm
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$partner eq "NULL"} {
+            error "host branch: no leaf under $main has room or a flop to swap for [$inst getName]"
+        }
+        $partner disconnect
         $pin disconnect
         $pin connect $best
-        lappend moved [format "%s from %s to %s (%.1f um from its buffer)" [string map {\\ {}} [$inst getName]] \
-            $from [$best getName] [expr {$best_distance / double($micron)}]]
+        $partner connect $from
+        lappend moved [format "%s from %s to %s, swapped with %s" [string map {\\ {}} [$inst getName]] \
+            [$from getName] [$best getName] [string map {\\ {}} [[$partner getInst] getName]]]
     }
 }
 

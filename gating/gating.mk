@@ -136,13 +136,14 @@ r12-reset-open-trial-run:
 	$(call eco_bench_make,bench,$(R12_TRIAL)/bench,$(R12_TRIAL)/src)
 	$(call run_release_proof,$(R12_PROOF)/trial_gating_reset_open,$(ECO_NETLIST),$(R12_TRIAL)/synth/$(TOP).v,proof)
 
-# The released layouts as rebuilt here: 1.0's netlist, placed and final DEF and 1.1's netlist and final
-# DEF must equal the digests in signoff/released.sha256. CI checks the two that it builds anyway.
+# The released layouts as rebuilt here: 1.0's netlist, placed and final DEF and the netlists and final
+# DEFs of 1.1 and 1.2 must equal the digests in signoff/released.sha256. CI checks the two that it builds
+# anyway.
 .PHONY: release-hashes release-hashes-placed
 release-hashes-placed: synth dplace
 	grep -E ' build/flow/(synth/bindura\.v|6_dplace\.def)$$' signoff/released.sha256 | sha256sum --check
 
-release-hashes: gds eco-gds
+release-hashes: gds eco-gds r12-gds
 	sha256sum --check signoff/released.sha256
 
 # Every bench run on the 1.2 RTL with the SPI read data assertion, as make bench runs them on 1.0's
@@ -256,7 +257,7 @@ enable-paths: $(CHECK_FINAL) $(VIEW_SPEFS) scripts/enable_paths.tcl scripts/corn
 	@mkdir -p $(OWN)/enable
 	@rm -f $(OWN)/enable/report.txt
 	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
-	    STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=constraints/bindura_$$mode.sdc SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
+	    STAGE_IN=$(CHECK_FINAL_DEF) STAGE_SDC=$(call mode_sdc,$$mode) SPEF=$(call CORNER_SPEF,$$corner) CORNER=$$corner \
 	        REPORT=$(OWN)/enable/report_$${mode}_$$corner.txt $(OPENROAD_RUN) scripts/enable_paths.tcl \
 	        > $(OWN)/enable/report_$${mode}_$$corner.log 2>&1 || { tail -5 $(OWN)/enable/report_$${mode}_$$corner.log; exit 1; }; \
 	    cat $(OWN)/enable/report_$${mode}_$$corner.txt >> $(OWN)/enable/report.txt; \
