@@ -71,10 +71,8 @@ of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb0
 and own-script figures from run 64, sign-off figures from the release run, run 65, `make signoff`
 on commit ec213c5, and run 66, `signoff run --release`), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
 from the project's checks in the same run (runs/ records 012 and 015). The insertion and skew rows
-are the exception: `make clock-insertion` now reads each corner's hand-off SPEF of the final layout,
-and these figures come from it on the three released layouts, rebuilt with the same final DEF
-digests. Until then the check extracted nominal wires, which read 1.2 at 2.448 ns and 0.370 ns at
-slow, about 4% and 6% low. The layout tool reads func setup within 0.1 ns of sign-off (runs/
+come from `make clock-insertion` on each corner's hand-off SPEF of the three released layouts,
+rebuilt with the same final DEF digests (run 73). The layout tool reads func setup within 0.1 ns of sign-off (runs/
 record 006).
 
 | target | specification | 1.0 | 1.1 | 1.2 | state |
