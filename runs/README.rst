@@ -755,6 +755,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - 
+   * - 73
+     - 27500f9, db66673
+     - own insertion and skew check on each corner's hand-off SPEF, on the rebuilt released layouts (final DEFs 117401af..., 51ae10d6..., edb02cab...): core_clk insertion 2.332 / 1.472 / 1.008 ns (1.0), 2.333 / 1.472 / 1.008 ns (1.1), 2.537 / 1.615 / 1.095 ns (1.2) at slow / typical / fast, skew 0.253 / 0.153 / 0.109, the same, and 0.392 / 0.251 / 0.165 ns, equal to the committed clock reports; nominal wires had read 1.2 at 2.448 and 0.370 ns at slow; the check fails with no SPEF, a missing SPEF and a nominal-unit SPEF. Scan enable timed in capture (constraints/bindura_1v3_capture.sdc) on the 1.2 layout: all 8,385 scan enable pins (8,080 flops, 305 gates) have setup and hold checks, worst setup +14.452 ns and hold +2.759 ns at slow; sign-off timing groups of 1.2 with that capture file all pass; with the earlier capture file no pin is timed (bad input)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
