@@ -38,13 +38,13 @@ PICTURE := $(FLOW)/placed.png
 ROUTED_PICTURE := $(FLOW)/routed.png
 
 # Detailed placement reads the stitched design, and global routing the built tree (flow/backend.mk); in
-# release 1.2 each reads the design after the release's own stages (gating/gating.mk): spare cells, host
-# output registers and reset trees before detailed placement, the host output branch after the tree
+# releases 1.2 and 1.3 each reads the design after the release's own stages (gating/gating.mk): spare cells,
+# host output registers and reset trees before detailed placement, the host output branch after the tree
 DPLACE_IN := $(SCAN_STITCH)
 DPLACE_IN_STAMP := scan_stitch_db
 GROUTE_IN := $(FLOW)/7_cts.odb
 GROUTE_IN_STAMP := cts_db
-ifeq ($(RELEASE),1v2)
+ifneq ($(filter $(RELEASE),1v2 1v3),)
 DPLACE_IN := $(FLOW)/5_3_reset_tree.odb
 DPLACE_IN_STAMP := reset_tree_db
 GROUTE_IN := $(FLOW)/7_1_host_branch.odb
@@ -206,6 +206,9 @@ FORCE:
 
 # Release 1.2: clock gating, a new layout with revision 1.1's function
 -include gating/gating.mk
+
+# Release 1.3: repairs on 1.2's design, a new layout on its floorplan and pins
+-include repair/repair.mk
 
 # Sign-off from a clean checkout: the three releases' layouts to GDS with their views, the released
 # digests of 1.0 and 1.1, the sign-off command on 1.0 and 1.1 side by side, then on 1.2 while the own
