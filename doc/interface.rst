@@ -179,7 +179,7 @@ it.
 A frame is dropped and counted in HOST_FRAME_ERRORS when its length field is
 outside 3 to 66 for a request or 2 to 66 for a response, when HI_FRAME ends
 before or after the stated length, when its ftype is not 2, 5, 6 or 13, or
-when a hi reset cuts it after the core has read its header word. A frame
+when a hi reset drops it (Resets). A frame
 that finds no room is dropped and counted in HOST_FRAME_DROPS. A host that
 obeys HI_READY has no frame dropped for want of room. A frame started without
 permission is taken if it fits.
@@ -506,9 +506,10 @@ pass requests.
        eligible again and the next ackID to send becomes a. A packet under
        way is cancelled with stomp. The bridge sends restart-from-retry, then
        picks afresh, so a response may now go ahead of requests that the
-       partner keeps retrying. A response among the requeued packets is
-       promoted one priority, up to 3. Any other a is a protocol error as
-       above.
+       partner keeps retrying. Every response that waits to be sent, sent
+       before or not, is promoted one priority, up to 3 (release 1.3;
+       earlier releases promote only the responses already sent). Any other
+       a is a protocol error as above.
    * - packet-not-accepted
      - The bridge sends link-request/input-status and waits for
        link-response(e). Packets before e count as accepted, all other
@@ -569,7 +570,10 @@ table. A route entry holds an enable bit and a queue number, with even
 parity. After RESET_N every entry is 0 (disabled) until the host writes it,
 and the entries are kept through a core soft reset. The clearing takes the
 first 256 core cycles after RESET_N, during which SPI reads of the table
-return 0 and SPI writes wait.
+return 0 and SPI writes wait. A packet looked up meanwhile reads the cleared
+entry and is discarded as disabled (release 1.3; earlier releases start no
+lookup until the clearing ends, and a packet of 28 words or more then
+overflows the receive crossing).
 
 .. list-table:: Route entry
    :header-rows: 1
@@ -608,7 +612,11 @@ return 0 and SPI writes wait.
      - accepted and delivered as kind 1 with the host tag
 
 A response that its route entry rejects leaves its transaction open, and a
-response that matches nothing is retried while its ring lacks room.
+response that matches nothing is retried while its ring lacks room. Each
+counter of the table counts a packet when it is accepted, so a packet that
+is cancelled and sent again counts once (release 1.3; earlier releases count
+UNROUTED, DISABLED and ROUTE_PARITY_ERRORS once the route is known, again for
+each time the packet is sent).
 
 Each queue q owns inbound words q*512 to q*512+511, split into a request ring
 of 288 words and a response ring of 224 words. A packet of n words (without
@@ -664,6 +672,11 @@ tag. TXN_TIMEOUT sets the time-out in ticks of 256 CORE_CLK cycles.
        so an ID is never timed out while its request can still be sent.
    * - ACTIVE
      - request accepted, time-out running from the acceptance
+   * - DELIVER
+     - response matched, its frame not yet sent whole on HO_DATA
+   * - RESPONDED
+     - response frame sent, request not yet accepted. The ID is held until
+       the acceptance arrives.
    * - QUARANTINE
      - responses are discarded, and the ID is freed one full time-out after
        it entered this state
@@ -676,13 +689,16 @@ tag. TXN_TIMEOUT sets the time-out in ticks of 256 CORE_CLK cycles.
      - result
    * - partner accepts the request, entry WAIT_ACCEPT
      - entry ACTIVE, time-out starts
+   * - partner accepts the request, entry RESPONDED
+     - entry FREE within one sweep pass
    * - partner accepts the request, entry QUARANTINE
      - no change
-   * - matching response, entry ACTIVE
-     - response delivered with the host tag, entry FREE
-   * - matching response, entry WAIT_ACCEPT
-     - response delivered with the host tag, entry QUARANTINE
-   * - response to a FREE or QUARANTINE entry
+   * - matching response, entry ACTIVE, or WAIT_ACCEPT with its request sent
+     - response delivered with the host tag, entry DELIVER
+   * - last word of the response frame sent on HO_DATA
+     - entry FREE if the request was accepted, RESPONDED if not
+   * - response to a FREE, DELIVER, RESPONDED or QUARANTINE entry, or to a
+       WAIT_ACCEPT entry whose request has not been sent
      - discarded, UNMATCHED_RESPONSES plus 1
    * - time-out of an ACTIVE entry
      - failure frame (cause 1), TXN_TIMEOUTS plus 1, entry QUARANTINE
@@ -690,25 +706,41 @@ tag. TXN_TIMEOUT sets the time-out in ticks of 256 CORE_CLK cycles.
      - response if any discarded, failure frame (cause 2),
        TXN_PARITY_ERRORS plus 1, entry QUARANTINE
    * - core soft reset
-     - after release, every WAIT_ACCEPT or ACTIVE entry gets a failure frame
-       (cause 3) and goes to QUARANTINE
+     - after release, every WAIT_ACCEPT, ACTIVE or DELIVER entry gets a
+       failure frame (cause 3) and goes to QUARANTINE, and a RESPONDED
+       entry goes to QUARANTINE without one. A response frame whose last
+       word left before the reset counts as sent.
    * - RESET_N
      - every entry FREE before the first allocation
 
-An ACTIVE entry times out when the ticks since its acceptance reach
-TXN_TIMEOUT. A sweep checks the entries in turn, passing a FREE entry in one
+An ACTIVE entry times out once more than TXN_TIMEOUT whole ticks have
+passed since its acceptance, and never earlier. A sweep checks the entries in turn, passing a FREE entry in one
 cycle and spending five on any other. With n entries not FREE, a pass takes
 up to 256 + 4n cycles, plus one cycle for each failure report that it
 raises, the time that each report waits while the host output sends the
 frames ahead of it, and the time spent on responses matched and IDs
-allocated meanwhile. The failure frame follows the acceptance by TXN_TIMEOUT
-ticks to TXN_TIMEOUT ticks plus two passes and 32 cycles. With k failure
-reports in a pass and no other traffic, this is at most
-TXN_TIMEOUT + (544 + 8n + 2k) / 256 ticks. For example, when all 256
+allocated meanwhile. The failure frame follows the acceptance by more than
+TXN_TIMEOUT ticks and at most TXN_TIMEOUT + 1 ticks plus two passes and 32
+cycles. With k failure reports in a pass and no other traffic, this is at
+most TXN_TIMEOUT + (800 + 8n + 2k) / 256 ticks. For example, when all 256
 transactions time out together, the last failure frame comes at most
-TXN_TIMEOUT + 12.2 ticks after its acceptance. A TXN_TIMEOUT of 0 times out
-all transactions at their first check. The host tag in a parity failure
-frame is the one read, which may itself be wrong.
+TXN_TIMEOUT + 13.2 ticks after its acceptance. A failure report waits for
+the frame boundary of the host output, up to 680 cycles behind response
+frames. A TXN_TIMEOUT of 0 times out all transactions at their first check.
+The host tag in a parity failure frame is the one read, which may itself be
+wrong.
+
+A response must reach the bridge within 2 x TXN_TIMEOUT ticks of its
+packet-accepted. The ID comes back to the pool no earlier than that, and a
+later response may meet a new request that has taken the ID and been sent,
+and is then delivered with that request's host tag. A response to a request
+that has not been sent is always discarded.
+
+Release 1.3 keeps the rules above. Earlier releases time an entry out when
+the ticks since the stamp reach TXN_TIMEOUT, which can be up to a tick
+early, deliver a matching response to any WAIT_ACCEPT entry, free the entry
+at the match and quarantine a WAIT_ACCEPT entry for a full time-out, and
+start no match while a failure report waits for the host output.
 
 SPI port
 --------
@@ -877,8 +909,8 @@ and writes to read-only registers are ignored.
      - responses that match no transaction in WAIT_ACCEPT or ACTIVE
    * - 0x001E
      - HOST_FRAME_ERRORS
-     - malformed host input frames, and frames that a hi reset cuts after
-       the core has read their header word
+     - malformed host input frames, and frames that a hi reset drops
+       (Resets)
    * - 0x001F
      - HOST_FRAME_DROPS
      - host input frames dropped for want of room
@@ -910,7 +942,8 @@ reset while SPI_CS_N is high or RESET_N is low.
      - The bridge sends link-request/input-status and takes the partner's
        expected ackID as its next ackID. The host receives a reset report and
        then a failure frame (cause 3) for each transaction that was in
-       flight.
+       flight, including one whose response frame was cut or not yet sent
+       (release 1.3).
    * - refclk
      - TX_DATA is 0, which is not a valid code group. TX_CLK keeps running.
      - Idle slots from negative running disparity. The bridge recovers with
@@ -925,12 +958,15 @@ reset while SPI_CS_N is high or RESET_N is low.
    * - hi
      - HI_READY low, HI_DATA and HI_FRAME ignored. Every frame whose last
        word the core has not read from the host crossing is dropped, and
-       the host sends these again. HOST_FRAME_ERRORS counts only the one
-       whose header word the core has read. Frames still wholly in the
-       host input lane or the crossing, and frames that start during the
-       reset under a permission sampled before it, are dropped without a
-       count. The core reads a word from the crossing 50 to 70 ns after its
-       lower half-word is captured, and later while staging writes stall.
+       the host sends these again. Each frame whose first half-word was
+       sampled before the reset asserted is counted once in
+       HOST_FRAME_ERRORS, whether it was on HI, in the host input lane, in
+       the crossing or being parsed (release 1.3; earlier releases count
+       only the frame whose header word the core had read). A frame that
+       starts while the hi domain is in reset, under a permission sampled
+       before it, is dropped without a count. The core reads a word from the
+       crossing 50 to 70 ns after its lower half-word is captured, and later
+       while staging writes stall.
      - HI_READY resumes once the host crossing is ready. A frame that
        started before then is ignored to its end.
    * - spi
@@ -977,7 +1013,10 @@ Outcomes of simultaneous requests
    * - several things due in one link slot
      - Clock compensation first, then link-response, link-request,
        restart-from-retry and acknowledgements in that order, then packet
-       words and delimiters.
+       words and delimiters. A link-response waits until every
+       acknowledgement decided before it has been sent, so the partner
+       receives them ahead of the link-response that counts them (release
+       1.3; earlier releases may send the link-response first).
    * - a resource freed and requested in the same cycle
      - The request sees it free in the next cycle.
    * - counter clear by SPI and an event of that counter in one cycle

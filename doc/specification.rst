@@ -1944,3 +1944,98 @@ for power, and holds the targets above as goals. Every own check runs on the
 1.2 layout too (scan shift, X check, hold buffer area, insertion and skew,
 clock transitions, floorplan and utilization, notch, pad list, views
 read-back), with the gating coverage check beside them.
+
+Release 1.3
+-----------
+
+Release 1.3 repairs faults of release 1.2 that simulation at the ports
+found. The function, register interface and ID (0x53520101) are 1.2's
+except where the interface marks a rule as release 1.3. It is a new layout
+on 1.2's design, floorplan and pins, since the spare clusters hold no flop
+for a metal-only change.
+
+.. list-table:: Repairs
+   :header-rows: 1
+   :widths: 34 66
+
+   * - fault in 1.2
+     - repair
+   * - a response that waits behind requests of its priority that the
+       partner keeps retrying is never sent
+     - ``outbound_queue`` promotes every waiting response at a requeue, sent
+       before or not, one priority up to 3. The promotion feeds the
+       eligibility register a cycle ahead of the send pick, which gains no
+       logic.
+   * - the transaction match waits while a failure report waits for the
+       host output, so ``link_rx`` stalls and the receive crossing overflows
+     - ``txn_table`` starts a match whatever the report does. A match that
+       finds a damaged entry while a report waits leaves it to the sweep.
+   * - the route table's clearing pass after RESET_N stops the router, and
+       packets of 28 words or more overflow the receive crossing
+     - ``inbound_router`` answers a lookup during the clearing with the
+       cleared entry. With the match no longer stalled, the longest hold on
+       the receive path is one packet in the router, 2n + 6 cycles for n
+       words against 3.2(n + 2) on the line, so the 16-word crossing never
+       fills on a clean line.
+   * - a word lost to a full receive crossing turns the next word written,
+       however late, into a code error
+     - ``rx_lane`` writes the code error mark in the next free cycle of the
+       crossing.
+   * - a link-response goes ahead of acknowledgements already decided
+     - ``link_tx`` writes the link-response only when no acknowledgement
+       waits in the hand-off from ``link_rx`` or in its own register.
+   * - UNROUTED, DISABLED and ROUTE_PARITY_ERRORS count a cancelled packet
+       again when it is sent again
+     - ``inbound_router`` counts them at the packet's outcome, as
+       UNMATCHED_RESPONSES.
+   * - a time-out up to a tick early
+     - An entry expires when its age exceeds TXN_TIMEOUT. The time base and
+       the stamp grow to 17 bits, so that an age of 0x10000 ticks is told
+       apart.
+   * - a late response delivered to a request that was never sent
+     - ``outbound_queue`` reports each request with response that it hands
+       to the link, and ``txn_table`` keeps a sent map of 256 bits. A
+       WAIT_ACCEPT entry matches only once its request is sent.
+   * - responses that overtake their acceptance hold IDs in QUARANTINE for
+       a full time-out
+     - The matched entry goes to DELIVER, then to FREE once its frame has
+       left, or to RESPONDED until the acceptance arrives.
+   * - a matched response cut by a core reset ends without an outcome
+     - The ring header of a matched response carries its ID, and the host
+       egress reports the frame's last word (``deliver_done``) to the table
+       through a register that only RESET_N clears. The recovery sweep
+       reports every DELIVER entry with cause 3.
+   * - a hi reset drops frames in the host input lane and crossing without
+       counting them
+     - ``hi_lane`` counts the frames that start in a Gray counter that only
+       RESET_N clears, and the host ingress adds the frames started but not
+       taken to HOST_FRAME_ERRORS when the crossing aborts.
+
+The repairs add about 320 flops (the sent map is 256 of them), each group of
+8 bits or more behind a written gate as in 1.2. One crossing is new, the
+hi lane's frame count into the core, in Gray code through three two-flop
+synchronizers (``signoff/bindura_1v3.crossings.toml``).
+
+The capture mode of 1.3 times the scan enable. HI_FRAME gets the tester's
+budget (10% to 45% of the 40 ns scan period) instead of case analysis, so
+every path from its pad to a scan flop's or clock gate's scan enable has a
+setup and a hold check (``constraints/bindura_1v3_capture.sdc``, used by the
+layout flow and by sign-off through ``signoff/bindura_1v3.chip.toml``).
+
+Sources and checks
+~~~~~~~~~~~~~~~~~~
+
+The 1.3 RTL is 1.2's with ``repair/rtl.patch`` applied after the 1.2
+patches. The testbench is the locked one with ``repair/tb.patch``, which
+adds a phase to an existing run for each repaired fault (twelve runs, as
+before) and moves the reference model to the 1.3 rules: an ID whose
+response overtook its acceptance comes free when the acceptance arrives, and
+a failure report may wait behind host output frames beyond the time-out
+window. ``make r13-bench-base`` runs the 1.3 bench on the 1.2 RTL and passes
+only when every phase fails there with the BENCH ERROR line that
+``repair/failures.txt`` lists and every other run passes.
+``repair/repair.mk`` runs the 1.2 stages on the 1.3 netlist in a folder of
+its own. Where every leaf under the host output registers' parent is full,
+the host output branch stage swaps clock pins with a flop under that parent
+instead of moving the register alone. Sign-off of 1.3 uses
+``signoff/bindura_1v3.toml`` with 1.2's targets and goals.
