@@ -44,11 +44,17 @@ r13-views: r13-gds
 r13-ci-flow: r13-synth
 	$(r13_make) ci-flow
 
+# Gating coverage bars of 1.2, but hi_clk at 88%: the hi lane's frame count (3 bits) and its reset
+# synchronizer (2 flops) add five flops that the gating rule leaves clocked, and the 576 gated flops of
+# the domain stay as they are
+R13_GATING_COVERAGE := core_clk 79 rx_clk 67 hi_clk 88 spi_sclk 69
+
 r13-own-checks: r13-views
-	$(r13_make) own-checks gating-coverage host-output-branch scan-enable-timing
+	$(r13_make) GATING_COVERAGE="$(R13_GATING_COVERAGE)" own-checks gating-coverage host-output-branch scan-enable-timing
 
 r13-own-checks-bad:
-	$(r13_make) own-checks-bad gating-coverage-bad scan-shift-bad-gate host-output-branch-bad scan-enable-timing-bad
+	$(r13_make) GATING_COVERAGE="$(R13_GATING_COVERAGE)" own-checks-bad gating-coverage-bad scan-shift-bad-gate \
+	    host-output-branch-bad scan-enable-timing-bad
 
 r13-clock-report: r13-views
 	$(r13_make) clock-report CLOCK_REPORT=doc/clock_report_1v3.txt CLOCK_REPORT_TITLE="the release 1.3 layout" \
