@@ -171,17 +171,21 @@ ci-flow: dplace picture
 	$(MAKE) early
 
 # The landing checks: lock, design, bench, coverage and mutants by the sign-off command, the lock, design
-# and bench of revisions 1.1 and 1.2, then the layout of 1.0 with its digests, and release 1.2 through
-# placement with its proofs
+# and bench of revisions 1.1, 1.2 and 1.3, the 1.3 bench phases failing on 1.2, then the layout of 1.0 with
+# its digests, release 1.2 through placement with its proofs, and release 1.3 through placement
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) eco-sources
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) r12-sources
 	signoff run signoff/$(TOP)_1v2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_1v2
+	$(MAKE) r13-sources
+	signoff run signoff/$(TOP)_1v3.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_1v3
+	$(MAKE) r13-bench-base
 	$(MAKE) ci-flow
 	$(MAKE) release-hashes-placed
 	$(MAKE) r12-ci-flow
+	$(MAKE) r13-ci-flow
 
 FORCE:
 
@@ -210,13 +214,14 @@ FORCE:
 # Release 1.3: repairs on 1.2's design, a new layout on its floorplan and pins
 -include repair/repair.mk
 
-# Sign-off from a clean checkout: the three releases' layouts to GDS with their views, the released
-# digests of 1.0 and 1.1, the sign-off command on 1.0 and 1.1 side by side, then on 1.2 while the own
+# Sign-off from a clean checkout: the four releases' layouts to GDS with their views, the released
+# digests of 1.0, 1.1 and 1.2, the sign-off command on 1.0 and 1.1 side by side, then on 1.2 while the own
 # checks of each layout, the 1.1 and 1.2 benches with the SPI read data assertion, the 1.1 bench's bad
-# inputs and the proofs of 1.2 run. Three sign-off runs side by side ran out of memory in their DRC.
+# inputs and the proofs of 1.2 run, then on 1.3 while its own checks, bench, bench phases on 1.2 and the
+# proof of its routed netlist run. Three sign-off runs side by side ran out of memory in their DRC.
 SIGNOFF_THREADS ?= 7
 OWN_CHECK_THREADS ?= 4
-signoff: gds views eco-gds eco-synth r12-views
+signoff: gds views eco-gds eco-synth r12-views r13-views
 	$(MAKE) release-hashes
 	$(MAKE) views-check
 	$(MAKE) eco-views
@@ -235,3 +240,9 @@ signoff: gds views eco-gds eco-synth r12-views
 	cat $(BUILD)/signoff/$(TOP)_1v2.log; \
 	echo "sign-off exit: 1.2 $$gating; own checks exit $$own"; \
 	test $$gating -eq 0 && test $$own -eq 0
+	signoff run signoff/$(TOP)_1v3.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_1v3.log 2>&1 & repair=$$!; \
+	$(MAKE) THREADS=$(OWN_CHECK_THREADS) r13-own-checks r13-own-checks-bad r13-bench r13-bench-base r13-final-equivalence; own=$$?; \
+	wait $$repair; repair=$$?; \
+	cat $(BUILD)/signoff/$(TOP)_1v3.log; \
+	echo "sign-off exit: 1.3 $$repair; own checks exit $$own"; \
+	test $$repair -eq 0 && test $$own -eq 0
