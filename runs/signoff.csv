@@ -36,6 +36,25 @@ bindura_1v2,setup_slack_ns,0.895127
 bindura_1v2,synth_cells,30322
 bindura_1v2,timed_endpoints,59175
 bindura_1v2,wire_length_um,2.14737e+06
+bindura_1v3,bench_in_cycles_per_word,3.2
+bindura_1v3,bench_inbound_rate_cycles_per_word,3.1995
+bindura_1v3,bench_inbound_rate_host_words_per_cycle,0.3095
+bindura_1v3,bench_inbound_rate_retries,0
+bindura_1v3,bench_out_cycles_per_word,3.2
+bindura_1v3,cell_area_um2,854490
+bindura_1v3,core_area_um2,3.53128e+06
+bindura_1v3,core_power_mw,21.057
+bindura_1v3,die_area_um2,6.7081e+06
+bindura_1v3,excepted_endpoints,18126
+bindura_1v3,exceptions,12
+bindura_1v3,hold_slack_ns,0.092402
+bindura_1v3,max_delays_ns,30
+bindura_1v3,period_ns,10
+bindura_1v3,power_mw,104.129
+bindura_1v3,setup_slack_ns,0.907619
+bindura_1v3,synth_cells,33148
+bindura_1v3,timed_endpoints,70819
+bindura_1v3,wire_length_um,2.40523e+06
 bindura_eco,bench_in_cycles_per_word,3.2
 bindura_eco,bench_inbound_rate_cycles_per_word,3.1995
 bindura_eco,bench_inbound_rate_host_words_per_cycle,0.3095
