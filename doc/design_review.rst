@@ -612,3 +612,81 @@ R1 and R2 were found in the implementation, after the review.
        others, and adds or moves no cell.
      - the own check ``host_output_branch`` and its bad input (record 016,
        run 63)
+
+Release 1.3
+-----------
+
+Simulation at the ports of release 1.2 found the faults below, which release
+1.3 repairs (specification, Release 1.3). Each has a phase of the 1.3 bench
+that fails on the 1.2 RTL with the line that ``repair/failures.txt`` lists
+(``make r13-bench-base``) and passes on 1.3 (``make r13-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A partner that retries every packet below priority 2: the host's
+       responses wait behind its priority-1 requests and are never sent, so
+       never promoted.
+     - serious
+     - Every waiting response is promoted at a requeue.
+     - deadlock, retried_responses_get_through
+   * - P2
+     - Responses arriving while failure reports wait for the host output:
+       the match waits for the report, link_rx stalls, the receive crossing
+       overflows, and clean packets get packet-not-accepted (cause 4), one
+       link-request is lost and a response frame follows a request frame.
+       After RESET_N the route table's clearing pass stalls the router the
+       same way for packets of 28 words or more.
+     - serious
+     - The match no longer waits for the report, lookups during the
+       clearing read the cleared entry, and a lost word's code error mark
+       takes a crossing cycle of its own.
+     - inbound_rate, responses_behind_reports (two cases); deadlock,
+       responses_ahead_of_requests; reset_lanes, long_packet_after_reset
+   * - P3
+     - A link-request right after a packet: the link-response goes out
+       ahead of the packet's acknowledgement, which it already counts.
+     - moderate
+     - The link-response waits for the acknowledgements decided before it.
+     - not_accepted, acks_before_link_response
+   * - P4
+     - Transaction table: a time-out up to a tick early, a late response
+       delivered to a request not yet sent, IDs held a full time-out when
+       responses overtake their acceptance, and a matched response cut by a
+       core reset without an outcome.
+     - serious
+     - Expiry after TXN_TIMEOUT whole ticks, a sent map, the DELIVER and
+       RESPONDED states and the delivery report from the host egress.
+     - transactions, timeout_from_acceptance, late_response_to_freed_id and
+       answers_before_acceptance; reset_core, reset_outcomes
+   * - P5
+     - A packet to a disabled or bad route entry, cancelled and sent again,
+       counts twice.
+     - minor
+     - The routing counters count at the packet's outcome.
+     - routing, cancelled_packet_counts
+   * - P6
+     - A hi reset drops frames in the host input lane and crossing without
+       counting them in HOST_FRAME_ERRORS.
+     - moderate
+     - The hi lane's frame count, compared with the headers read.
+     - spi, hi_reset_frame_counts
+   * - P7
+     - The own insertion and skew check read nominal wires, 4% and 6% low.
+     - minor
+     - It reads each corner's hand-off SPEF and fails without one.
+     - ``make clock-insertion-bad-parasitics`` (runs/, run 73)
+   * - P8
+     - The scan enable was held by case analysis in every mode, so its
+       paths were never timed.
+     - moderate
+     - The 1.3 capture mode gives HI_FRAME the tester's budget.
+     - sign-off slack of 1.3 and ``make scan-enable-timing`` with its bad
+       input (run 73)
