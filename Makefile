@@ -226,6 +226,7 @@ signoff: gds views eco-gds eco-synth r12-views r13-views
 	$(MAKE) views-check
 	$(MAKE) eco-views
 	$(r12_make) views-check
+	$(r13_make) views-check
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP).log 2>&1 & release=$$!; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_eco.log 2>&1; eco=$$?; \

@@ -86,3 +86,18 @@ r13-final-equivalence: r13-gds
 
 r13-enable-paths: r13-views
 	$(r13_make) enable-paths
+
+# Sign-off of release 1.3 alone from a clean checkout: the released layouts rebuilt to their digests, the 1.3
+# layout with its views read back, then the sign-off command on 1.3 while its own checks, bench, bench phases
+# on 1.2 and routed-netlist proof run
+.PHONY: r13-signoff
+r13-signoff: gds eco-gds r12-gds r13-views
+	$(MAKE) release-hashes
+	$(r13_make) views-check
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(TOP)_1v3.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_1v3.log 2>&1 & repair=$$!; \
+	$(MAKE) THREADS=$(OWN_CHECK_THREADS) r13-own-checks r13-own-checks-bad r13-bench r13-bench-base r13-final-equivalence; own=$$?; \
+	wait $$repair; repair=$$?; \
+	cat $(BUILD)/signoff/$(TOP)_1v3.log; \
+	echo "sign-off exit: 1.3 $$repair; own checks exit $$own"; \
+	test $$repair -eq 0 && test $$own -eq 0
