@@ -10,6 +10,79 @@ to host tags and has an SPI register port. The core runs at 100 MHz at the
 slow corner (1.08 V, 125 C) with eight SRAMs and 96 pads on a die 2590 um
 square, and it is signed off flat as the level ``bindura``.
 
+Release 1.3
+-----------
+
+Release 1.3 repairs faults of release 1.2 seen at the ports (specification,
+Release 1.3; design review P1 to P8). Its register interface and ID
+(0x53520101) are 1.2's, and it is a new layout on 1.2's design, floorplan and
+pins. The changes that a host or partner can see are marked release 1.3 in
+the interface:
+
+- A response that waits behind requests which the partner keeps retrying is
+  promoted at each requeue, whether it was sent before or not.
+- The receive path no longer stalls behind a failure report or the route
+  table's clearing pass, so clean packets are never answered with
+  packet-not-accepted (cause 4). A packet looked up during the clearing is
+  discarded as disabled.
+- The partner receives every acknowledgement before the link-response that
+  counts it.
+- A transaction never times out before TXN_TIMEOUT whole ticks after its
+  acceptance, a response to a request not yet sent is discarded, an ID whose
+  response overtook its acceptance comes free when the acceptance arrives,
+  and a matched response cut by a core reset gets a failure frame (cause 3).
+  The failure frame may come up to one tick later than in 1.2.
+- UNROUTED, DISABLED and ROUTE_PARITY_ERRORS count a packet once when it is
+  accepted, and HOST_FRAME_ERRORS counts every frame that a hi reset drops
+  after its first half-word was sampled.
+- A response must reach the bridge within 2 x TXN_TIMEOUT ticks of its
+  packet-accepted (interface, Transactions).
+
+The capture mode times the scan enable from the HI_FRAME pad against the
+tester's budget. The testbench is the locked one with a phase for each
+repaired fault in its existing runs (``repair/tb.patch``), and every phase
+fails on the 1.2 RTL (``make r13-bench-base``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.2
+     - 1.3
+   * - cells (synthesis), standard cell area
+     - 30,322, 807,790 um^2
+     - 33,148, 854,490 um^2
+   * - flops, flops behind a gate
+     - 8,080, 6,287
+     - 8,398, 6,571
+   * - func setup slack, slow; worst hold slack (fast)
+     - +0.895 ns; +0.086 ns
+     - +0.908 ns; +0.092 ns
+   * - core power, typical, busy window
+     - 20.62 mW
+     - 21.06 mW (goal 30.59 mW)
+   * - gating coverage (own check)
+     - core_clk 79.5%, rx_clk 67.7%, hi_clk 89.0%, spi_sclk 69.0%
+     - core_clk 80.0%, rx_clk 67.7%, hi_clk 88.3%, spi_sclk 69.0%
+   * - core_clk insertion and skew, slow / typical / fast (own check on the
+       hand-off SPEF)
+     - 2.537 / 1.615 / 1.095 and 0.392 / 0.251 / 0.165 ns
+     - 2.535 / 1.615 / 1.097 and 0.339 / 0.220 / 0.146 ns
+   * - hold buffers (own check)
+     - 2.32%
+     - 2.24%
+   * - scan
+     - 16 chains of 505 flops, 28 lockup latches
+     - 16 chains of 524 or 525 flops, 35 lockup latches
+   * - scan enable, worst capture setup and hold at slow
+     - not timed
+     - +18.37 ns and +2.52 ns over 8,737 pins
+
+The figures of 1.3 come from the layout of commit 5f687b8 (final DEF sha256
+2171374e...), runs 74 and 75. The power figures rest on the typical corner
+and on the bench workload, so they are estimates.
+
 Release 1.2
 -----------
 
@@ -82,9 +155,10 @@ below.
    * - func setup slack, slow; worst hold slack (fast)
      - +0.908 ns; +0.061 ns
      - +0.895 ns; +0.086 ns
-   * - core_clk insertion and skew, slow (own check)
-     - 2.245 and 0.237 ns
-     - 2.448 and 0.370 ns
+   * - core_clk insertion and skew, slow (own check on the hand-off SPEF,
+       run 73)
+     - 2.333 and 0.253 ns
+     - 2.537 and 0.392 ns
    * - host output registers (own check and clock report)
      - 7 leaves of 5 parents, 0.061 ns apart at slow (1.0's tree)
      - 3 leaves of one parent, 0.023 ns apart at slow
