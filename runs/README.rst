@@ -754,7 +754,7 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - 
-     - 
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
    * - 73
      - 27500f9, db66673
      - own insertion and skew check on each corner's hand-off SPEF, on the rebuilt released layouts (final DEFs 117401af..., 51ae10d6..., edb02cab...): core_clk insertion 2.332 / 1.472 / 1.008 ns (1.0), 2.333 / 1.472 / 1.008 ns (1.1), 2.537 / 1.615 / 1.095 ns (1.2) at slow / typical / fast, skew 0.253 / 0.153 / 0.109, the same, and 0.392 / 0.251 / 0.165 ns, equal to the committed clock reports; nominal wires had read 1.2 at 2.448 and 0.370 ns at slow; the check fails with no SPEF, a missing SPEF and a nominal-unit SPEF. Scan enable timed in capture (constraints/bindura_1v3_capture.sdc) on the 1.2 layout: all 8,385 scan enable pins (8,080 flops, 305 gates) have setup and hold checks, worst setup +14.452 ns and hold +2.759 ns at slow; sign-off timing groups of 1.2 with that capture file all pass; with the earlier capture file no pin is timed (bad input)
@@ -764,7 +764,27 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - 
-     - 
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 74
+     - 5f687b8
+     - first whole sign-off of the 1.3 layout (final DEF 2171374e...), with the first bench bound of the response order phase: 27 checks pass (DRC with 863 rules, LVS, crossings 18 of 18, rtl, slack, frozen, power, goals), bench, coverage, mutants and gatesim fail on that phase alone
+     - +0.908
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 854,490
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 75
+     - 53471c6
+     - 1.3 with the final bench: sign-off bench 19 of 19, coverage, gatesim 24 of 24 and mutants; figures recorded (``--record``); every 1.3 own check passes and every bad input fails; make r13-bench-base sees each fault on the 1.2 RTL; the layout rebuilt at THREADS=4 equals the one at 8
+     - +0.908
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 854,490
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
