@@ -785,6 +785,26 @@ signoff.csv here, written by ``signoff run --record``.
      - 0
      - 854,490
      - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 76
+     - 6f09928
+     - CI (.ci/run) on a clean clone with an empty HOME, beside other runs: passed in 25.8 minutes, with the 1.3 lock, design and bench, the 1.3 bench phases failing on 1.2 as listed, and 1.3 through placement with its placed proof
+     -
+     -
+     -
+     -
+     -
+     -
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 77
+     - 53471c6
+     - four-state bench on the 1.3 RTL with its bench phases (make r13-stage-bench-sim): 11 of 12 runs end in BENCH PASS, reset_lanes fails with 26 errors as on 1.1 and 1.2
+     -
+     -
+     -
+     -
+     -
+     -
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -14,9 +14,12 @@ as an ECO on the routed release 1.0 database, with 40 clusters of spare cells fo
 metal-only changes (specification, ECO). Release 1.2 gates the core's clocks for power: a new
 layout with 1.1's function and register interface on 1.0's floorplan and pins, 273 clock
 gates written in the RTL beside the 32 that synthesis infers, and under half the core power of
-1.1 on the workload's busy window (specification, Release 1.2).
+1.1 on the workload's busy window (specification, Release 1.2). Release 1.3 repairs faults of 1.2
+seen at the ports, in the transmit order, the receive path, the transaction table, the counters and
+the hi reset, and times the scan enable in capture mode: a new layout on 1.2's design, floorplan
+and pins, with 1.2's register interface (specification, Release 1.3).
 
-![Routed chip, release 1.0](doc/images/routed.png) ![Revision 1.1 change and spare cells](doc/images/eco_1v1.png) ![Routed chip, release 1.2](doc/images/routed_1v2.png)
+![Routed chip, release 1.0](doc/images/routed.png) ![Revision 1.1 change and spare cells](doc/images/eco_1v1.png) ![Routed chip, release 1.2](doc/images/routed_1v2.png) ![Routed chip, release 1.3](doc/images/routed_1v3.png)
 
 The first picture shows the routed release 1.0 with its signal wires: the pad ring in the
 inherited order, the L-shaped core with the monitor's notch at the north-east, the inbound
@@ -24,7 +27,8 @@ buffer SRAMs on the north edge of the west arm, the staging and transaction tabl
 south edge, and the retry buffer under the notch (`make readme-picture`). The second shows
 revision 1.1's cells: the change beside the register file in green and the spare clusters in
 yellow (`make eco-readme-picture`). The third shows the routed release 1.2, with the same pads,
-SRAMs and notch and a smaller core of logic (`make r12-readme-picture`).
+SRAMs and notch and a smaller core of logic (`make r12-readme-picture`), and the fourth the routed
+release 1.3 on the same floorplan (`make r13-readme-picture`).
 
 **Sign-off: SIGNOFF PASS for release 1.0 and revision 1.1** from `make signoff` run once, as one
 command, on a clean checkout of commit 18bc14f with an empty build folder and an empty HOME
@@ -75,30 +79,30 @@ come from `make clock-insertion` on each corner's hand-off SPEF of the three rel
 rebuilt with the same final DEF digests (run 73). The layout tool reads func setup within 0.1 ns of sign-off (runs/
 record 006).
 
-| target | specification | 1.0 | 1.1 | 1.2 | state |
-|---|---|---|---|---|---|
-| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.895 ns (HI_DATA[15] into the host input lane), worst hold +0.086 ns (fast, transaction table read enable into its SRAM) | met |
-| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | the same | met |
-| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 28,846 logic cells (sign-off size check), 30,322 synthesized (sign-off figure): the gates replace 1.1's enable multiplexers | met against the corrected plan |
-| ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | - (new layout) | met |
-| ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | met |
-| throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | met |
-| throughput in | 3.2 core cycles per word or less; back-to-back priority-0 requests into one queue at most 3.2 with no retry (inbound_rate goals) | 3.2000 (workload); 3.1995 and 0 retries (inbound_rate; sign-off goals, run 72) | the same (run 72) | the same (run 72) | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.332 / 1.472 / 1.008 ns at slow / typical / fast (own script) | 2.333 / 1.472 / 1.008 ns (own script) | 2.537 / 1.615 / 1.095 ns (own script) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.253 / 0.153 / 0.109 ns over 6,461 pins (own script) | 0.253 / 0.153 / 0.109 ns over 6,470 pins (own script) | 0.392 / 0.251 / 0.165 ns over 6,471 pins, gated or not (own script) | met |
-| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.416 ns at slow (REFCLK tree), gates included (own script) | met |
-| port register skew | sign-off's clocks check | passes for every clock at every corner | the same | passes for every clock at every corner | met |
-| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.32% (1,513 cells, own script) | met |
-| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | sign-off slack and sdc pass | met |
-| outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | sign-off electrical passes | met |
-| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
-| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.38% on the worst rail (sign-off ir) | met |
-| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 103.6 mW on the busy window (estimate) | reported |
-| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 65; 997 pad markers not counted as for 1.0); LVS passes (runs 65 and 66) | met |
-| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control | met |
-| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 20.62 mW, 52.8% lower (sign-off goal; estimate); over the whole run 17.61 mW against 41.6 mW, 57.7% lower (run 67) | met |
-| gating coverage (specification, Release 1.2) | core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 79.5%, 67.7%, 89.0%, 69.0% (own script) | met |
-| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 3 leaves under one parent net, 2.358 to 2.381 ns at slow (0.023 ns apart; own check host_output_branch and the clock report); sign-off hold on HO_DATA and HO_FRAME passes | met |
+| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | state |
+|---|---|---|---|---|---|---|
+| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.895 ns (HI_DATA[15] into the host input lane), worst hold +0.086 ns (fast, transaction table read enable into its SRAM) | func setup +0.908 ns (SPI_MISO), worst hold +0.092 ns (fast) | met |
+| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | the same | the same, with the scan enable timed in capture from its pad (worst +18.37 ns setup, +2.52 ns hold at slow, own script) | met |
+| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 28,846 logic cells (sign-off size check), 30,322 synthesized (sign-off figure): the gates replace 1.1's enable multiplexers | 31,439 logic cells (sign-off size check), 33,148 synthesized | met against the corrected plan |
+| ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | - (new layout) | - (new layout) | met |
+| ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | - | met |
+| throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | 3.2000 | met |
+| throughput in | 3.2 core cycles per word or less; back-to-back priority-0 requests into one queue at most 3.2 with no retry (inbound_rate goals) | 3.2000 (workload); 3.1995 and 0 retries (inbound_rate; sign-off goals, run 72) | the same (run 72) | the same (run 72) | 3.2000; 3.1995 and 0 retries (inbound_rate goals) | met |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.332 / 1.472 / 1.008 ns at slow / typical / fast (own script) | 2.333 / 1.472 / 1.008 ns (own script) | 2.537 / 1.615 / 1.095 ns (own script) | 2.535 / 1.615 / 1.097 ns (own script) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.253 / 0.153 / 0.109 ns over 6,461 pins (own script) | 0.253 / 0.153 / 0.109 ns over 6,470 pins (own script) | 0.392 / 0.251 / 0.165 ns over 6,471 pins, gated or not (own script) | 0.339 / 0.220 / 0.146 ns over 6,784 pins (own script) | met |
+| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.416 ns at slow (REFCLK tree), gates included (own script) | worst 0.442 ns at slow (REFCLK tree), gates included (own script) | met |
+| port register skew | sign-off's clocks check | passes for every clock at every corner | the same | passes for every clock at every corner | passes for every clock at every corner | met |
+| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.32% (1,513 cells, own script) | 2.24% (1,491 cells, own script) | met |
+| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | sign-off slack and sdc pass | sign-off slack and sdc pass | met |
+| outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | sign-off electrical passes | sign-off electrical passes | met |
+| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
+| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.38% on the worst rail (sign-off ir) | 0.38% on the worst rail (sign-off ir) | met |
+| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 103.6 mW on the busy window (estimate) | 104.1 mW on the busy window (estimate) | reported |
+| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 65; 997 pad markers not counted as for 1.0); LVS passes (runs 65 and 66) | DRC with the kit's extra rules counts nothing (997 pad markers not counted); LVS passes | met |
+| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control | @MUT@ | met |
+| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 20.62 mW, 52.8% lower (sign-off goal; estimate); over the whole run 17.61 mW against 41.6 mW, 57.7% lower (run 67) | 21.06 mW, 51.8% below 1.1 (sign-off goal; estimate) | met |
+| gating coverage (specification, Release 1.2) | core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 79.5%, 67.7%, 89.0%, 69.0% (own script) | 80.0%, 67.7%, 88.3% (bar 88%: five new hi_clk flops that the rule leaves clocked), 69.0% (own script) | met |
+| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 3 leaves under one parent net, 2.358 to 2.381 ns at slow (0.023 ns apart; own check host_output_branch and the clock report); sign-off hold on HO_DATA and HO_FRAME passes | 3 leaves under one parent net, 2.439 to 2.499 ns at slow (0.060 ns apart; own check and clock report); sign-off hold on HO_DATA and HO_FRAME passes | met |
 
 ## What is closed and what is open
 
@@ -137,6 +141,20 @@ branch stage after the tree (`gating/gating.mk`, `flow/spares.tcl`, `flow/host_o
 check on it, the released digests of 1.0 and 1.1 (`signoff/released.sha256`, seen to fail on a
 changed stage), the 1.2 sections of the integration and release notes, and the sign-off of 1.2:
 SIGNOFF PASS in the release run (run 65) and under `signoff run --release` (run 66).
+
+Closed for release 1.3: the RTL repairs (`repair/rtl.patch`) of the faults seen at the ports of 1.2
+(specification, Release 1.3; design review P1 to P6) with a bench phase for each in the existing
+runs (`repair/tb.patch`), each seen to fail on the 1.2 RTL with its listed line
+(`make r13-bench-base`, `repair/failures.txt`) and to pass on 1.3 (`make r13-bench`); the interface,
+specification, integration and release notes stating the 1.3 rules; the own insertion and skew
+check on each corner's hand-off SPEF, which fails without one (P7); the scan enable timed in
+capture mode with its own check and bad input (P8); the 1.3 flow (`repair/repair.mk`, with the
+host output branch stage's clock pin swap), its layout, views, clock report
+(`doc/clock_report_1v3.txt`) and picture, every own check on it, the new crossing of the hi frame
+count, and the released digests of 1.2 beside those of 1.0 and 1.1. The inbound_rate figures are
+sign-off goals (run 72), and the interface and specification carry the corrections and additions
+to the transactions window, host output latency, reserved room, CRC-5 answer, link time-out, word
+slots, port status, code errors, routing order, time-out writes, buffer status and resets.
 
 Open:
 
@@ -198,6 +216,26 @@ Open:
   times.
 - `formal/kit_gate.v` models the kit's clock gate from its function (a latch open while the
   clock is low, and an AND), not from the kit's own simulation model.
+- 1.3 mutant draw: sign-off's bars pass, and survivors 1, 3, 94 and 102 are the mutations that
+  survive on 1.2 (above). Survivors 91 (a commit write allowed in the cycle of an allocation write
+  in the transaction table) and 100 (a match on a damaged entry while a failure report waits
+  raising a second report) are new with the 1.3 table and have no test that catches them yet.
+- 1.3 receive path: with the transmit side unable to send acknowledgements while the receiver
+  runs (a refclk soft reset alone), decisions stop and the receive crossing can still overflow;
+  the packet then gets packet-not-accepted (cause 4) and the link recovers at the partner's next
+  link-request, which arrives intact.
+- 1.3 hi reset: a frame that the host starts inside the reset under a permission sampled before it
+  is dropped without a count (interface, Resets); the host cannot tell it from a counted one.
+- 1.3 transaction table: a real SRAM parity error on a DELIVER entry read by the sweep gives a
+  parity failure frame on top of the delivered response (injected errors are kept off those
+  writes); a request cut by a requeue before its end counts as sent.
+- 1.3 bench phases: the case of many time-outs (80 NREADs, 30 responses) is reproduced at this
+  descriptor count with six reports held behind request frames instead; the response-order phase
+  caught 2 of 15 responses on 1.2, so a design with other timing may give fewer hits; only one of
+  twelve bad CRC-16 trials showed the acknowledgement order fault on 1.2; the write after RESET_N
+  fails 1.2 at 115 cycles but not at 166; the request-rate phase checks a rate relative to its own
+  start, not an absolute one; cancelled packets are cancelled after 4 or 5 of 7 slots only; a hi
+  frame started within one HI_CLK cycle of HI_READY falling may be counted or not.
 - The proof harnesses `formal/host_ingress_stall_pair.sv` and `formal/link_rx_squashed_miter.sv`
   repeat the units' port lists and the core's join of host ingress and the staging pair, so a
   change to the core's wiring would not reach the proofs by itself (the RTL is frozen).
