@@ -91,7 +91,7 @@ r13-enable-paths: r13-views
 # layout with its views read back, then the sign-off command on 1.3 while its own checks, bench, bench phases
 # on 1.2 and routed-netlist proof run
 .PHONY: r13-signoff
-r13-signoff: gds eco-gds r12-gds r13-views
+r13-signoff: gds eco-gds eco-synth r12-gds r13-views
 	$(MAKE) release-hashes
 	$(r13_make) views-check
 	@mkdir -p $(BUILD)/signoff
