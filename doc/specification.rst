@@ -2027,8 +2027,9 @@ Sources and checks
 
 The 1.3 RTL is 1.2's with ``repair/rtl.patch`` applied after the 1.2
 patches. The testbench is the locked one with ``repair/tb.patch``, which
-adds a phase to an existing run for each repaired fault (twelve runs, as
-before) and moves the reference model to the 1.3 rules: an ID whose
+adds a phase to an existing run for each repaired fault and two that catch
+mutants of the 1.3 transaction table (twelve runs, as before), and moves the
+reference model to the 1.3 rules: an ID whose
 response overtook its acceptance comes free when the acceptance arrives, and
 a failure report may wait behind host output frames beyond the time-out
 window. ``make r13-bench-base`` runs the 1.3 bench on the 1.2 RTL and passes
