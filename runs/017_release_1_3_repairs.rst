@@ -125,3 +125,16 @@ CI on a clean clone of commit 6f09928 with an empty HOME passed in 25.8 minutes 
 
 In the four-state simulator the 1.3 bench gives BENCH PASS in 11 of 12 runs, all new phases
 included. reset_lanes fails its LINK_DOWNS collision sweep with 26 errors, as on 1.1 and 1.2.
+
+Run 79: two mutant survivors of the 1.3 table
+---------------------------------------------
+
+The mutant draw of run 75 passed sign-off's bars (28 of 30, 16 of 20 control) but left two
+control survivors in the 1.3 transaction table: 91 lets a commit write go in the cycle of an
+allocation write, and 100 lets a match on a damaged entry raise a report while another waits.
+Two phases now catch them. In the retry run, 480 requests are answered as they arrive and 256
+are then left open; with 91 in, four IDs never come back (``only 252 of 256 requests left the
+bridge``). In the murphi run, a parity error is injected on an entry whose response arrives while
+a time-out report waits behind request frames; with 100 in, one time-out report is lost
+(``silent tag 166 got 0 outcomes``). On the final bench sign-off gives 28 of 30 and 18 of 20
+(survivors 1, 3, 94 and 102, as on 1.2), gatesim 24 of 24 and bench 19 of 19.

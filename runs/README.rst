@@ -805,6 +805,16 @@ signoff.csv here, written by ``signoff run --record``.
      -
      -
      - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 79
+     - a9dd4a6
+     - 1.3 sign-off bench, coverage, gatesim and mutants with the two phases for survivors 91 and 100: bench 19 of 19, gatesim 24 of 24, mutants 28 of 30 all (2 more proved equivalent) and 18 of 20 control; the new phases pass on 1.2 as well, and make r13-bench-base still sees each listed fault
+     -
+     -
+     -
+     -
+     -
+     -
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

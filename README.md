@@ -99,7 +99,7 @@ record 006).
 | static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.38% on the worst rail (sign-off ir) | 0.38% on the worst rail (sign-off ir) | met |
 | power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 103.6 mW on the busy window (estimate) | 104.1 mW on the busy window (estimate) | reported |
 | DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 65; 997 pad markers not counted as for 1.0); LVS passes (runs 65 and 66) | DRC with the kit's extra rules counts nothing (997 pad markers not counted); LVS passes | met |
-| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control | 28 of 30 all (2 more proved equivalent), 16 of 20 control (run 75; survivors 91 and 100 new, listed below) | met |
+| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control (run 79; survivors 1, 3, 94 and 102, as on 1.2) | met |
 | core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 20.62 mW, 52.8% lower (sign-off goal; estimate); over the whole run 17.61 mW against 41.6 mW, 57.7% lower (run 67) | 21.06 mW, 51.8% below 1.1 (sign-off goal; estimate) | met |
 | gating coverage (specification, Release 1.2) | core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 79.5%, 67.7%, 89.0%, 69.0% (own script) | 80.0%, 67.7%, 88.3% (bar 88%: five new hi_clk flops that the rule leaves clocked), 69.0% (own script) | met |
 | host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 3 leaves under one parent net, 2.358 to 2.381 ns at slow (0.023 ns apart; own check host_output_branch and the clock report); sign-off hold on HO_DATA and HO_FRAME passes | 3 leaves under one parent net, 2.439 to 2.499 ns at slow (0.060 ns apart; own check and clock report); sign-off hold on HO_DATA and HO_FRAME passes | met |
@@ -216,10 +216,12 @@ Open:
   times.
 - `formal/kit_gate.v` models the kit's clock gate from its function (a latch open while the
   clock is low, and an AND), not from the kit's own simulation model.
-- 1.3 mutant draw: sign-off's bars pass, and survivors 1, 3, 94 and 102 are the mutations that
-  survive on 1.2 (above). Survivors 91 (a commit write allowed in the cycle of an allocation write
-  in the transaction table) and 100 (a match on a damaged entry while a failure report waits
-  raising a second report) are new with the 1.3 table and have no test that catches them yet.
+- 1.3 mutant draw: survivors 1, 3, 94 and 102 are the mutations that survive on 1.2 (above), and
+  their 1.2 proofs were not run on 1.3. The first draw on the 1.3 bench also left 91 (a commit
+  write allowed in the cycle of an allocation write) and 100 (a match on a damaged entry while a
+  failure report waits raising a second report); two phases of the 1.3 bench now catch them
+  (retry and murphi runs, run 79). The murphi phase depends on timing: its parity injection must
+  land between two report writes, and only the default seed was tried.
 - 1.3 receive path: with the transmit side unable to send acknowledgements while the receiver
   runs (a refclk soft reset alone), decisions stop and the receive crossing can still overflow;
   the packet then gets packet-not-accepted (cause 4) and the link recovers at the partner's next
