@@ -138,3 +138,23 @@ bridge``). In the murphi run, a parity error is injected on an entry whose respo
 a time-out report waits behind request frames; with 100 in, one time-out report is lost
 (``silent tag 166 got 0 outcomes``). On the final bench sign-off gives 28 of 30 and 18 of 20
 (survivors 1, 3, 94 and 102, as on 1.2), gatesim 24 of 24 and bench 19 of 19.
+
+Run 78: the release run of 1.3
+------------------------------
+
+``make r13-signoff`` on a clean clone of commit fd283aa with an empty build folder and HOME at
+THREADS=8. The first attempt stopped at the digest check, since the target did not build the 1.1
+netlist (``build/eco/synth/bindura.v: FAILED open or read``). Commit 1e5325a adds it, and the same
+build went on from 19:54 to 21:11:
+
+::
+
+  build/flow/final.def: OK   build/eco/flow/final.def: OK   build/r12/flow/final.def: OK   (seven digests OK)
+  PASS  drc          3 of 3 items passed (863 KLayout rules, density)
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS bindura_1v3: 30 passed; not applicable: lock, rebuilt, levels, faults
+  Verdict: EQUIVALENT (routed netlist against the 1.3 RTL)
+
+The 1.3 final DEF is 2171374e..., as in runs 74 and 75. The own checks, their bad inputs and the
+bench phases on 1.2 passed beside it. ``signoff run --release`` and ``make signoff`` over all four
+releases were not run.

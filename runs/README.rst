@@ -815,6 +815,16 @@ signoff.csv here, written by ``signoff run --record``.
      -
      -
      - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 78
+     - fd283aa, 1e5325a
+     - release run of 1.3, make r13-signoff on a clean clone with an empty build folder and HOME, THREADS=8, 19:32 to 21:11: seven released digests OK, 1.3 final DEF 2171374e..., views read back, SIGNOFF PASS for bindura_1v3 (30 passed, DRC 863 rules, LVS, rtl, goals, record); every 1.3 own check passes and every bad input fails, bench phases fail on 1.2 as listed, routed netlist EQUIVALENT; the first attempt stopped at the digest check without the 1.1 netlist
+     - +0.908
+     - 0
+     - +0.092 (fast)
+     -
+     - 0 counted
+     - 854,490
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

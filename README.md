@@ -68,10 +68,29 @@ none reaches a stage, a constraint, the RTL or a sign-off configuration. On ac3e
 and CI passed (run 71); `make signoff` was not run again. The four-state bench on the released 1.2 RTL
 (`make r12-stage-bench-sim`, run 70) passes 11 of 12 runs, as listed in `signoff/pending`.
 
+**Release 1.3: SIGNOFF PASS.** The release run, `make r13-signoff` on a clean clone of commit
+fd283aa with an empty build folder and an empty HOME, THREADS=8 (runs/ run 78, 19:32 to 21:11),
+rebuilt 1.0, 1.1 and 1.2 with all seven released digests OK, built the 1.3 layout (final DEF
+sha256 2171374e..., the same at THREADS=4, run 75), read its views back, and gave SIGNOFF PASS for
+`signoff/bindura_1v3.toml`: 30 checks passed, among them DRC with the kit's extra rules (863
+rules, nothing counted), LVS, rtl, crossings with the new hi frame count, frozen against 1.0,
+slack in every mode with the scan enable timed in capture, goals (the core power window and the
+inbound_rate goals) and record. The lock check reads N/A in a clone without the lock's folder and
+passes in the project (`signoff lock`). Every 1.3 own check passed there and every bad input
+failed, the bench phases failed on the 1.2 RTL as listed, and the routed netlist is proved equal
+to the 1.3 RTL. A first attempt stopped at the digest check for want of the 1.1 netlist, and the
+same build went on at commit 1e5325a, which adds it to the target. Commit a9dd4a6 then added two
+bench phases for mutant survivors. On that bench, bench, coverage, gatesim and mutants pass
+(run 79, 28 of 30 and 18 of 20). `signoff run --release` was not run on 1.3. `make signoff` over all
+four releases was not run this session either. The whole sign-off of 1.0, 1.1 and 1.2 stands from
+run 65 on the same layouts, with their bench and the new inbound_rate goals judged again in
+run 72 and their own insertion and skew figures from run 73.
+
 ## Targets and results
 
-Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit 18bc14f), and
-of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb02cab...; recorded
+Figures of 1.3 from runs 74, 75, 78 and 79 on the layout of commit 5f687b8 (final DEF sha256
+2171374e...), unless a cell says otherwise. Figures of 1.0 and 1.1 from run 26 (`make signoff` on a
+clean checkout of commit 18bc14f), and of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb02cab...; recorded
 and own-script figures from run 64, sign-off figures from the release run, run 65, `make signoff`
 on commit ec213c5, and run 66, `signoff run --release`), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
 from the project's checks in the same run (runs/ records 012 and 015). The insertion and skew rows
@@ -154,7 +173,9 @@ host output branch stage's clock pin swap), its layout, views, clock report
 count, and the released digests of 1.2 beside those of 1.0 and 1.1. The inbound_rate figures are
 sign-off goals (run 72), and the interface and specification carry the corrections and additions
 to the transactions window, host output latency, reserved room, CRC-5 answer, link time-out, word
-slots, port status, code errors, routing order, time-out writes, buffer status and resets.
+slots, port status, code errors, routing order, time-out writes, buffer status and resets. No
+earlier ECO or metal-change script is retired by 1.3: `eco/` still builds revision 1.1, in
+`make signoff` and in CI.
 
 Open:
 
