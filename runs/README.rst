@@ -825,6 +825,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 counted
      - 854,490
      - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 80
+     - 085825e
+     - CI (.ci/run) on a clean clone with an empty HOME, beside the 1.3 release sign-off: passed in 26.0 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
