@@ -270,15 +270,15 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the bench, coverage and the
-mutants, then applies the 1.1 and 1.2 patches and runs the lock, design and bench checks of both
-configurations, then synthesis and the layout through detailed placement, the floorplan check (and
-its planted failure), the equivalence proof of the placed netlist against the RTL, the sign-off
-command's early check on the placed DEF and the released 1.0 digests; then the same for release
-1.2, with its proof against 1.1 and that proof's three bad inputs. The proof of 1.2 against 1.1 and its
-three bad inputs run side by side. It took 16.9 minutes on a clean clone of ac3e9ef with an empty
-HOME on an otherwise idle machine (runs/ run 71), 16.7 minutes on 59515b1 beside the last DRC
-rules of the release run (run 69), and 16.6 minutes on e66b12f (run 60); with those proofs one after another it took 18.7 and 26.0
-minutes on f6c5a8b and d8bd7e1 (runs 58 and 59), over its 20-minute bound in the second. Other targets:
+mutants, then applies the 1.1, 1.2 and 1.3 patches and runs the lock, design and bench checks of
+those configurations, and the 1.3 bench phases on the 1.2 RTL (`make r13-bench-base`, each listed
+fault must be seen), then synthesis and the layout through detailed placement, the floorplan
+check (and its planted failure), the equivalence proof of the placed netlist against the RTL, the
+sign-off command's early check on the placed DEF and the released 1.0 digests; then the same for
+release 1.2, with its proof against 1.1 and that proof's three bad inputs side by side, and for
+release 1.3. It took 26.0 minutes on a clean clone of 085825e with an empty HOME beside the 1.3
+release sign-off (runs/ run 80) and 25.8 minutes on 6f09928 (run 76); before the 1.3 steps it took
+15.6 minutes on 4523ae3 (record 017) and 16.9 minutes on ac3e9ef (run 71). Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
@@ -290,8 +290,11 @@ its bad inputs), `make eco-own-checks`, `make eco-clock-report`, `make r12-gds`,
 `make r12-stage-TARGET` (any 1.0 target on release 1.2), `make r12-enable-paths`,
 `make r12-reset-open-trial` (fails: a listed miss), `make r12-mutant-proofs` (three proofs on the
 1.2 RTL, of which only fifo_ready passes; the others stop undecided at 30 minutes), and
-`make signoff` (all three releases to GDS and views, their digests, the whole sign-off run of 1.0
-and 1.1 side by side, then of 1.2 with the project's own checks on the three layouts beside it;
+`make r13-gds`, `make r13-views`, `make r13-bench`, `make r13-bench-base`, `make r13-own-checks`,
+`make r13-clock-report`, `make r13-stage-TARGET` (any 1.0 target on release 1.3),
+`make r13-signoff` (the released digests and the whole sign-off of 1.3 with its own checks), and
+`make signoff` (all four releases to GDS and views, their digests, the whole sign-off run of 1.0
+and 1.1 side by side, then of 1.2 and then of 1.3, each with the project's own checks beside it;
 outside CI, on an otherwise idle machine).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
