@@ -835,6 +835,16 @@ signoff.csv here, written by ``signoff run --record``.
      -
      -
      - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 81
+     - 51b1675
+     - CI (.ci/run) on a clean clone with an empty HOME, beside signoff run --release on 1.3: passed in 26.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
