@@ -156,5 +156,7 @@ build went on from 19:54 to 21:11:
   Verdict: EQUIVALENT (routed netlist against the 1.3 RTL)
 
 The 1.3 final DEF is 2171374e..., as in runs 74 and 75. The own checks, their bad inputs and the
-bench phases on 1.2 passed beside it. ``signoff run --release`` and ``make signoff`` over all four
-releases were not run.
+bench phases on 1.2 passed beside it. ``signoff run --release`` on the same build with the final
+bench (commit 57cd5d3, run 82, 21:17 to 22:08) gave ``SIGNOFF PASS bindura_1v3: 30 passed`` with
+nothing open; at this size its DRC leaves the kit's extra rules out, which run 78 ran. ``make
+signoff`` over all four releases was not run.

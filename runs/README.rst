@@ -845,6 +845,16 @@ signoff.csv here, written by ``signoff run --record``.
      -
      -
      - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 82
+     - 57cd5d3
+     - signoff run --release on the 1.3 layout of run 78 with the final bench: SIGNOFF PASS, 30 passed, nothing open (DRC without the kit's extra rules at this size; bench 19 of 19, mutants pass)
+     - +0.908
+     - 0
+     - +0.092 (fast)
+     -
+     - 0 counted
+     - 854,490
+     - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

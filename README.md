@@ -81,7 +81,9 @@ failed, the bench phases failed on the 1.2 RTL as listed, and the routed netlist
 to the 1.3 RTL. A first attempt stopped at the digest check for want of the 1.1 netlist, and the
 same build went on at commit 1e5325a, which adds it to the target. Commit a9dd4a6 then added two
 bench phases for mutant survivors. On that bench, bench, coverage, gatesim and mutants pass
-(run 79, 28 of 30 and 18 of 20). `signoff run --release` was not run on 1.3. `make signoff` over all
+(run 79, 28 of 30 and 18 of 20). `signoff run --release` on the same layout and final bench, commit
+57cd5d3, passed with nothing open (run 82, 30 checks; its DRC leaves the kit's extra rules out at
+this size, which run 78 ran). `make signoff` over all
 four releases was not run this session either. The whole sign-off of 1.0, 1.1 and 1.2 stands from
 run 65 on the same layouts, with their bench and the new inbound_rate goals judged again in
 run 72 and their own insertion and skew figures from run 73.
