@@ -241,9 +241,4 @@ signoff: gds views eco-gds eco-synth r12-views r13-views
 	cat $(BUILD)/signoff/$(TOP)_1v2.log; \
 	echo "sign-off exit: 1.2 $$gating; own checks exit $$own"; \
 	test $$gating -eq 0 && test $$own -eq 0
-	signoff run signoff/$(TOP)_1v3.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_1v3.log 2>&1 & repair=$$!; \
-	$(MAKE) THREADS=$(OWN_CHECK_THREADS) r13-own-checks r13-own-checks-bad r13-bench r13-bench-base r13-final-equivalence; own=$$?; \
-	wait $$repair; repair=$$?; \
-	cat $(BUILD)/signoff/$(TOP)_1v3.log; \
-	echo "sign-off exit: 1.3 $$repair; own checks exit $$own"; \
-	test $$repair -eq 0 && test $$own -eq 0
+	$(MAKE) r13-signoff-run

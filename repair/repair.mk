@@ -89,11 +89,14 @@ r13-enable-paths: r13-views
 
 # Sign-off of release 1.3 alone from a clean checkout: the released layouts rebuilt to their digests, the 1.3
 # layout with its views read back, then the sign-off command on 1.3 while its own checks, bench, bench phases
-# on 1.2 and routed-netlist proof run
-.PHONY: r13-signoff
+# on 1.2 and routed-netlist proof run (r13-signoff-run, which make signoff runs too)
+.PHONY: r13-signoff r13-signoff-run
 r13-signoff: gds eco-gds eco-synth r12-gds r13-views
 	$(MAKE) release-hashes
 	$(r13_make) views-check
+	$(MAKE) r13-signoff-run
+
+r13-signoff-run:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP)_1v3.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_1v3.log 2>&1 & repair=$$!; \
 	$(MAKE) THREADS=$(OWN_CHECK_THREADS) r13-own-checks r13-own-checks-bad r13-bench r13-bench-base r13-final-equivalence; own=$$?; \
