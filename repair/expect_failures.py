@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The 1.3 bench phases on the 1.2 RTL: each listed fault must be seen, and nothing else may fail.
+"""A release's bench phases on the RTL of the release before: each listed fault must be seen, and nothing
+else may fail.
 
 usage: repair/expect_failures.py BINARY LOG_DIR FAILURES PERIOD_NS RUN...
 
@@ -46,7 +47,7 @@ def main():
             if last == 'BENCH PASS' and not errors:
                 print(f'{run:28s} pass, as it must')
             else:
-                print(f'{run:28s} MISS: fails on the 1.2 RTL: {errors[0] if errors else last}')
+                print(f'{run:28s} MISS: fails on the earlier RTL: {errors[0] if errors else last}')
                 misses += 1
             continue
         if not last.startswith('BENCH FAIL'):
@@ -65,7 +66,7 @@ def main():
         misses += bool(unexplained)
     if misses:
         sys.exit(f'expect_failures: {misses} misses')
-    print('expect_failures: every fault seen on the 1.2 RTL, every other run passes')
+    print('expect_failures: every fault seen on the earlier RTL, every other run passes')
 
 
 if __name__ == '__main__':
