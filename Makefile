@@ -38,17 +38,22 @@ PICTURE := $(FLOW)/placed.png
 ROUTED_PICTURE := $(FLOW)/routed.png
 
 # Detailed placement reads the stitched design, and global routing the built tree (flow/backend.mk); in
-# releases 1.2 and 1.3 each reads the design after the release's own stages (gating/gating.mk): spare cells,
-# host output registers and reset trees before detailed placement, the host output branch after the tree
+# releases 1.2 to 1.4 each reads the design after the release's own stages (gating/gating.mk): spare cells,
+# host output registers and reset trees before detailed placement, the host output branch after the tree,
+# which in 1.4 reads the host output leaves stage (hi_reset/hi_reset.mk)
 DPLACE_IN := $(SCAN_STITCH)
 DPLACE_IN_STAMP := scan_stitch_db
 GROUTE_IN := $(FLOW)/7_cts.odb
 GROUTE_IN_STAMP := cts_db
-ifneq ($(filter $(RELEASE),1v2 1v3),)
+ifneq ($(filter $(RELEASE),1v2 1v3 1v4),)
 DPLACE_IN := $(FLOW)/5_3_reset_tree.odb
 DPLACE_IN_STAMP := reset_tree_db
 GROUTE_IN := $(FLOW)/7_1_host_branch.odb
 GROUTE_IN_STAMP := host_branch_db
+endif
+ifeq ($(RELEASE),1v4)
+HOST_BRANCH_IN := $(FLOW)/7_0_host_leaves.odb
+HOST_BRANCH_IN_STAMP := host_leaves_db
 endif
 
 .PHONY: signoff readme-picture unit-sizes all synth floorplan grid place scan dplace picture check-floorplan check-floorplan-bad early equivalence ci-flow ci FORCE
@@ -171,8 +176,9 @@ ci-flow: dplace picture
 	$(MAKE) early
 
 # The landing checks: lock, design, bench, coverage and mutants by the sign-off command, the lock, design
-# and bench of revisions 1.1, 1.2 and 1.3, the 1.3 bench phases failing on 1.2, then the layout of 1.0 with
-# its digests, release 1.2 through placement with its proofs, and release 1.3 through placement
+# and bench of revisions 1.1 to 1.4, the 1.3 bench phases failing on 1.2 and the 1.4 phase on 1.3, then the
+# layout of 1.0 with its digests, release 1.2 through placement with its proofs, and releases 1.3 and 1.4
+# through placement
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) eco-sources
@@ -182,10 +188,14 @@ ci:
 	$(MAKE) r13-sources
 	signoff run signoff/$(TOP)_1v3.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_1v3
 	$(MAKE) r13-bench-base
+	$(MAKE) r14-sources
+	signoff run signoff/$(TOP)_1v4.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_1v4
+	$(MAKE) r14-bench-base
 	$(MAKE) ci-flow
 	$(MAKE) release-hashes-placed
 	$(MAKE) r12-ci-flow
 	$(MAKE) r13-ci-flow
+	$(MAKE) r14-ci-flow
 
 FORCE:
 
@@ -214,19 +224,24 @@ FORCE:
 # Release 1.3: repairs on 1.2's design, a new layout on its floorplan and pins
 -include repair/repair.mk
 
-# Sign-off from a clean checkout: the four releases' layouts to GDS with their views, the released
-# digests of 1.0, 1.1 and 1.2, the sign-off command on 1.0 and 1.1 side by side, then on 1.2 while the own
+# Release 1.4: every frame that a hi reset drops is counted, a new layout on 1.3's design, floorplan and pins
+-include hi_reset/hi_reset.mk
+
+# Sign-off from a clean checkout: the five releases' layouts to GDS with their views, the released
+# digests of 1.0 to 1.3, the sign-off command on 1.0 and 1.1 side by side, then on 1.2 while the own
 # checks of each layout, the 1.1 and 1.2 benches with the SPI read data assertion, the 1.1 bench's bad
-# inputs and the proofs of 1.2 run, then on 1.3 while its own checks, bench, bench phases on 1.2 and the
-# proof of its routed netlist run. Three sign-off runs side by side ran out of memory in their DRC.
+# inputs and the proofs of 1.2 run, then on 1.3 and on 1.4, each while its own checks, bench, bench phases
+# on the release before and the proof of its routed netlist run. Three sign-off runs side by side ran out
+# of memory in their DRC.
 SIGNOFF_THREADS ?= 7
 OWN_CHECK_THREADS ?= 4
-signoff: gds views eco-gds eco-synth r12-views r13-views
+signoff: gds views eco-gds eco-synth r12-views r13-views r14-views
 	$(MAKE) release-hashes
 	$(MAKE) views-check
 	$(MAKE) eco-views
 	$(r12_make) views-check
 	$(r13_make) views-check
+	$(r14_make) views-check
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP).log 2>&1 & release=$$!; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_eco.log 2>&1; eco=$$?; \
@@ -242,3 +257,4 @@ signoff: gds views eco-gds eco-synth r12-views r13-views
 	echo "sign-off exit: 1.2 $$gating; own checks exit $$own"; \
 	test $$gating -eq 0 && test $$own -eq 0
 	$(MAKE) r13-signoff-run
+	$(MAKE) r14-signoff-run

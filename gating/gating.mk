@@ -59,8 +59,11 @@ $(FLOW)/5_3_reset_tree.odb: $(STAMPS)/host_output_db.sha $(STAMPS)/reset_tree.sh
 $(eval $(call stamp,host_branch,flow/host_branch.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,host_branch_db,$(FLOW)/7_1_host_branch.odb))
 
-$(FLOW)/7_1_host_branch.odb: $(STAMPS)/cts_db.sha $(STAMPS)/host_branch.sha
-	$(call run_stage,host_branch,$(FLOW)/7_cts.odb,$@,)
+HOST_BRANCH_IN ?= $(FLOW)/7_cts.odb
+HOST_BRANCH_IN_STAMP ?= cts_db
+
+$(FLOW)/7_1_host_branch.odb: $(STAMPS)/$(HOST_BRANCH_IN_STAMP).sha $(STAMPS)/host_branch.sha
+	$(call run_stage,host_branch,$(HOST_BRANCH_IN),$@,)
 	grep '^host branch:' $(basename $@).log
 
 r12-dplace: r12-synth
