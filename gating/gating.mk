@@ -140,8 +140,8 @@ r12-reset-open-trial-run:
 	$(call run_release_proof,$(R12_PROOF)/trial_gating_reset_open,$(ECO_NETLIST),$(R12_TRIAL)/synth/$(TOP).v,proof)
 
 # The released layouts as rebuilt here: 1.0's netlist, placed and final DEF and the netlists and final
-# DEFs of 1.1 and 1.2 must equal the digests in signoff/released.sha256. CI checks the two that it builds
-# anyway.
+# DEFs of 1.1, 1.2 and 1.3 must equal the digests in signoff/released.sha256 (hi_reset/hi_reset.mk
+# adds the 1.3 layout to the prerequisites). CI checks the two that it builds anyway.
 .PHONY: release-hashes release-hashes-placed
 release-hashes-placed: synth dplace
 	grep -E ' build/flow/(synth/bindura\.v|6_dplace\.def)$$' signoff/released.sha256 | sha256sum --check
