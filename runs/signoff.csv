@@ -55,6 +55,25 @@ bindura_1v3,setup_slack_ns,0.907619
 bindura_1v3,synth_cells,33148
 bindura_1v3,timed_endpoints,70819
 bindura_1v3,wire_length_um,2.40523e+06
+bindura_1v4,bench_in_cycles_per_word,3.2
+bindura_1v4,bench_inbound_rate_cycles_per_word,3.1995
+bindura_1v4,bench_inbound_rate_host_words_per_cycle,0.3095
+bindura_1v4,bench_inbound_rate_retries,0
+bindura_1v4,bench_out_cycles_per_word,3.2
+bindura_1v4,cell_area_um2,858077
+bindura_1v4,core_area_um2,3.53128e+06
+bindura_1v4,core_power_mw,21.2539
+bindura_1v4,die_area_um2,6.7081e+06
+bindura_1v4,excepted_endpoints,18196
+bindura_1v4,exceptions,12
+bindura_1v4,hold_slack_ns,0.075988
+bindura_1v4,max_delays_ns,30
+bindura_1v4,period_ns,10
+bindura_1v4,power_mw,104.332
+bindura_1v4,setup_slack_ns,0.932058
+bindura_1v4,synth_cells,33299
+bindura_1v4,timed_endpoints,71118
+bindura_1v4,wire_length_um,2.42793e+06
 bindura_eco,bench_in_cycles_per_word,3.2
 bindura_eco,bench_inbound_rate_cycles_per_word,3.1995
 bindura_eco,bench_inbound_rate_host_words_per_cycle,0.3095
