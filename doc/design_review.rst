@@ -690,3 +690,86 @@ that fails on the 1.2 RTL with the line that ``repair/failures.txt`` lists
      - The 1.3 capture mode gives HI_FRAME the tester's budget.
      - sign-off slack of 1.3 and ``make scan-enable-timing`` with its bad
        input (run 73)
+
+Release 1.4
+-----------
+
+Simulation at the ports of release 1.3 found fault F1, which release 1.4
+repairs (specification, Release 1.4). The plan for the repair was then read
+by one reviewer who had only the requirements, the specification and the
+interface, and who worked each case below through it by hand. H1 to H7 are
+what that reading found, and the plan was fixed before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Short SWRITE frames back to back with HI_READY high, then a hi soft
+       reset: a frame that the host starts at the first to fourth rising
+       HI_CLK edge after HI_READY falls, under the permission sampled
+       before, is dropped without a count, so the host cannot tell which
+       frames to send again.
+     - moderate
+     - Every start is seen through the reset and lands in one of two
+       counts, started or ignored, and both reach HOST_FRAME_ERRORS.
+     - spi, hi_reset_late_frame_counts (fails on 1.3 in 16 of 16 resets,
+       ``make r14-bench-base``)
+   * - H1
+     - The plan's flop count left out the second flop of each new
+       synchronizer and a bit of the clear age.
+     - minor
+     - The count was redone for the final plan: 30 flops.
+     - the size check of the 1.4 sign-off
+   * - H2
+     - With the 16-word crossing full, 6 headers, the held word and starts
+       up to the third edge after the reset make 8 frames, and a 3-bit count
+       wraps to the same value.
+     - moderate
+     - Both counts grow to 4 bits. The derivation now bounds the frames at
+       9 and says why the crossing normally holds at most four words.
+     - reasoning only; a full crossing at a reset is not simulated
+   * - H3
+     - The plan let the lane take frames two cycles after the crossing was
+       ready, a rule stated against an internal event, so a frame started
+       before HI_READY rose could be taken against the interface.
+     - moderate
+     - The lane takes frames again only from the edge after the one that
+       launches HI_READY high. The interface states the rule at the pins.
+     - spi, hi_reset_late_frame_counts (frames two edges and one edge
+       before HI_READY returns are counted)
+   * - H4
+     - A host that ignores HI_READY can start 16 frames during the reset;
+       without a stated drain the 4-bit count of frames still to report
+       could overflow.
+     - minor
+     - The frames still to report drain one a cycle and the count is 5
+       bits wide.
+     - reasoning only
+   * - H5
+     - The test cannot show a synchronizer flop that resolves late, covers
+       four edges where a response under the (1, 0) code may start at the
+       fifth, and leaves out a core reset and a core and hi reset together.
+     - minor
+     - Listed as weaknesses of the bench phase (README).
+     - none
+   * - H6
+     - The specification's Resets section still said HOST_FRAME_ERRORS
+       counts only the frame whose header the core had read, and the
+       interface did not say which row applies when the core and the hi
+       domain are reset together.
+     - minor
+     - Both texts corrected.
+     - documents
+   * - H7
+     - The plan did not say that the copy of the ready is a ``sync_bit``,
+       nor which reset releases the new HI_CLK flops.
+     - minor
+     - Stated: a ``sync_bit`` released by the hi domain's RESET_N
+       synchronizer.
+     - sign-off crossings and structure of 1.4

@@ -179,10 +179,11 @@ it.
 A frame is dropped and counted in HOST_FRAME_ERRORS when its length field is
 outside 3 to 66 for a request or 2 to 66 for a response, when HI_FRAME ends
 before or after the stated length, when its ftype is not 2, 5, 6 or 13, or
-when a hi reset drops it (Resets). A frame
+when a reset drops it (Resets). A frame
 that finds no room is dropped and counted in HOST_FRAME_DROPS. A host that
 obeys HI_READY has no frame dropped for want of room. A frame started without
-permission is taken if it fits.
+permission is taken if it fits, unless it starts while HI_READY is held low
+by a reset (Resets).
 
 HI_READY is launched on the rising HI_CLK edge, and the host reads it as a
 code over two consecutive rising-edge samples.
@@ -909,8 +910,8 @@ and writes to read-only registers are ignored.
      - responses that match no transaction in WAIT_ACCEPT or ACTIVE
    * - 0x001E
      - HOST_FRAME_ERRORS
-     - malformed host input frames, and frames that a hi reset drops
-       (Resets)
+     - malformed host input frames, and frames that a reset of the hi
+       domain or the core drops (Resets)
    * - 0x001F
      - HOST_FRAME_DROPS
      - host input frames dropped for want of room
@@ -943,7 +944,13 @@ reset while SPI_CS_N is high or RESET_N is low.
        expected ackID as its next ackID. The host receives a reset report and
        then a failure frame (cause 3) for each transaction that was in
        flight, including one whose response frame was cut or not yet sent
-       (release 1.3).
+       (release 1.3). A host frame whose first half-word is captured after
+       the release and before HI_READY resumes, or at the edge that launches
+       it high, is ignored to its end and counted in HOST_FRAME_ERRORS
+       (release 1.4). Frames dropped inside the reset are not counted,
+       except that one which starts in its last three CORE_CLK cycles may
+       be. When the core and the hi domain are reset together, this row
+       applies and the hi row's count does not.
    * - refclk
      - TX_DATA is 0, which is not a valid code group. TX_CLK keeps running.
      - Idle slots from negative running disparity. The bridge recovers with
@@ -958,17 +965,21 @@ reset while SPI_CS_N is high or RESET_N is low.
    * - hi
      - HI_READY low, HI_DATA and HI_FRAME ignored. Every frame whose last
        word the core has not read from the host crossing is dropped, and
-       the host sends these again. Each frame whose first half-word was
-       sampled before the reset asserted is counted once in
+       the host sends these again. Each dropped frame is counted once in
        HOST_FRAME_ERRORS, whether it was on HI, in the host input lane, in
-       the crossing or being parsed (release 1.3; earlier releases count
-       only the frame whose header word the core had read). A frame that
-       starts while the hi domain is in reset, under a permission sampled
-       before it, is dropped without a count. The core reads a word from the
-       crossing 50 to 70 ns after its lower half-word is captured, and later
-       while staging writes stall.
-     - HI_READY resumes once the host crossing is ready. A frame that
-       started before then is ignored to its end.
+       the crossing or being parsed, or started while the hi domain was in
+       reset (under a permission sampled before it, or none). The core reads
+       a word from the crossing 50 to 70 ns after its lower half-word is
+       captured, and later while staging writes stall. Release 1.3 leaves
+       a frame uncounted that starts after the reset asserted, and earlier
+       releases count only the frame whose header word the core had read.
+     - HI_READY resumes once the host crossing is ready. A frame whose
+       first half-word is captured before HI_READY is high again, or at the
+       rising edge that launches it high, is ignored to its end and counted
+       once in HOST_FRAME_ERRORS (release 1.4), so that the count after a
+       hi reset names exactly the frames that never reached the link.
+       Frames captured from the next rising edge on are taken under the
+       normal rules.
    * - spi
      - SPI_MISO 0. The bit count, shift register and command decode are
        cleared.

@@ -773,8 +773,8 @@ the logic behind it is in reset.
 
 Each soft reset alone has a limited effect. A hi reset drops every host
 frame that the core has not read whole from the host crossing, and
-HOST_FRAME_ERRORS counts only the one whose header word the core had read
-(interface, Resets). The host sends them again once HI_READY allows. An rx
+HOST_FRAME_ERRORS counts each of them once (interface, Resets; Release 1.4).
+The host sends them again once HI_READY allows. An rx
 reset drops the packet being received, and ``link_rx`` answers with
 packet-not-accepted. The partner recovers with link-request and resends. A
 refclk reset cuts the packet on the wire, and ``link_tx`` recovers with
@@ -2040,3 +2040,110 @@ its own. Where every leaf under the host output registers' parent is full,
 the host output branch stage swaps clock pins with a flop under that parent
 instead of moving the register alone. Sign-off of 1.3 uses
 ``signoff/bindura_1v3.toml`` with 1.2's targets and goals.
+
+Release 1.4
+-----------
+
+Release 1.4 counts every host frame that a reset of the hi domain drops.
+Release 1.3 counts a dropped frame only when its first half-word was sampled
+before the reset asserted, so a frame that the host starts inside the reset,
+under a permission read up to four HI_CLK cycles before HI_READY fell, is
+lost without a count, and the host cannot tell which frames to send again.
+The function, register interface and ID (0x53520101) are 1.3's except where
+the interface marks a rule as release 1.4. It is a new layout on 1.3's
+design, floorplan and pins, because the repair needs flops and the spare
+clusters hold none.
+
+Two things in 1.3 cause the loss. ``hi_lane`` counts a frame start only
+while the crossing's write side is ready, and its start detection (the
+lower half-word flop) is cleared by the hi reset, so it sees no start while
+the domain is in reset. ``host_ingress`` takes the started count only in the
+first three cycles of a clear, so a start counted later is missed as well.
+
+In 1.4 a frame start is either taken or ignored, and ``hi_lane`` counts
+each in one of two Gray counts. A start is taken when the lane is taking
+frames at that edge. The lane stops taking frames when its synchronized copy
+of the crossing's write ready falls, and starts again at the edge after the
+one that launches HI_READY high. The write ready is low only while either
+side of the crossing is in reset or not yet released, and a full crossing
+does not lower it.
+
+.. list-table:: Repair
+   :header-rows: 1
+   :widths: 30 70
+
+   * - part
+     - 1.4
+   * - start detection
+     - ``hi_lane`` keeps a lower half-word flop of its own for the start
+       detection, so every start is seen through a hi reset.
+   * - take decision
+     - A ``sync_bit`` copy of the crossing's write ready and a taking flop
+       decide for each start whether the lane takes the frame. The crossing's
+       ready falls as the reset asserts, at any point of the HI_CLK cycle,
+       and the copy gives every start one clean decision. The lane takes
+       words only while the crossing's ready is high and the taking flop is
+       set, and HI_READY can rise only while the copy is high.
+   * - counts
+     - A start while the lane takes frames counts in the started count, as
+       in 1.3. Any other start counts in a new Gray count of ignored frames,
+       and the lane ignores that frame to its end. Both counts grow to 4
+       bits and reach the core through two-flop synchronizers
+       (``signoff/bindura_1v4.crossings.toml``). ``host_ingress`` adds each
+       new ignored frame to the frames still to report as it arrives, and
+       reports them one a cycle between parser errors.
+   * - sampling window
+     - ``host_ingress`` takes the started count for the first 31 CORE_CLK
+       cycles of a clear instead of 3.
+
+Every new HI_CLK flop is cleared by RESET_N alone, through the hi domain's
+own RESET_N synchronizer (``u_hi_hard_reset``), so the counts and the take
+decision go on through a hi reset.
+
+The sampling window is set as follows. Let the reset assert at time t. The
+copy of the ready falls at the second rising HI_CLK edge after t, or at the
+third when its first flop resolves late, and the taking flop one edge later.
+A start is judged by the taking flop's value before its edge, so the last
+start that can count in the started count does so at the fourth edge, by
+t + 80 ns. The synchronizer into the core adds up to 30 ns, so the count
+stops moving within 11 CORE_CLK cycles. The lane takes a frame again only
+after the reset's 64 cycles, the crossing's release and HI_READY, so a
+window of 31 cycles never sees a frame of the traffic that follows. The core
+reads a word from the crossing 50 to 70 ns after it is captured, so at a
+reset it normally holds at most four words. Even with the 16-word crossing
+full, at most nine frames are started and not yet read whole (six headers at
+least 3 words apart in the crossing, the held word and two starts after t),
+which the 4-bit counts tell apart. The frames still to report drain one a
+cycle during the reset, while a host that ignores HI_READY can start one
+frame every two HI_CLK cycles at most, so a 5-bit count of them cannot
+overflow.
+
+After a core reset the host ingress takes the started count as its
+baseline in its first cycle and ignores ignored frames seen before that
+cycle, so frames that the lane dropped while the core was in reset are not
+counted. One that starts in the last three CORE_CLK cycles of the reset can
+reach the core after that first cycle and be counted. A host that obeys
+HI_READY starts no frame so late, since HI_READY falls as the reset asserts
+and stays low until after it.
+
+The repair adds 30 flops: 9 on HI_CLK (the start flop, the ready copy, the
+taking flop, the ignored count and the started count's fourth bit) and 21 on
+CORE_CLK (the fourth synchronizer of the started count, the four of the
+ignored count, the last ignored count seen, the fourth bit of the sampled
+and taken counts, and wider clear age and frames still to report). None is
+behind a gate, which lowers the hi_clk gating coverage.
+
+Sources and checks
+~~~~~~~~~~~~~~~~~~
+
+The 1.4 RTL is 1.3's with ``hi_reset/rtl.patch`` applied after the 1.3
+patches. The testbench is 1.3's with ``hi_reset/tb.patch``, which adds one
+phase to an existing run: hi resets swept across the first four HI_CLK
+cycles after HI_READY falls and across the HI_CLK cycle against CORE_CLK,
+with a check that HOST_FRAME_ERRORS goes up by exactly the number of frames
+that never reached the link. ``make r14-bench-base`` runs the 1.4 bench on
+the 1.3 RTL and passes only when that phase fails there with the line that
+``hi_reset/failures.txt`` lists and every other run passes.
+``hi_reset/hi_reset.mk`` runs the 1.3 stages on the 1.4 netlist in a folder
+of its own, and sign-off of 1.4 uses ``signoff/bindura_1v4.toml`` with
+1.3's targets and goals.
