@@ -10,6 +10,64 @@ to host tags and has an SPI register port. The core runs at 100 MHz at the
 slow corner (1.08 V, 125 C) with eight SRAMs and 96 pads on a die 2590 um
 square, and it is signed off flat as the level ``bindura``.
 
+Release 1.4
+-----------
+
+Release 1.4 counts every host frame that a hi reset drops (specification,
+Release 1.4; design review F1 and H1 to H7). Its register interface and ID
+(0x53520101) are 1.3's, and it is a new layout on 1.3's design, floorplan and
+pins. The changes that a host can see are marked release 1.4 in the
+interface:
+
+- HOST_FRAME_ERRORS counts once each frame that a hi reset drops, including
+  one that starts inside the reset under a permission read before HI_READY
+  fell, so that the count names exactly the frames that never reached the
+  link.
+- After a hi or core reset, a frame whose first half-word is captured
+  before HI_READY is high again, or at the edge that launches it high, is
+  ignored to its end and counted. Release 1.3 took such a frame once the
+  host crossing was ready.
+
+The testbench is 1.3's with one more phase in the spi run
+(``hi_reset/tb.patch``), which fails on the 1.3 RTL in 16 of 16 resets
+(``make r14-bench-base``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.3
+     - 1.4
+   * - cells (synthesis), standard cell area
+     - 33,148, 854,490 um^2
+     - 33,299, 858,080 um^2
+   * - flops, flops behind a gate
+     - 8,398, 6,571
+     - 8,428, 6,571
+   * - func setup slack, slow; worst hold slack (fast)
+     - +0.908 ns; +0.092 ns
+     - +0.932 ns; +0.076 ns
+   * - core power, typical, busy window
+     - 21.06 mW
+     - 21.25 mW (goal 30.59 mW)
+   * - gating coverage (own check)
+     - core_clk 80.0%, rx_clk 67.7%, hi_clk 88.3%, spi_sclk 69.0%
+     - core_clk 79.7%, rx_clk 67.7%, hi_clk 87.1%, spi_sclk 69.0%
+   * - core_clk insertion and skew, slow / typical / fast (own check on the
+       hand-off SPEF)
+     - 2.535 / 1.615 / 1.097 and 0.339 / 0.220 / 0.146 ns
+     - 2.618 / 1.662 / 1.129 and 0.364 / 0.212 / 0.132 ns
+   * - hold buffers (own check)
+     - 2.24%
+     - 2.07%
+   * - scan
+     - 16 chains of 524 or 525 flops, 35 lockup latches
+     - 16 chains of 526 or 527 flops, 35 lockup latches
+   * - scan enable, worst capture setup and hold at slow
+     - +18.37 ns and +2.52 ns over 8,737 pins
+     - +14.92 ns and +2.21 ns over 8,767 pins
+
 Release 1.3
 -----------
 

@@ -855,6 +855,86 @@ signoff.csv here, written by ``signoff run --record``.
      - 0 counted
      - 854,490
      - `017 release 1.3 repairs <017_release_1_3_repairs.rst>`_
+   * - 83
+     - before 7f86cce
+     - the twelve bench runs of the 1.3 bench on a first 1.4 RTL (3-bit counts, the lane's decision on its copy of the ready alone): 12 of 12 pass, the 1.3 hi reset phase among them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 84
+     - before 7f86cce
+     - first 1.4 layout of that RTL: timing met (+0.852 ns, hold +0.057 ns in shift at fast); sign-off without the bench and decks: 18 checks pass, clocks fails on 8 host output register clock pins at 170.84 ps at typical (at most 150)
+     - +0.882
+     - 0
+     - +0.076 (fast)
+     - 
+     - not run
+     - 858,550
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 85
+     - before 7f86cce
+     - second 1.4 RTL after the plan's review (taking flop, 4-bit counts, 31-cycle window): spi, reset_core, reset_lanes, reset_min and workload runs pass; its layout: 18 checks pass, clocks fails on 16 pins at 226.27 ps at typical (u_txn_table match_tag[6]), flops that the host output branch stage swapped onto a leaf 250 to 300 um away
+     - +0.931
+     - 0
+     - +0.060 (fast)
+     - 
+     - not run
+     - 858,170
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 86
+     - before 773c431
+     - trial stage after the branch stage moving leaf buffers to the middle of their loads: at 60 um it moved 25 buffers, the builder's own among them; at 150 um and two loads it moved the two swapped leaves, and clocks still failed on 8 pins at 179.59 ps (a leaf of 6 near and 2 far flops, and a long parent wire); dropped
+     - +0.932
+     - 0
+     - +0.079 (fast)
+     - 
+     - not run
+     - 858,190
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 87
+     - 773c431
+     - host output leaves stage before the branch stage (two leaves moved whole under the main parent, which feeds 7; the branch stage moves nothing); final DEF 5760f6aa...: structure, crossings 19 of 19, equiv, frozen, electrical, slack 63 of 63, rtl, clocks 27 of 27 and routing pass
+     - +0.932
+     - 0
+     - +0.076 (fast)
+     - 4 gcell edges on Metal2 (global route)
+     - not run
+     - 858,080
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 88
+     - 7f86cce
+     - the 1.4 bench phase hi_reset_late_frame_counts (spi run): on the 1.3 RTL the spi run fails with the listed line in 16 of 16 resets (33 lost, 16 counted) and the other eleven pass; on 1.4 all twelve pass (34 lost, 34 counted, 2 frames before HI_READY returned)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 89
+     - 01158f5
+     - sign-off of the 1.4 layout with ``--only bench,size,placement,routing,power,ir,slack,constrained,exceptions,sdc,goals --record``: 11 checks pass (bench 19 of 19, goals 6 of 6 with core power 21.25 mW), 19 figures recorded
+     - +0.932
+     - 0
+     - +0.076 (fast)
+     - 
+     - not run
+     - 858,080
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 90
+     - 773c431
+     - every 1.4 own check on final DEF 5760f6aa...: insertion 2.618 / 1.662 / 1.129 ns, skew 0.364 / 0.212 / 0.132 ns, hold buffers 2.07%, clock slew worst 0.419 ns, 16 chains of 526 to 527 flops with 35 lockup latches, scan shift and X check pass, gating coverage 79.7 / 67.7 / 87.1 / 69.0%, host output branch one parent, scan enable +14.92 / +2.21 ns at slow
+     - +0.932
+     - 0
+     - +0.076 (fast)
+     - 
+     - not run
+     - 858,080
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.
