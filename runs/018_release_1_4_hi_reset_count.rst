@@ -106,7 +106,32 @@ Figures of the layout (final DEF 5760f6aa...) against 1.3:
      - 88.3%
      - 87.1%
 
-What was not run here: the four-state bench on 1.4, the mutant proofs of the 1.2 survivors on 1.4,
+Runs 91 and 92: the release run and CI
+--------------------------------------
+
+``make r14-signoff THREADS=8`` on a clean clone of commit 01158f5, with an empty build folder and
+HOME, rebuilt 1.0 to 1.3 with every released digest OK and the 1.4 layout to the same final DEF,
+then ran the whole sign-off of 1.4 beside its own checks:
+
+::
+
+  build/r13/flow/final.def: OK
+  PASS  drc          3 of 3 items passed, 8723 s
+  PASS  mutants      2 of 2 items passed, 5091 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS bindura_1v4: 30 passed; not applicable: lock, rebuilt, levels, faults
+  sign-off exit: 1.4 0; own checks exit 0
+
+The kit's extra DRC rules took 105 minutes here on one core, against 64 for 1.3, with CI beside the
+run for its first 73 minutes. The mutant draw left survivor 24, the RESET_N input of the hi
+domain's RESET_N synchronizer's test bypass stuck at 0. It acts only while TEST_MODE is 1, which
+the interface makes static, so no bench run can show it; the scan shift check reads the same fault
+in the netlist. This rests on reasoning, and no proof was run. CI on the same commit passed in 69.2
+minutes beside the release run, and on commit 9837942 in 72.5 minutes (run 93), most of it after the
+release run had ended. Before the 1.4 steps CI took about 26 minutes.
+
+What was not run here: ``make signoff`` over all five releases, the four-state bench on 1.4, the
+mutant proofs of the 1.2 survivors on 1.4 and a proof for survivor 24,
 and the cases that the review listed without a test (H5): a synchronizer flop that resolves late, a
 response at the fifth edge under the (1, 0) code, and a core reset, alone or with a hi reset, under
 the 1.4 rules.

@@ -935,6 +935,36 @@ signoff.csv here, written by ``signoff run --record``.
      - not run
      - 858,080
      - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 91
+     - 01158f5
+     - release run: make r14-signoff THREADS=8 on a clean clone with an empty build folder and HOME, 03:03 to 06:03: 1.0 to 1.3 rebuilt with all nine released digests OK, the 1.4 layout rebuilt to final DEF 5760f6aa..., views read back; signoff/bindura_1v4.toml SIGNOFF PASS, 30 passed (DRC with 863 rules, LVS, rtl, crossings 19 of 19, frozen, clocks 27 of 27, gatesim 24 of 24, mutants 27 of 30 and 18 of 20 with survivors 1, 3, 24, 94 and 102, goals, record 21 of 21); every own check passed and every bad input failed; the 1.4 phase failed on 1.3 as listed; the routed netlist EQUIVALENT to the 1.4 RTL
+     - +0.932
+     - 0
+     - +0.076 (fast)
+     - 
+     - 0 counted
+     - 858,080
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 92
+     - 01158f5
+     - CI (.ci/run) on a clean clone with an empty HOME, beside the release run: passed in 69.2 minutes (4150 s), with the 1.4 lock, design and bench, the 1.4 phase failing on 1.3 as listed, and 1.4 through placement with its placed proof and early check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 93
+     - 9837942
+     - CI (.ci/run) on a clean clone with an empty HOME, beside the last 45 minutes of the release run: passed in 72.5 minutes (4348 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

@@ -17,9 +17,11 @@ gates written in the RTL beside the 32 that synthesis infers, and under half the
 1.1 on the workload's busy window (specification, Release 1.2). Release 1.3 repairs faults of 1.2
 seen at the ports, in the transmit order, the receive path, the transaction table, the counters and
 the hi reset, and times the scan enable in capture mode: a new layout on 1.2's design, floorplan
-and pins, with 1.2's register interface (specification, Release 1.3).
+and pins, with 1.2's register interface (specification, Release 1.3). Release 1.4 counts every host
+frame that a hi reset drops in HOST_FRAME_ERRORS, also one that the host starts inside the reset: a
+new layout on 1.3's design, floorplan and pins (specification, Release 1.4).
 
-![Routed chip, release 1.0](doc/images/routed.png) ![Revision 1.1 change and spare cells](doc/images/eco_1v1.png) ![Routed chip, release 1.2](doc/images/routed_1v2.png) ![Routed chip, release 1.3](doc/images/routed_1v3.png)
+![Routed chip, release 1.0](doc/images/routed.png) ![Revision 1.1 change and spare cells](doc/images/eco_1v1.png) ![Routed chip, release 1.2](doc/images/routed_1v2.png) ![Routed chip, release 1.3](doc/images/routed_1v3.png) ![Routed chip, release 1.4](doc/images/routed_1v4.png)
 
 The first picture shows the routed release 1.0 with its signal wires: the pad ring in the
 inherited order, the L-shaped core with the monitor's notch at the north-east, the inbound
@@ -27,8 +29,9 @@ buffer SRAMs on the north edge of the west arm, the staging and transaction tabl
 south edge, and the retry buffer under the notch (`make readme-picture`). The second shows
 revision 1.1's cells: the change beside the register file in green and the spare clusters in
 yellow (`make eco-readme-picture`). The third shows the routed release 1.2, with the same pads,
-SRAMs and notch and a smaller core of logic (`make r12-readme-picture`), and the fourth the routed
-release 1.3 on the same floorplan (`make r13-readme-picture`).
+SRAMs and notch and a smaller core of logic (`make r12-readme-picture`), and the fourth and fifth
+the routed releases 1.3 and 1.4 on the same floorplan (`make r13-readme-picture`,
+`make r14-readme-picture`).
 
 **Sign-off: SIGNOFF PASS for release 1.0 and revision 1.1** from `make signoff` run once, as one
 command, on a clean checkout of commit 18bc14f with an empty build folder and an empty HOME
@@ -88,10 +91,26 @@ four releases was not run this session either. The whole sign-off of 1.0, 1.1 an
 run 65 on the same layouts, with their bench and the new inbound_rate goals judged again in
 run 72 and their own insertion and skew figures from run 73.
 
+**Release 1.4: SIGNOFF PASS.** The release run, `make r14-signoff` on a clean clone of commit
+01158f5 with an empty build folder and an empty HOME, THREADS=8 (runs/ run 91, 03:03 to 06:03, with
+CI beside it for its first 73 minutes), rebuilt 1.0, 1.1, 1.2 and 1.3 with all nine released digests
+OK (1.3's netlist and final DEF among them), built the 1.4 layout (final DEF sha256 5760f6aa..., the
+same as in runs 87 to 90), read its views back, and ran `signoff/bindura_1v4.toml` whole:
+SIGNOFF PASS, 30 checks passed, among them DRC with the kit's extra rules (863 rules, nothing
+counted), LVS, rtl, crossings with the hi lane's two counts, frozen against 1.0, slack and clocks
+in every mode, gatesim 24 of 24, mutants (27 of 30 and 18 of 20), goals (core power 21.25 mW, the
+inbound_rate goals) and record. The lock check reads N/A in a clone without the lock's folder. Every 1.4 own check passed there and every bad input failed, the 1.4 bench phase
+failed on the 1.3 RTL with its listed line (16 of 16 resets) while the other eleven runs passed,
+and the routed netlist is proved equal to the 1.4 RTL. Commits after 01158f5 change documents, run
+records, the clock report and the picture. `make signoff` over all five releases was not run; the
+whole sign-off of 1.0 to 1.3 stands from runs 65 and 78 on the same layouts.
+
 ## Targets and results
 
-Figures of 1.3 from runs 74, 75, 78 and 79 on the layout of commit 5f687b8 (final DEF sha256
-2171374e...), unless a cell says otherwise. Figures of 1.0 and 1.1 from run 26 (`make signoff` on a
+Figures of 1.4 from runs 87, 89, 90 and 91 on the layout of commit 773c431 (final DEF sha256
+5760f6aa..., rebuilt the same in the release run, run 91), unless a cell says otherwise. Figures of
+1.3 from runs 74, 75, 78 and 79 on the layout of commit 5f687b8 (final DEF sha256
+2171374e...). Figures of 1.0 and 1.1 from run 26 (`make signoff` on a
 clean checkout of commit 18bc14f), and of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb02cab...; recorded
 and own-script figures from run 64, sign-off figures from the release run, run 65, `make signoff`
 on commit ec213c5, and run 66, `signoff run --release`), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
@@ -100,30 +119,30 @@ come from `make clock-insertion` on each corner's hand-off SPEF of the three rel
 rebuilt with the same final DEF digests (run 73). The layout tool reads func setup within 0.1 ns of sign-off (runs/
 record 006).
 
-| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | state |
-|---|---|---|---|---|---|---|
-| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.895 ns (HI_DATA[15] into the host input lane), worst hold +0.086 ns (fast, transaction table read enable into its SRAM) | func setup +0.908 ns (SPI_MISO), worst hold +0.092 ns (fast) | met |
-| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | the same | the same, with the scan enable timed in capture from its pad (worst +18.37 ns setup, +2.52 ns hold at slow, own script) | met |
-| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 28,846 logic cells (sign-off size check), 30,322 synthesized (sign-off figure): the gates replace 1.1's enable multiplexers | 31,439 logic cells (sign-off size check), 33,148 synthesized | met against the corrected plan |
-| ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | - (new layout) | - (new layout) | met |
-| ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | - | met |
-| throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | 3.2000 | met |
-| throughput in | 3.2 core cycles per word or less; back-to-back priority-0 requests into one queue at most 3.2 with no retry (inbound_rate goals) | 3.2000 (workload); 3.1995 and 0 retries (inbound_rate; sign-off goals, run 72) | the same (run 72) | the same (run 72) | 3.2000; 3.1995 and 0 retries (inbound_rate goals) | met |
-| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.332 / 1.472 / 1.008 ns at slow / typical / fast (own script) | 2.333 / 1.472 / 1.008 ns (own script) | 2.537 / 1.615 / 1.095 ns (own script) | 2.535 / 1.615 / 1.097 ns (own script) | met |
-| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.253 / 0.153 / 0.109 ns over 6,461 pins (own script) | 0.253 / 0.153 / 0.109 ns over 6,470 pins (own script) | 0.392 / 0.251 / 0.165 ns over 6,471 pins, gated or not (own script) | 0.339 / 0.220 / 0.146 ns over 6,784 pins (own script) | met |
-| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.416 ns at slow (REFCLK tree), gates included (own script) | worst 0.442 ns at slow (REFCLK tree), gates included (own script) | met |
-| port register skew | sign-off's clocks check | passes for every clock at every corner | the same | passes for every clock at every corner | passes for every clock at every corner | met |
-| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.32% (1,513 cells, own script) | 2.24% (1,491 cells, own script) | met |
-| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | sign-off slack and sdc pass | sign-off slack and sdc pass | met |
-| outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | sign-off electrical passes | sign-off electrical passes | met |
-| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
-| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.38% on the worst rail (sign-off ir) | 0.38% on the worst rail (sign-off ir) | met |
-| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 103.6 mW on the busy window (estimate) | 104.1 mW on the busy window (estimate) | reported |
-| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 65; 997 pad markers not counted as for 1.0); LVS passes (runs 65 and 66) | DRC with the kit's extra rules counts nothing (997 pad markers not counted); LVS passes | met |
-| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control (run 79; survivors 1, 3, 94 and 102, as on 1.2) | met |
-| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 20.62 mW, 52.8% lower (sign-off goal; estimate); over the whole run 17.61 mW against 41.6 mW, 57.7% lower (run 67) | 21.06 mW, 51.8% below 1.1 (sign-off goal; estimate) | met |
-| gating coverage (specification, Release 1.2) | core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 79.5%, 67.7%, 89.0%, 69.0% (own script) | 80.0%, 67.7%, 88.3% (bar 88%: five new hi_clk flops that the rule leaves clocked), 69.0% (own script) | met |
-| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 3 leaves under one parent net, 2.358 to 2.381 ns at slow (0.023 ns apart; own check host_output_branch and the clock report); sign-off hold on HO_DATA and HO_FRAME passes | 3 leaves under one parent net, 2.439 to 2.499 ns at slow (0.060 ns apart; own check and clock report); sign-off hold on HO_DATA and HO_FRAME passes | met |
+| target | specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | state |
+|---|---|---|---|---|---|---|---|
+| core clock | 100 MHz at slow | sign-off slack passes in every mode and corner: func setup +0.908 ns (SPI_MISO), worst hold +0.061 ns (fast, ib1 write data into its SRAM) | the same: +0.908 ns and +0.061 ns | func setup +0.895 ns (HI_DATA[15] into the host input lane), worst hold +0.086 ns (fast, transaction table read enable into its SRAM) | func setup +0.908 ns (SPI_MISO), worst hold +0.092 ns (fast) | func setup +0.932 ns, worst hold +0.076 ns (fast) | met |
+| test modes | scan shift 25 MHz, capture | slack passes in shift and capture at every corner | the same | the same | the same, with the scan enable timed in capture from its pad (worst +18.37 ns setup, +2.52 ns hold at slow, own script) | the same as 1.3, scan enable worst +14.92 ns setup, +2.21 ns hold at slow over 8,767 pins (own script) | met |
+| size | 38,205 logic cells at DESCRIPTORS = 16 (specification, Sizing) | 38,339 cells without buffers and ties (sign-off size check), under its 64,000 ceiling | 38,480 in the synthesis of the 1.1 RTL; the layout holds 1.0's cells and 499 more | 28,846 logic cells (sign-off size check), 30,322 synthesized (sign-off figure): the gates replace 1.1's enable multiplexers | 31,439 logic cells (sign-off size check), 33,148 synthesized | 31,674 logic cells (sign-off size check), 33,299 synthesized | met against the corrected plan |
+| ECO change (specification, ECO) | at most 500 cells added, none removed, resized or moved, at most 300 nets routed again | - | 499 added (57 change, 2 leaf buffers, 440 spare), 0 removed, resized or moved, 231 nets routed again (sign-off frozen and goals) | - (new layout) | - (new layout) | - (new layout) | met |
+| ECO timing | no worse than 1.0 by more than 20 ps | - | func setup slow +0.908, hold slow +0.264, hold fast +0.061 in every mode (sign-off goals) | - | - | - | met |
+| throughput out | 3.2 core cycles per word or less | 3.2000 (bench run workload) | 3.2000 | 3.2000 | 3.2000 | 3.2000 | met |
+| throughput in | 3.2 core cycles per word or less; back-to-back priority-0 requests into one queue at most 3.2 with no retry (inbound_rate goals) | 3.2000 (workload); 3.1995 and 0 retries (inbound_rate; sign-off goals, run 72) | the same (run 72) | the same (run 72) | 3.2000; 3.1995 and 0 retries (inbound_rate goals) | 3.2000; 3.1995 and 0 retries (inbound_rate goals) | met |
+| CORE_CLK insertion | 3.5 ns or less from the pad, each corner | 2.332 / 1.472 / 1.008 ns at slow / typical / fast (own script) | 2.333 / 1.472 / 1.008 ns (own script) | 2.537 / 1.615 / 1.095 ns (own script) | 2.535 / 1.615 / 1.097 ns (own script) | 2.618 / 1.662 / 1.129 ns (own script) | met |
+| clock skew | 0.6 ns or less, flops and eight SRAM clock pins | 0.253 / 0.153 / 0.109 ns over 6,461 pins (own script) | 0.253 / 0.153 / 0.109 ns over 6,470 pins (own script) | 0.392 / 0.251 / 0.165 ns over 6,471 pins, gated or not (own script) | 0.339 / 0.220 / 0.146 ns over 6,784 pins (own script) | 0.364 / 0.212 / 0.132 ns over 6,805 pins (own script) | met |
+| clock transition | 0.5 ns on every clock path | worst 0.384 ns at slow (REFCLK tree), every mode and corner (own script) | the same | worst 0.416 ns at slow (REFCLK tree), gates included (own script) | worst 0.442 ns at slow (REFCLK tree), gates included (own script) | worst 0.419 ns at slow (REFCLK tree), gates included (own script); sign-off's 150 ps at typical at every register clock pin | met |
+| port register skew | sign-off's clocks check | passes for every clock at every corner | the same | passes for every clock at every corner | passes for every clock at every corner | passes for every clock at every corner | met |
+| hold buffers | under 8% of cell area | 1.64% (1,042 cells, own script) | 1.63% (own script) | 2.32% (1,513 cells, own script) | 2.24% (1,491 cells, own script) | 2.07% (1,401 cells, own script) | met |
+| receive, transmit, host, SPI budgets | as the interface's windows | sign-off slack and sdc pass | the same | sign-off slack and sdc pass | sign-off slack and sdc pass | sign-off slack and sdc pass | met |
+| outputs | drive 10 pF | set_load 10 pF; sign-off electrical passes | the same | sign-off electrical passes | sign-off electrical passes | sign-off electrical passes | met |
+| die | at most 6,708,100 um2 (outline goal) | 6,708,100 um2, 2590 um square, set by the pad ring | unchanged (frozen outline) | unchanged (frozen outline, ports, pins and pin order against 1.0) | unchanged (frozen outline, ports, pins and pin order against 1.0) | unchanged (frozen outline, ports, pins and pin order against 1.0) | met |
+| static IR drop | 3% or less per rail | VDD 0.73%, VSS 0.59% (sign-off ir) | VDD 0.73%, VSS 0.59% | 0.38% on the worst rail (sign-off ir) | 0.38% on the worst rail (sign-off ir) | 0.39% on the worst rail (sign-off ir) | met |
+| power | reported | 115.2 mW, typical corner, bench workload (estimate) | 115.0 mW (estimate; the 1.1 workload also reads the new register) | 103.6 mW on the busy window (estimate) | 104.1 mW on the busy window (estimate) | 104.3 mW on the busy window (estimate) | reported |
+| DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 65; 997 pad markers not counted as for 1.0); LVS passes (runs 65 and 66) | DRC with the kit's extra rules counts nothing (997 pad markers not counted); LVS passes | DRC with the kit's extra rules counts nothing (863 rules; 997 pad markers not counted); LVS passes (run 91) | met |
+| mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control (run 79; survivors 1, 3, 94 and 102, as on 1.2) | 27 of 30 all, 18 of 20 control (run 91; survivors 1, 3 and 24, and 94 and 102) | met |
+| core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 20.62 mW, 52.8% lower (sign-off goal; estimate); over the whole run 17.61 mW against 41.6 mW, 57.7% lower (run 67) | 21.06 mW, 51.8% below 1.1 (sign-off goal; estimate) | 21.25 mW, 51.4% below 1.1 (sign-off goal; estimate) | met |
+| gating coverage (specification, Release 1.2) | core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 79.5%, 67.7%, 89.0%, 69.0% (own script) | 80.0%, 67.7%, 88.3% (bar 88%: five new hi_clk flops that the rule leaves clocked), 69.0% (own script) | 79.7%, 67.7%, 87.1% (bar 87%: nine new hi_clk flops that the rule leaves clocked), 69.0% (own script) | met |
+| host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 3 leaves under one parent net, 2.358 to 2.381 ns at slow (0.023 ns apart; own check host_output_branch and the clock report); sign-off hold on HO_DATA and HO_FRAME passes | 3 leaves under one parent net, 2.439 to 2.499 ns at slow (0.060 ns apart; own check and clock report); sign-off hold on HO_DATA and HO_FRAME passes | 3 leaves under one parent net (own check); two leaves moved whole under it before the branch stage, which then moves nothing | met |
 
 ## What is closed and what is open
 
@@ -178,6 +197,16 @@ to the transactions window, host output latency, reserved room, CRC-5 answer, li
 slots, port status, code errors, routing order, time-out writes, buffer status and resets. No
 earlier ECO or metal-change script is retired by 1.3: `eco/` still builds revision 1.1, in
 `make signoff` and in CI.
+
+Closed for release 1.4: the RTL patch (`hi_reset/rtl.patch`) that counts every frame a hi reset
+drops (specification, Release 1.4; design review F1, and H1 to H7 from the review of its plan), its
+bench phase in the spi run (`hi_reset/tb.patch`), seen to fail on the 1.3 RTL with its listed line
+(`make r14-bench-base`, `hi_reset/failures.txt`) and to pass on 1.4 (`make r14-bench`); the
+interface, specification, integration and release notes stating the 1.4 rules; the 1.4 flow
+(`hi_reset/hi_reset.mk`, with the host output leaves stage `flow/host_leaves.tcl` before the branch
+stage), its layout, views, clock report (`doc/clock_report_1v4.txt`) and picture, every own check on
+it, the crossing list of the hi lane's two counts, and the released digests of 1.3 beside those of
+1.0 to 1.2. No earlier ECO or metal-change script is retired by 1.4.
 
 Open:
 
@@ -239,19 +268,24 @@ Open:
   times.
 - `formal/kit_gate.v` models the kit's clock gate from its function (a latch open while the
   clock is low, and an AND), not from the kit's own simulation model.
+- 1.4 mutant draw (run 91): survivors 1, 3, 94 and 102 are the mutations that survive on 1.2 and 1.3.
+  Survivor 24 is new: the RESET_N input of the hi domain's RESET_N synchronizer's test bypass stuck
+  at 0, which holds the hi lane's counts, start flop, ready copy and taking flop in reset while
+  TEST_MODE is 1. With TEST_MODE at 0 the bypass multiplexer does not read that input, and
+  TEST_MODE is static (interface, Pins), so no bench run that the specification supports can see
+  it; the same fault in the netlist would stop those flops in their scan chains, which the scan
+  shift check reads. This rests on reasoning; no proof was run.
 - 1.3 mutant draw: survivors 1, 3, 94 and 102 are the mutations that survive on 1.2 (above), and
   their 1.2 proofs were not run on 1.3. The first draw on the 1.3 bench also left 91 (a commit
   write allowed in the cycle of an allocation write) and 100 (a match on a damaged entry while a
   failure report waits raising a second report); two phases of the 1.3 bench now catch them
   (retry and murphi runs, run 79). The murphi phase depends on timing: its parity injection must
   land between two report writes, and only the default seed was tried.
-- 1.3 receive path: with the transmit side unable to send acknowledgements while the receiver
+- 1.3 and 1.4 receive path: with the transmit side unable to send acknowledgements while the receiver
   runs (a refclk soft reset alone), decisions stop and the receive crossing can still overflow;
   the packet then gets packet-not-accepted (cause 4) and the link recovers at the partner's next
   link-request, which arrives intact.
-- 1.3 hi reset: a frame that the host starts inside the reset under a permission sampled before it
-  is dropped without a count (interface, Resets); the host cannot tell it from a counted one.
-- 1.3 transaction table: a real SRAM parity error on a DELIVER entry read by the sweep gives a
+- 1.3 and 1.4 transaction table: a real SRAM parity error on a DELIVER entry read by the sweep gives a
   parity failure frame on top of the delivered response (injected errors are kept off those
   writes); a request cut by a requeue before its end counts as sent.
 - 1.3 bench phases: the case of many time-outs (80 NREADs, 30 responses) is reproduced at this
@@ -261,6 +295,17 @@ Open:
   fails 1.2 at 115 cycles but not at 166; the request-rate phase checks a rate relative to its own
   start, not an absolute one; cancelled packets are cancelled after 4 or 5 of 7 slots only; a hi
   frame started within one HI_CLK cycle of HI_READY falling may be counted or not.
+- 1.4 count: the bound of nine frames in flight at a reset (4-bit counts) and the drain of the
+  frames still to report rest on reasoning (specification, Release 1.4); a full crossing at a reset
+  is not simulated. A frame whose every word meets a full crossing, which a host that obeys
+  HI_READY should never cause, leaves the started count one ahead, and the next hi reset then
+  counts one frame too many; this holds in 1.3 as well.
+- 1.4 bench phase: the reset asserts on either CORE_CLK edge of a HI_CLK cycle, but the phase of the
+  two clocks is fixed by the seed, and only the default seed was run; a synchronizer flop that
+  resolves late cannot be shown in simulation; a response started at the fifth edge under the
+  (1, 0) code, a core reset alone and a core and hi reset together under the 1.4 rules have no
+  test; the phase places its frames from the HI_READY fall of the previous trial and relies on it
+  repeating.
 - The proof harnesses `formal/host_ingress_stall_pair.sv` and `formal/link_rx_squashed_miter.sv`
   repeat the units' port lists and the core's join of host ingress and the staging pair, so a
   change to the core's wiring would not reach the proofs by itself (the RTL is frozen).
@@ -272,15 +317,16 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the bench, coverage and the
-mutants, then applies the 1.1, 1.2 and 1.3 patches and runs the lock, design and bench checks of
-those configurations, and the 1.3 bench phases on the 1.2 RTL (`make r13-bench-base`, each listed
-fault must be seen), then synthesis and the layout through detailed placement, the floorplan
-check (and its planted failure), the equivalence proof of the placed netlist against the RTL, the
-sign-off command's early check on the placed DEF and the released 1.0 digests; then the same for
-release 1.2, with its proof against 1.1 and that proof's three bad inputs side by side, and for
-release 1.3. It took 26.0 minutes on a clean clone of 085825e with an empty HOME beside the 1.3
-release sign-off (runs/ run 80) and 25.8 minutes on 6f09928 (run 76); before the 1.3 steps it took
-15.6 minutes on 4523ae3 (record 017) and 16.9 minutes on ac3e9ef (run 71). Other targets:
+mutants, then applies the 1.1, 1.2, 1.3 and 1.4 patches and runs the lock, design and bench checks
+of those configurations, the 1.3 bench phases on the 1.2 RTL (`make r13-bench-base`) and the 1.4
+phase on the 1.3 RTL (`make r14-bench-base`), each listed fault to be seen, then synthesis and the
+layout through detailed placement, the floorplan check (and its planted failure), the equivalence
+proof of the placed netlist against the RTL, the sign-off command's early check on the placed DEF
+and the released 1.0 digests; then the same for release 1.2, with its proof against 1.1 and that
+proof's three bad inputs side by side, and for releases 1.3 and 1.4. It took 72.5 minutes on a clean clone of 9837942 with an empty HOME, beside
+the last 45 minutes of the 1.4 release run (runs/ run 93), and 69.2 minutes on 01158f5 beside the
+release run (run 92); before the 1.4 steps it took 26.0 minutes on 085825e (run 80) and 26.8 on
+51b1675 (run 81). Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
 `rumur`), `make synth`, `make dplace`, `make eco` (the routed database after the ECO stage),
 `make gds` (the chip with seal ring and fill), `make fill-timing` (setup and hold with and
@@ -295,9 +341,12 @@ its bad inputs), `make eco-own-checks`, `make eco-clock-report`, `make r12-gds`,
 `make r13-gds`, `make r13-views`, `make r13-bench`, `make r13-bench-base`, `make r13-own-checks`,
 `make r13-clock-report`, `make r13-stage-TARGET` (any 1.0 target on release 1.3),
 `make r13-signoff` (the released digests and the whole sign-off of 1.3 with its own checks), and
-`make signoff` (all four releases to GDS and views, their digests, the whole sign-off run of 1.0
-and 1.1 side by side, then of 1.2 and then of 1.3, each with the project's own checks beside it;
-outside CI, on an otherwise idle machine).
+`make r14-gds`, `make r14-views`, `make r14-bench`, `make r14-bench-base`, `make r14-own-checks`,
+`make r14-clock-report`, `make r14-stage-TARGET` (any 1.0 target on release 1.4),
+`make r14-signoff` (the released digests of 1.0 to 1.3 and the whole sign-off of 1.4 with its own
+checks), and `make signoff` (all five releases to GDS and views, their digests, the whole sign-off
+run of 1.0 and 1.1 side by side, then of 1.2, 1.3 and 1.4, each with the project's own checks beside
+it; outside CI, on an otherwise idle machine).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
@@ -316,6 +365,8 @@ Yosys, OpenROAD, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | tools/ | everything that names the team's tools |
 | eco/ | revision 1.1: the RTL and testbench patches, the netlist change, and its make includes |
 | gating/ | release 1.2: the RTL patch, its make include, the enable-rate counters and the analysis |
+| repair/ | release 1.3: the RTL and bench patches, the faults that the bench phases must show on 1.2, and its make include |
+| hi_reset/ | release 1.4: the RTL and bench patches, the fault that the bench phase must show on 1.3, and its make include |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, the crossing list, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review, protocol models |
