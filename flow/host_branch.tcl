@@ -12,6 +12,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/host_tree.tcl
 read_stage $::env(STAGE_IN)
 
 set block [ord::get_db_block]
@@ -25,27 +26,7 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The net at the input of the buffer that drives a leaf net, or NULL
-proc parent_of {leaf} {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} { return NULL }
-    set cell [$driver getInst]
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return NULL }
-    return [[$cell findITerm A] getNet]
-}
-
-proc loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] { incr count [$iterm isInputSignal] }
-    return $count
-}
-
-set registers {}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_core/u_host_egress/(ho_data|ho_frame|ho_clk)(\[|\$)} $name]} { lappend registers $inst }
-}
-if {[llength $registers] != 18} { error "host branch: [llength $registers] host output registers found, not 18" }
+set registers [host_output_registers $block "host branch"]
 
 # Registers by the parent net of their leaf
 set by_parent [dict create]

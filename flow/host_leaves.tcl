@@ -11,6 +11,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/host_tree.tcl
 read_stage $::env(STAGE_IN)
 
 set block [ord::get_db_block]
@@ -18,26 +19,7 @@ set block [ord::get_db_block]
 # Sign-off's fanout limit, on every net of the tree
 set parent_fanout 8
 
-proc parent_of {leaf} {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} { return NULL }
-    set cell [$driver getInst]
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return NULL }
-    return [[$cell findITerm A] getNet]
-}
-
-proc loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] { incr count [$iterm isInputSignal] }
-    return $count
-}
-
-set registers {}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_core/u_host_egress/(ho_data|ho_frame|ho_clk)(\[|\$)} $name]} { lappend registers $inst }
-}
-if {[llength $registers] != 18} { error "host leaves: [llength $registers] host output registers found, not 18" }
+set registers [host_output_registers $block "host leaves"]
 
 # Leaves and registers by parent net
 set leaves_by_parent [dict create]

@@ -56,7 +56,7 @@ $(FLOW)/5_3_reset_tree.odb: $(STAMPS)/host_output_db.sha $(STAMPS)/reset_tree.sh
 	grep '^reset tree:' $(basename $@).log
 
 # The release 1.2 stage after the tree: the host output registers on one branch
-$(eval $(call stamp,host_branch,flow/host_branch.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,host_branch,flow/host_branch.tcl flow/host_tree.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,host_branch_db,$(FLOW)/7_1_host_branch.odb))
 
 HOST_BRANCH_IN ?= $(FLOW)/7_cts.odb

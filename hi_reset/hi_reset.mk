@@ -108,7 +108,7 @@ r14-signoff-run:
 
 # The release 1.4 stage between the tree and the host output branch: the leaves that clock the host
 # output registers moved under one parent. This rule serves the make that r14_make starts.
-$(eval $(call stamp,host_leaves,flow/host_leaves.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,host_leaves,flow/host_leaves.tcl flow/host_tree.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,host_leaves_db,$(FLOW)/7_0_host_leaves.odb))
 
 $(FLOW)/7_0_host_leaves.odb: $(STAMPS)/cts_db.sha $(STAMPS)/host_leaves.sha

@@ -263,9 +263,11 @@ Open:
   earlier from the same script; the cause (most likely names changed by the packed storage
   arrays) was not traced. The table stands as the plan, and the measured saving is sign-off's
   (run 65).
-- `flow/host_output.tcl`, `flow/host_branch.tcl`, `scripts/host_output_branch.tcl` and the clock
-  report each find the 18 host output registers by the same name pattern, written out four
-  times.
+- `flow/host_output.tcl`, `scripts/host_output_branch.tcl` and the clock report each find the 18
+  host output registers by the same name pattern as `flow/host_tree.tcl`, which the branch and
+  leaves stages share, so the pattern is written out four times.
+- `hi_reset/hi_reset.mk` repeats the target list of `repair/repair.mk` for 1.4 instead of both
+  coming from one make macro; folding them would change the 1.3 include after its release run.
 - `formal/kit_gate.v` models the kit's clock gate from its function (a latch open while the
   clock is low, and an AND), not from the kit's own simulation model.
 - 1.4 mutant draw (run 91): survivors 1, 3, 94 and 102 are the mutations that survive on 1.2 and 1.3.
