@@ -966,7 +966,7 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
    * - 94
-     - this commit
+     - 4689f98
      - flow/host_tree.tcl shared by the host output branch and leaves stages: the branch stage of 1.2, 1.3 and 1.4 and the leaves stage of 1.4 ran again and wrote databases with the same content, so no later stage ran; 1.2 and 1.3 final DEFs still match signoff/released.sha256 and 1.4's is still 5760f6aa...
      - 
      - 

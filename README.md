@@ -102,7 +102,10 @@ in every mode, gatesim 24 of 24, mutants (27 of 30 and 18 of 20), goals (core po
 inbound_rate goals) and record. The lock check reads N/A in a clone without the lock's folder. Every 1.4 own check passed there and every bad input failed, the 1.4 bench phase
 failed on the 1.3 RTL with its listed line (16 of 16 resets) while the other eleven runs passed,
 and the routed netlist is proved equal to the 1.4 RTL. Commits after 01158f5 change documents, run
-records, the clock report and the picture. `make signoff` over all five releases was not run; the
+records, the clock report and the picture, except 4689f98, which moves the queries that the host
+output branch and leaves stages share into `flow/host_tree.tcl`; those stages of 1.2, 1.3 and 1.4
+then wrote databases of the same content, so every final DEF stands (run 94). CI, which stops before
+those stages, was not run on it. `make signoff` over all five releases was not run; the
 whole sign-off of 1.0 to 1.3 stands from runs 65 and 78 on the same layouts.
 
 ## Targets and results
