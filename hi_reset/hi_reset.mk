@@ -41,17 +41,13 @@ r14-views: r14-gds
 r14-ci-flow: r14-synth
 	$(r14_make) ci-flow
 
-# Gating coverage bars of 1.3, but hi_clk at 87%: the lane's start detection, its copy of the crossing's
-# ready (2 flops), the taking flop, the count of ignored frames (4 bits) and the started count's fourth
-# bit add nine flops that the gating rule leaves clocked, and the 576 gated flops of the domain stay as
-# they are (576 of 661)
-R14_GATING_COVERAGE := core_clk 79 rx_clk 67 hi_clk 87 spi_sclk 69
-
+# The own checks on the 1.4 layout, the gating coverage check against 1.2's bars among them; -k runs every
+# check when one fails
 r14-own-checks: r14-views
-	$(r14_make) GATING_COVERAGE="$(R14_GATING_COVERAGE)" own-checks gating-coverage host-output-branch scan-enable-timing
+	$(r14_make) -k own-checks gating-coverage host-output-branch scan-enable-timing
 
 r14-own-checks-bad:
-	$(r14_make) GATING_COVERAGE="$(R14_GATING_COVERAGE)" own-checks-bad gating-coverage-bad scan-shift-bad-gate \
+	$(r14_make) own-checks-bad gating-coverage-bad scan-shift-bad-gate \
 	    host-output-branch-bad scan-enable-timing-bad
 
 r14-clock-report: r14-views
@@ -100,7 +96,7 @@ r14-signoff: gds eco-gds eco-synth r12-gds r13-gds r14-views
 r14-signoff-run:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP)_1v4.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_1v4.log 2>&1 & count=$$!; \
-	$(MAKE) THREADS=$(OWN_CHECK_THREADS) r14-own-checks r14-own-checks-bad r14-bench r14-bench-base r14-final-equivalence; own=$$?; \
+	$(MAKE) -k THREADS=$(OWN_CHECK_THREADS) r14-own-checks r14-own-checks-bad r14-bench r14-bench-base r14-final-equivalence; own=$$?; \
 	wait $$count; count=$$?; \
 	cat $(BUILD)/signoff/$(TOP)_1v4.log; \
 	echo "sign-off exit: 1.4 $$count; own checks exit $$own"; \

@@ -44,16 +44,13 @@ r13-views: r13-gds
 r13-ci-flow: r13-synth
 	$(r13_make) ci-flow
 
-# Gating coverage bars of 1.2, but hi_clk at 88%: the hi lane's frame count (3 bits) and its reset
-# synchronizer (2 flops) add five flops that the gating rule leaves clocked, and the 576 gated flops of
-# the domain stay as they are
-R13_GATING_COVERAGE := core_clk 79 rx_clk 67 hi_clk 88 spi_sclk 69
-
+# The own checks on the 1.3 layout, the gating coverage check against 1.2's bars among them; -k runs every
+# check when one fails
 r13-own-checks: r13-views
-	$(r13_make) GATING_COVERAGE="$(R13_GATING_COVERAGE)" own-checks gating-coverage host-output-branch scan-enable-timing
+	$(r13_make) -k own-checks gating-coverage host-output-branch scan-enable-timing
 
 r13-own-checks-bad:
-	$(r13_make) GATING_COVERAGE="$(R13_GATING_COVERAGE)" own-checks-bad gating-coverage-bad scan-shift-bad-gate \
+	$(r13_make) own-checks-bad gating-coverage-bad scan-shift-bad-gate \
 	    host-output-branch-bad scan-enable-timing-bad
 
 r13-clock-report: r13-views
@@ -99,7 +96,7 @@ r13-signoff: gds eco-gds eco-synth r12-gds r13-views
 r13-signoff-run:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP)_1v3.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(TOP)_1v3.log 2>&1 & repair=$$!; \
-	$(MAKE) THREADS=$(OWN_CHECK_THREADS) r13-own-checks r13-own-checks-bad r13-bench r13-bench-base r13-final-equivalence; own=$$?; \
+	$(MAKE) -k THREADS=$(OWN_CHECK_THREADS) r13-own-checks r13-own-checks-bad r13-bench r13-bench-base r13-final-equivalence; own=$$?; \
 	wait $$repair; repair=$$?; \
 	cat $(BUILD)/signoff/$(TOP)_1v3.log; \
 	echo "sign-off exit: 1.3 $$repair; own checks exit $$own"; \
