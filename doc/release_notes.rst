@@ -51,9 +51,9 @@ The testbench is 1.3's with one more phase in the spi run
    * - core power, typical, busy window
      - 21.06 mW
      - 21.25 mW (goal 30.59 mW)
-   * - gating coverage (own check)
-     - core_clk 80.0%, rx_clk 67.7%, hi_clk 88.3%, spi_sclk 69.0%
-     - core_clk 79.7%, rx_clk 67.7%, hi_clk 87.1%, spi_sclk 69.0%
+   * - gating coverage (own check; targets 79%, 67%, 89%, 69%)
+     - core_clk 80.0%, rx_clk 67.7%, hi_clk 88.3% (missed), spi_sclk 69.0%
+     - core_clk 79.7%, rx_clk 67.7%, hi_clk 87.1% (missed), spi_sclk 69.0%
    * - core_clk insertion and skew, slow / typical / fast (own check on the
        hand-off SPEF)
      - 2.535 / 1.615 / 1.097 and 0.339 / 0.220 / 0.146 ns
@@ -120,9 +120,9 @@ fails on the 1.2 RTL (``make r13-bench-base``).
    * - core power, typical, busy window
      - 20.62 mW
      - 21.06 mW (goal 30.59 mW)
-   * - gating coverage (own check)
+   * - gating coverage (own check; targets 79%, 67%, 89%, 69%)
      - core_clk 79.5%, rx_clk 67.7%, hi_clk 89.0%, spi_sclk 69.0%
-     - core_clk 80.0%, rx_clk 67.7%, hi_clk 88.3%, spi_sclk 69.0%
+     - core_clk 80.0%, rx_clk 67.7%, hi_clk 88.3% (missed), spi_sclk 69.0%
    * - core_clk insertion and skew, slow / typical / fast (own check on the
        hand-off SPEF)
      - 2.537 / 1.615 / 1.095 and 0.392 / 0.251 / 0.165 ns

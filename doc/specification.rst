@@ -2039,7 +2039,10 @@ only when every phase fails there with the BENCH ERROR line that
 its own. Where every leaf under the host output registers' parent is full,
 the host output branch stage swaps clock pins with a flop under that parent
 instead of moving the register alone. Sign-off of 1.3 uses
-``signoff/bindura_1v3.toml`` with 1.2's targets and goals.
+``signoff/bindura_1v3.toml`` with 1.2's targets and goals. The hi lane's
+3-bit frame count and its 2-flop reset synchronizer are not behind a gate,
+so 1.3 misses the hi_clk gating coverage target of 89% (Release 1.2,
+Targets), a miss that the project lists as open.
 
 Release 1.4
 -----------
@@ -2131,7 +2134,9 @@ taking flop, the ignored count and the started count's fourth bit) and 21 on
 CORE_CLK (the fourth synchronizer of the started count, the four of the
 ignored count, the last ignored count seen, the fourth bit of the sampled
 and taken counts, and wider clear age and frames still to report). None is
-behind a gate, which lowers the hi_clk gating coverage.
+behind a gate, so 1.4 misses the hi_clk gating coverage target of 89%
+(Release 1.2, Targets) by more than 1.3 does, a miss that the project lists
+as open.
 
 Sources and checks
 ~~~~~~~~~~~~~~~~~~

@@ -975,6 +975,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `018 release 1.4 hi reset count <018_release_1_4_hi_reset_count.rst>`_
+   * - 95
+     - cb1cbed
+     - own checks of 1.3 and 1.4 with the gating coverage check against the specification's bars (hi_clk 89%), on final DEFs 2171374e... and 5760f6aa... (nothing rebuilt): make r13-own-checks and make r14-own-checks exit 2, the gating coverage check failing at hi_clk 88.3% (576 of 652) and 87.1% (576 of 661), every other own check passing; both bad inputs fail as expected; 1.2 passes at 89.0% (576 of 647)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `019 gating coverage miss <019_gating_coverage_miss.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

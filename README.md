@@ -79,9 +79,10 @@ sha256 2171374e..., the same at THREADS=4, run 75), read its views back, and gav
 rules, nothing counted), LVS, rtl, crossings with the new hi frame count, frozen against 1.0,
 slack in every mode with the scan enable timed in capture, goals (the core power window and the
 inbound_rate goals) and record. The lock check reads N/A in a clone without the lock's folder and
-passes in the project (`signoff lock`). Every 1.3 own check passed there and every bad input
-failed, the bench phases failed on the 1.2 RTL as listed, and the routed netlist is proved equal
-to the 1.3 RTL. A first attempt stopped at the digest check for want of the 1.1 netlist, and the
+passes in the project (`signoff lock`). Every 1.3 own check passed there, the gating coverage
+check with its hi_clk bar then at 88%, and every bad input failed; against the 89% target the
+gating coverage check fails (run 95, open below). The bench phases failed on the 1.2 RTL as
+listed, and the routed netlist is proved equal to the 1.3 RTL. A first attempt stopped at the digest check for want of the 1.1 netlist, and the
 same build went on at commit 1e5325a, which adds it to the target. Commit a9dd4a6 then added two
 bench phases for mutant survivors. On that bench, bench, coverage, gatesim and mutants pass
 (run 79, 28 of 30 and 18 of 20). `signoff run --release` on the same layout and final bench, commit
@@ -99,7 +100,9 @@ same as in runs 87 to 90), read its views back, and ran `signoff/bindura_1v4.tom
 SIGNOFF PASS, 30 checks passed, among them DRC with the kit's extra rules (863 rules, nothing
 counted), LVS, rtl, crossings with the hi lane's two counts, frozen against 1.0, slack and clocks
 in every mode, gatesim 24 of 24, mutants (27 of 30 and 18 of 20), goals (core power 21.25 mW, the
-inbound_rate goals) and record. The lock check reads N/A in a clone without the lock's folder. Every 1.4 own check passed there and every bad input failed, the 1.4 bench phase
+inbound_rate goals) and record. The lock check reads N/A in a clone without the lock's folder.
+Every 1.4 own check passed there, the gating coverage check with its hi_clk bar then at 87%, and every bad input failed; against
+the 89% target the gating coverage check fails (run 95, open below). The 1.4 bench phase
 failed on the 1.3 RTL with its listed line (16 of 16 resets) while the other eleven runs passed,
 and the routed netlist is proved equal to the 1.4 RTL. Commits after 01158f5 change documents, run
 records, the clock report and the picture, except 4689f98, which moves the queries that the host
@@ -113,8 +116,8 @@ whole sign-off of 1.0 to 1.3 stands from runs 65 and 78 on the same layouts.
 Figures of 1.4 from runs 87, 89, 90 and 91 on the layout of commit 773c431 (final DEF sha256
 5760f6aa..., rebuilt the same in the release run, run 91), unless a cell says otherwise. Figures of
 1.3 from runs 74, 75, 78 and 79 on the layout of commit 5f687b8 (final DEF sha256
-2171374e...). Figures of 1.0 and 1.1 from run 26 (`make signoff` on a
-clean checkout of commit 18bc14f), and of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb02cab...; recorded
+2171374e...). The gating coverage of 1.3 and 1.4 is from run 95 on the same two layouts.
+Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit 18bc14f), and of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb02cab...; recorded
 and own-script figures from run 64, sign-off figures from the release run, run 65, `make signoff`
 on commit ec213c5, and run 66, `signoff run --release`), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
 from the project's checks in the same run (runs/ records 012 and 015). The insertion and skew rows
@@ -144,7 +147,7 @@ record 006).
 | DRC, LVS | clean, no waiver | DRC with the kit's extra rules counts nothing (997 bond pad edge markers inside the kit's pad cells are not counted); density passes; LVS passes | the same | DRC with the kit's extra rules counts nothing (run 65; 997 pad markers not counted as for 1.0); LVS passes (runs 65 and 66) | DRC with the kit's extra rules counts nothing (997 pad markers not counted); LVS passes | DRC with the kit's extra rules counts nothing (863 rules; 997 pad markers not counted); LVS passes (run 91) | met |
 | mutants | sign-off's bars | 27 of 30 all, 18 of 20 control | 28 of 30 all, 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control | 28 of 30 all (2 more proved equivalent), 18 of 20 control (run 79; survivors 1, 3, 94 and 102, as on 1.2) | 27 of 30 all, 18 of 20 control (run 91; survivors 1, 3 and 24, and 94 and 102) | met |
 | core power, busy window (specification, Release 1.2) | at least 30% below 1.1's 43.70 mW, so 30.59 mW or less (typical corner, power_mw less pad_power_mw) | - | 43.70 mW (run 32, power only) | 20.62 mW, 52.8% lower (sign-off goal; estimate); over the whole run 17.61 mW against 41.6 mW, 57.7% lower (run 67) | 21.06 mW, 51.8% below 1.1 (sign-off goal; estimate) | 21.25 mW, 51.4% below 1.1 (sign-off goal; estimate) | met |
-| gating coverage (specification, Release 1.2) | core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 79.5%, 67.7%, 89.0%, 69.0% (own script) | 80.0%, 67.7%, 88.3% (bar 88%: five new hi_clk flops that the rule leaves clocked), 69.0% (own script) | 79.7%, 67.7%, 87.1% (bar 87%: nine new hi_clk flops that the rule leaves clocked), 69.0% (own script) | met |
+| gating coverage (specification, Release 1.2) | core_clk 79%, rx_clk 67%, hi_clk 89%, spi_sclk 69% | 3.2% (SRAM read data only) | the same | 79.5%, 67.7%, 89.0%, 69.0% (own script) | 80.0%, 67.7%, 88.3%, 69.0% (own script, run 95): hi_clk missed, five hi_clk flops of the repairs not behind a gate | 79.7%, 67.7%, 87.1%, 69.0% (own script, run 95): hi_clk missed, nine more hi_clk flops not behind a gate | met for 1.2; hi_clk missed for 1.3 and 1.4 (listed in `signoff/pending`) |
 | host output registers on one clock branch | HO_DATA, HO_FRAME and the HO_CLK flop together | 7 leaves of 5 parents, 0.061 ns apart at slow; HO_DATA[0] and HO_DATA[15] on other branches | the same | 3 leaves under one parent net, 2.358 to 2.381 ns at slow (0.023 ns apart; own check host_output_branch and the clock report); sign-off hold on HO_DATA and HO_FRAME passes | 3 leaves under one parent net, 2.439 to 2.499 ns at slow (0.060 ns apart; own check and clock report); sign-off hold on HO_DATA and HO_FRAME passes | 3 leaves under one parent net (own check); two leaves moved whole under it before the branch stage, which then moves nothing | met |
 
 ## What is closed and what is open
@@ -193,8 +196,8 @@ specification, integration and release notes stating the 1.3 rules; the own inse
 check on each corner's hand-off SPEF, which fails without one (P7); the scan enable timed in
 capture mode with its own check and bad input (P8); the 1.3 flow (`repair/repair.mk`, with the
 host output branch stage's clock pin swap), its layout, views, clock report
-(`doc/clock_report_1v3.txt`) and picture, every own check on it, the new crossing of the hi frame
-count, and the released digests of 1.2 beside those of 1.0 and 1.1. The inbound_rate figures are
+(`doc/clock_report_1v3.txt`) and picture, every own check on it but gating coverage, the new
+crossing of the hi frame count, and the released digests of 1.2 beside those of 1.0 and 1.1. The inbound_rate figures are
 sign-off goals (run 72), and the interface and specification carry the corrections and additions
 to the transactions window, host output latency, reserved room, CRC-5 answer, link time-out, word
 slots, port status, code errors, routing order, time-out writes, buffer status and resets. No
@@ -208,14 +211,23 @@ bench phase in the spi run (`hi_reset/tb.patch`), seen to fail on the 1.3 RTL wi
 interface, specification, integration and release notes stating the 1.4 rules; the 1.4 flow
 (`hi_reset/hi_reset.mk`, with the host output leaves stage `flow/host_leaves.tcl` before the branch
 stage), its layout, views, clock report (`doc/clock_report_1v4.txt`) and picture, every own check on
-it, the crossing list of the hi lane's two counts, and the released digests of 1.3 beside those of
-1.0 to 1.2. No earlier ECO or metal-change script is retired by 1.4.
+it but gating coverage, the crossing list of the hi lane's two counts, and the released digests of
+1.3 beside those of 1.0 to 1.2. No earlier ECO or metal-change script is retired by 1.4.
 
 Open:
 
-- `signoff/pending` holds two rows of the project's own for release 1.2 (`own:r12_*`), each
-  with its figure; sign-off prints them and judges nothing under them, and no sign-off item is
-  pending.
+- `signoff/pending` holds three rows of the project's own, each with its figure: two for release
+  1.2 (`own:r12_*`) and the gating coverage miss of 1.3 and 1.4 (`own:gating_coverage:hi_clk`);
+  sign-off prints them and judges nothing under them, and no sign-off item is pending.
+- Releases 1.3 and 1.4 miss the hi_clk gating coverage target of 89% (specification, Release 1.2,
+  Targets): 88.3% (576 of 652 flops) on 1.3 and 87.1% (576 of 661) on 1.4, because the flops that
+  their hi lane repairs add (five in 1.3, nine more in 1.4) are not behind a gate.
+  `make r13-own-checks` and `make r14-own-checks` run the check against 89% and fail there, with
+  every other own check run to its end and passing (make -k, run 95). The 1.3 and 1.4 sign-off
+  run targets test that exit, so `make r13-signoff`, `make r14-signoff` and `make signoff` now end
+  in failure on this miss; none of the three was run after the change. The other three domains
+  meet their targets, and core power, which the targets serve, is met (21.06 and 21.25 mW against
+  30.59 mW).
 - `make r12-reset-open-trial` fails, a listed miss: gates held open while the reset is low,
   the first way tried for the four groups with a non-zero reset value, pass the bench, but the
   proof against 1.1 register by register finds their data pins unequal under an active clear
@@ -343,15 +355,18 @@ its bad inputs), `make eco-own-checks`, `make eco-clock-report`, `make r12-gds`,
 `make r12-stage-TARGET` (any 1.0 target on release 1.2), `make r12-enable-paths`,
 `make r12-reset-open-trial` (fails: a listed miss), `make r12-mutant-proofs` (three proofs on the
 1.2 RTL, of which only fifo_ready passes; the others stop undecided at 30 minutes), and
-`make r13-gds`, `make r13-views`, `make r13-bench`, `make r13-bench-base`, `make r13-own-checks`,
+`make r13-gds`, `make r13-views`, `make r13-bench`, `make r13-bench-base`, `make r13-own-checks` (fails
+on the gating coverage miss),
 `make r13-clock-report`, `make r13-stage-TARGET` (any 1.0 target on release 1.3),
-`make r13-signoff` (the released digests and the whole sign-off of 1.3 with its own checks), and
-`make r14-gds`, `make r14-views`, `make r14-bench`, `make r14-bench-base`, `make r14-own-checks`,
+`make r13-signoff` (the released digests and the whole sign-off of 1.3 with its own checks; fails on
+the gating coverage miss), and
+`make r14-gds`, `make r14-views`, `make r14-bench`, `make r14-bench-base`, `make r14-own-checks` (fails
+on the gating coverage miss),
 `make r14-clock-report`, `make r14-stage-TARGET` (any 1.0 target on release 1.4),
 `make r14-signoff` (the released digests of 1.0 to 1.3 and the whole sign-off of 1.4 with its own
-checks), and `make signoff` (all five releases to GDS and views, their digests, the whole sign-off
-run of 1.0 and 1.1 side by side, then of 1.2, 1.3 and 1.4, each with the project's own checks beside
-it; outside CI, on an otherwise idle machine).
+checks; fails on the gating coverage miss), and `make signoff` (all five releases to GDS and
+views, their digests, the whole sign-off run of 1.0 and 1.1 side by side, then of 1.2, 1.3 and 1.4, each with the project's own checks beside
+it; outside CI, on an otherwise idle machine; fails on the gating coverage miss).
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's
 synthesis, layout, simulation and equivalence tools, which are named only in `tools/`
