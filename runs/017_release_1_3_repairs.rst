@@ -114,7 +114,8 @@ skew 0.339 / 0.220 / 0.146 ns, hold buffers 2.24%, clock transitions worst 0.442
 shift through 16 chains of 524 or 525 flops, scan enable timing over 8,737 pins, host output
 registers on 3 leaves of one parent. Gating coverage of hi_clk is 88.3% against 1.2's bar of
 89%: the hi lane's 3-bit frame count and its 2-flop reset synchronizer are left clocked by the
-gating rule, and the 576 gated flops are unchanged, so the 1.3 bar is 88%.
+gating rule, and the 576 gated flops are unchanged; these runs set the 1.3 bar to 88%, below the
+target, and run 95 checks 1.3 against 89% again and lists the miss (record 019).
 
 Runs 76 and 77: CI and the four-state simulator
 -----------------------------------------------
