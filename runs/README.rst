@@ -985,6 +985,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `019 gating coverage miss <019_gating_coverage_miss.rst>`_
+   * - 96
+     - cb1cbed
+     - CI (.ci/run) on a clean clone with an empty HOME, beside run 95 for its first 34 minutes: passed in 75.6 minutes (4538 s); CI runs no own check on the 1.3 and 1.4 layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `019 gating coverage miss <019_gating_coverage_miss.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

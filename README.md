@@ -340,8 +340,10 @@ phase on the 1.3 RTL (`make r14-bench-base`), each listed fault to be seen, then
 layout through detailed placement, the floorplan check (and its planted failure), the equivalence
 proof of the placed netlist against the RTL, the sign-off command's early check on the placed DEF
 and the released 1.0 digests; then the same for release 1.2, with its proof against 1.1 and that
-proof's three bad inputs side by side, and for releases 1.3 and 1.4. It took 72.5 minutes on a clean clone of 9837942 with an empty HOME, beside
-the last 45 minutes of the 1.4 release run (runs/ run 93), and 69.2 minutes on 01158f5 beside the
+proof's three bad inputs side by side, and for releases 1.3 and 1.4. It passed in 75.6 minutes on a clean clone of cb1cbed with an empty HOME,
+beside the own checks of run 95 for its first 34 minutes (runs/ run 96); later commits change documents
+and run records only. It took 72.5 minutes on 9837942, beside
+the last 45 minutes of the 1.4 release run (run 93), and 69.2 minutes on 01158f5 beside the
 release run (run 92); before the 1.4 steps it took 26.0 minutes on 085825e (run 80) and 26.8 on
 51b1675 (run 81). Other targets:
 `make bench` (all bench runs in Verilator), `make model` (the Murphi models; needs Debian's
