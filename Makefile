@@ -231,8 +231,8 @@ FORCE:
 # digests of 1.0 to 1.3, the sign-off command on 1.0 and 1.1 side by side, then on 1.2 while the own
 # checks of each layout, the 1.1 and 1.2 benches with the SPI read data assertion, the 1.1 bench's bad
 # inputs and the proofs of 1.2 run, then on 1.3 and on 1.4, each while its own checks, bench, bench phases
-# on the release before and the proof of its routed netlist run (-k: 1.4 runs when 1.3 fails). Three
-# sign-off runs side by side ran out of memory in their DRC.
+# on the release before and the proof of its routed netlist run, 1.4 after 1.3 whether 1.3 passes or not.
+# Three sign-off runs side by side ran out of memory in their DRC.
 SIGNOFF_THREADS ?= 7
 OWN_CHECK_THREADS ?= 4
 signoff: gds views eco-gds eco-synth r12-views r13-views r14-views
@@ -256,4 +256,7 @@ signoff: gds views eco-gds eco-synth r12-views r13-views r14-views
 	cat $(BUILD)/signoff/$(TOP)_1v2.log; \
 	echo "sign-off exit: 1.2 $$gating; own checks exit $$own"; \
 	test $$gating -eq 0 && test $$own -eq 0
-	$(MAKE) -k r13-signoff-run r14-signoff-run
+	$(MAKE) r13-signoff-run; repair=$$?; \
+	$(MAKE) r14-signoff-run; count=$$?; \
+	echo "sign-off runs exit: 1.3 $$repair, 1.4 $$count"; \
+	test $$repair -eq 0 && test $$count -eq 0
