@@ -45,3 +45,13 @@ the taking flop, the 4-bit ignored count and the started count's fourth bit). Th
 in ``signoff/pending`` under ``own:gating_coverage:hi_clk``. No RTL, constraint, stage or layout
 changed, and the sign-off command was not run again: its verdicts on 1.3 and 1.4 (runs 78 and 91)
 do not read this check.
+
+With the new pending row, ``signoff run signoff/bindura_1v4.toml --only lock`` passes (2 of 2
+items) and ``signoff lock`` gives LOCK PASS: the tool reads the row as the project's own.
+
+Runs 96 and 97: CI
+------------------
+
+``.ci/run`` on clean clones with an empty HOME passed on cb1cbed in 75.6 minutes, beside run 95
+for its first 34 minutes, and on 644b04f in 73.9 minutes. CI runs no own check on the 1.3 and 1.4
+layouts, so the miss does not reach it.

@@ -995,6 +995,16 @@ signoff.csv here, written by ``signoff run --record``.
      - 
      - 
      - `019 gating coverage miss <019_gating_coverage_miss.rst>`_
+   * - 97
+     - 644b04f
+     - CI (.ci/run) on a clean clone with an empty HOME, on an otherwise idle machine: passed in 73.9 minutes (4433 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `019 gating coverage miss <019_gating_coverage_miss.rst>`_
 
 The bench runs that decided the RTL and the bench itself are recorded in
 `004 first bench runs, random starts and mutants <004_bench_first_runs.rst>`_.

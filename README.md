@@ -116,7 +116,7 @@ whole sign-off of 1.0 to 1.3 stands from runs 65 and 78 on the same layouts.
 Figures of 1.4 from runs 87, 89, 90 and 91 on the layout of commit 773c431 (final DEF sha256
 5760f6aa..., rebuilt the same in the release run, run 91), unless a cell says otherwise. Figures of
 1.3 from runs 74, 75, 78 and 79 on the layout of commit 5f687b8 (final DEF sha256
-2171374e...). The gating coverage of 1.3 and 1.4 is from run 95 on the same two layouts.
+2171374e...). The gating coverage of 1.3 and 1.4 is from run 95 (commit cb1cbed) on the same two layouts.
 Figures of 1.0 and 1.1 from run 26 (`make signoff` on a clean checkout of commit 18bc14f), and of 1.2 from runs 64 to 66 on the layout of commit 7042dbb (final DEF sha256 edb02cab...; recorded
 and own-script figures from run 64, sign-off figures from the release run, run 65, `make signoff`
 on commit ec213c5, and run 66, `signoff run --release`), unless a row says otherwise. The 1.0 figures equal those of run 20 (commit 77108ac). Rows marked "own script" come
@@ -341,8 +341,9 @@ layout through detailed placement, the floorplan check (and its planted failure)
 proof of the placed netlist against the RTL, the sign-off command's early check on the placed DEF
 and the released 1.0 digests; then the same for release 1.2, with its proof against 1.1 and that
 proof's three bad inputs side by side, and for releases 1.3 and 1.4. It passed in 75.6 minutes on a clean clone of cb1cbed with an empty HOME,
-beside the own checks of run 95 for its first 34 minutes (runs/ run 96); later commits change documents
-and run records only. It took 72.5 minutes on 9837942, beside
+beside the own checks of run 95 for its first 34 minutes (runs/ run 96), and in 73.9 minutes on 644b04f
+(run 97); later commits change documents, run records and the order of the 1.3 and 1.4 steps in
+`make signoff`, which CI does not run. It took 72.5 minutes on 9837942, beside
 the last 45 minutes of the 1.4 release run (run 93), and 69.2 minutes on 01158f5 beside the
 release run (run 92); before the 1.4 steps it took 26.0 minutes on 085825e (run 80) and 26.8 on
 51b1675 (run 81). Other targets:
